@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported the faults below, each with its failing case. A second reading of
+the plan added rows S1 to S5, and writing the specification added rows W1
+and W2. The plan and the specification carry every fix. The last column
+names the test or run that shows it. Bench runs are named by their
+``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Software clears rank 5's mark in the free SRAM cycle of a rank-5 line.
+       The line's buffered word, read with the mark set, is written later
+       and restores the mark. A 32-bit write also needs a read and a write,
+       since the SRAM has no write mask, and at full rate no cycle is free.
+     - serious
+     - History accesses go through the history pipeline as pseudo-lines of
+       their rank, in a slot two cycles from any line, merging their field
+       in the update stage. They wait for a gap of four cycles between
+       line requests.
+     - bench ``hist_access``
+   * - R2
+     - With an asynchronously asserted, synchronized ``rst_n``, a record
+       leaves in the cycle after assertion, and after release the first
+       accepting cycle moves by one between runs. A valid-only port covers
+       neither.
+     - serious
+     - ``rst_n`` and ``axi_rst_n`` are synchronous inputs. Port valid flops
+       take the sampled reset. The interface states the last leaving cycle
+       and the first accepting cycle.
+     - bench ``reset_core`` and ``reset_axi``, four-state reset simulation
+   * - R3
+     - A ring beat in cycle 10 with cycle 11 idle: a valid flop behind the
+       data's clock gate keeps its 1, and stage 2 resends the beat every
+       cycle.
+     - moderate
+     - Valid flops are clocked every cycle and reset. Only data flops are
+       gated, in every gated bank.
+     - bench ``ring``
+   * - R4
+     - The write buffer powers up holding rank 37 and a random word. The
+       first line of rank 37 forwards it, returns a random mark and writes
+       it back as valid.
+     - moderate
+     - Buffer flags are cleared by reset, and forwarding needs the flag.
+     - signoff gatesim from random starts, four-state reset simulation,
+       bench ``history`` (first line of every rank after reset)
+   * - R5
+     - Threshold 4095 and increment 256: a counter goes 3839, 4094, 253 and
+       never commits. A second device above threshold while a mark is set
+       is lost.
+     - moderate
+     - Counters saturate at 0 and 4095. The lowest device at or above
+       threshold commits whenever the rank has no mark.
+     - bench ``history``
+   * - R6
+     - A clean line has all syndromes zero, so all 20 devices score 0, the
+       tie rule reports device 0 as hit, and every rank marks device 0.
+     - moderate
+     - A hit needs a nonzero syndrome and a device that scores 0, which is
+       then unique.
+     - bench ``history`` (clean workload leaves every counter at zero)
+   * - R7
+     - A clock trunk from the west edge reaches the column taps 378 um apart
+       (about 160 ps) and the ring stages 246 um apart (about 105 ps), so
+       the ring's port registers sit about 52 ps from their mean, outside
+       the 30 ps window.
+     - serious
+     - ``clk`` runs unloaded to the spine's centre, then a balanced H-tree
+       reaches the four column taps and the two ring fences, with a tap
+       spread within 10 ps at SS and FF.
+     - top clock tree report, signoff ``clocks`` at the top, flat timing
+   * - R8
+     - AXI read data launched by a ``clk`` flop at 889 ps and captured
+       outside at 1778 ps with 890 ps of output delay misses by about
+       100 ps.
+     - serious
+     - Every AXI4-Lite output is a register on ``axi_clk``, loaded from a
+       ``clk`` holding register.
+     - top timing in ``func`` on ``s_axi_*`` at SS
+   * - R9
+     - 3 mW per SRAM is about 1.9 W/mm2. With one source point per 50 um
+       bump the SRAM columns drop about 3.2% at the top alone, and the ring
+       on M6 blocks the via stacks to the SRAMs' M4 supply pins.
+     - serious
+     - 0.5% of drop for the tile and 2.5% for the top. A VDD and a VSS bump
+       over each SRAM pair, each bump modelled by points along the straps
+       under its pad. M6 bands over the SRAMs are kept for power vias.
+     - signoff ``ir`` at both levels
+   * - R10
+     - The south tile is a mirror, so both tiles' spine pins share one x
+       range. With the SRAM pair back to back, one history unit sits beyond
+       66.5 um of SRAM from its tile's pins, and its wires cross the
+       ring's M6.
+     - moderate
+     - The SRAM pair faces each other (west one MY, east one R0) with both
+       history units between them, under the tiles' pins.
+     - floorplan check in CI, global-route congestion of the spine
+   * - S1
+     - Lines A and B of rank 5 two cycles apart. B reads the SRAM before A's
+       word is written. A's write, in the first free cycle, clears
+       ``pending`` before B's update, so B finds no pending word and uses
+       the old one, and its write erases A's increment and any mark A
+       committed. Three cycles apart fails the same way.
+     - serious
+     - ``pending`` controls only the SRAM write. A separate ``forward`` flag,
+       set when the buffer loads and cleared only by reset, enables
+       forwarding on a rank match.
+     - bench ``forwarding``
+   * - S2
+     - A 32-bit slice holds at most two whole 12-bit counters, so four of
+       the 20 must be split. Software reads or clears them in halves that a
+       line can update in between (0x0FF read low, then 0x100 read high,
+       gives 0x1FF), and each slice write overwrites its neighbours with
+       old values.
+     - serious
+     - Each counter and the mark have their own register address, and a
+       pseudo-line reads or replaces only that complete field.
+     - bench ``hist_access``
+   * - S3
+     - A history read waits in the core for a gap. ``axi_rst_n`` alone is
+       pulsed. The old access later completes and its response answers the
+       next read. In the other case ``rst_n`` alone clears the waiting
+       access while the slave still waits, and the port hangs.
+     - serious
+     - After ``axi_rst_n`` the slave keeps its ready signals low until the
+       outstanding core access has completed, and discards its response.
+       When ``rst_n`` falls, an outstanding access is answered SLVERR.
+     - bench ``reset_axi`` and ``reset_core``
+   * - S4
+     - With no reset value or off state for the threshold, a reset value of
+       0 marks device 0 in every rank on the first clean line, and the
+       rank's real failing device is then never marked.
+     - serious
+     - ``THRESHOLD`` = 0 disables marking and is the reset value.
+     - bench ``history`` (traffic before the threshold is programmed)
+   * - S5
+     - At 35.2 GB/s requests are two cycles apart with an occasional three,
+       so a four-cycle gap may never come, and a history access then blocks
+       the AXI4-Lite port for as long as the stream lasts.
+     - moderate
+     - An access that finds no slot within 8192 cycles is cancelled before
+       it changes anything and answered SLVERR.
+     - bench ``hist_access``
+   * - W1
+     - The plan resets internal pipeline state from a registered copy of
+       ``rst_n``. With a one-cycle reset pulse, a line one stage short of the
+       record register moves on at the asserting edge, is not yet cleared,
+       and leaves as a record after release.
+     - moderate
+     - Every pipeline valid flop takes ``rst_n`` as sampled. Only state
+       with a large fan-out (valid vectors, configuration) takes the
+       registered copy.
+     - bench ``reset_core`` (one-cycle pulse)
+   * - W2
+     - The spine finds a pseudo-line slot from the tile's request register,
+       one cycle ahead. A line may then arrive one cycle after the
+       pseudo-line, whose write is blocked by that line's read and then
+       overwritten in the one-entry buffer.
+     - serious
+     - The tile sends ``hist_ahead`` two cycles before its request, and a
+       pseudo-line is placed only with no line request in the cycles
+       before, at and after its own.
+     - bench ``hist_access`` (2-, 3- and 4-cycle spacing)
+
+The reviewers also worked these cases and found them sound: the decoding
+arithmetic and correction rules (two erasures and one error use 4 of the 8
+checks, and any two accepted corrections differ by weight 6 or less under
+distance 9), the line-only read-modify-write at 2- and 3-cycle spacing once
+S1 is fixed, mark commits reaching the next line of the rank, the 14-cycle
+record latency, the 246-bit history word, the tile and outline sizes, pin
+counts per edge, the port budgets other than the AXI4-Lite outputs, and the
+SRAM's derated access time.

@@ -1,0 +1,359 @@
+Toroweap-RSD interface
+======================
+
+This note gives everything that is seen at the ports and registers of
+``rsd_top`` and of its hardened tile ``rsd_tile``. The behaviour behind it
+(decoding, history and ring) is in the specification.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 889 ps
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, 1778 ps, divided from ``clk`` outside the block.
+       Its rising edges coincide with every other rising edge of ``clk``.
+   * - ``rst_n``
+     - in
+     - core reset, active low, synchronous to ``clk``
+   * - ``axi_rst_n``
+     - in
+     - AXI4-Lite reset, active low, synchronous to ``axi_clk``
+   * - ``scan_en``
+     - in
+     - scan shift enable, also the test enable of every clock gate
+   * - ``test_mode``
+     - in
+     - held high during scan test. It blocks every SRAM access.
+   * - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - in, out
+     - scan chains. Chain 4c to 4c+3 belong to tile c, chains 32 to 38
+       to the top's ``clk`` registers and chain 39 to its ``axi_clk``
+       registers.
+
+Both clocks are timed as one synchronous system. There is no clock-domain
+crossing inside the block.
+
+Codewords in (c = 0 to 7)
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``cw<c>_valid``
+     - 1
+     - a codeword is on the port in this cycle
+   * - ``cw<c>_first``
+     - 1
+     - set on the first codeword of a line, clear on the second
+   * - ``cw<c>_rank``
+     - 6
+     - memory rank of the line, equal on both codewords
+   * - ``cw<c>_data``
+     - 320
+     - the codeword. Symbol i (0 to 39) is bits 8i+7 to 8i.
+
+A line is two codewords in consecutive cycles, the first with
+``cw<c>_first`` set and the second with it clear, both with the same rank.
+The port has no ready signal and accepts a codeword in every cycle, so a
+channel may send a new line every two cycles. Line-level framing rules:
+
+- A first codeword opens a line. If the next cycle carries a second codeword
+  of the same rank, the line is complete and is decoded.
+- An open line that is not completed in the next cycle (no codeword, another
+  first codeword, or a second codeword of another rank) is dropped. A first
+  codeword in that next cycle opens a new line.
+- A second codeword that does not complete an open line is dropped.
+- Every dropped line or lone second codeword adds one to the channel's drop
+  counter (register ``DROP<c>``). A second codeword of another rank ends the
+  open line and is counted with it, once.
+- Codewords on the port while ``rst_n`` is low are ignored and not counted.
+
+Correction records out (c = 0 to 7)
+-----------------------------------
+
+Each complete line gives exactly one record. It leaves exactly 14 cycles
+after the line's second codeword was on the input port: if the second
+codeword is on ``cw<c>_*`` in cycle t, ``rec<c>_valid`` is high in cycle
+t+14. Records leave in line order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``rec<c>_valid``
+     - 1
+     - a record is on the port in this cycle
+   * - ``rec<c>_status``
+     - 2
+     - 0 clean, 1 corrected, 2 uncorrectable
+   * - ``rec<c>_class``
+     - 2
+     - for a corrected line: 0 single symbol, 1 device, 2 marked device. 0
+       otherwise.
+   * - ``rec<c>_device``
+     - 5
+     - device of the accepted trial for a corrected line, 0 otherwise
+   * - ``rec<c>_rank``
+     - 6
+     - the line's rank
+   * - ``rec<c>_fix_valid``
+     - 6
+     - bit 3k+j: entry j of codeword k holds a correction
+   * - ``rec<c>_fix_pos``
+     - 36
+     - bits 18k+6j+5 to 18k+6j: symbol position (0 to 39) of entry j of
+       codeword k
+   * - ``rec<c>_fix_value``
+     - 48
+     - bits 24k+8j+7 to 24k+8j: error value of entry j of codeword k, to be
+       added (XOR) to the received symbol
+
+Codeword k = 0 is the line's first codeword and k = 1 its second. Entry 0
+is symbol 2d and entry 1 symbol 2d+1 of the accepted device d, and entry 2
+is a further symbol found by the trial decoder. An entry is valid only when
+its error value is nonzero. Every field of an invalid entry is zero, and a
+clean or uncorrectable record has all entries invalid.
+
+Fabric ring
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - description
+   * - ``ring_in_valid``
+     - 1
+     - a beat is on the input in this cycle
+   * - ``ring_in_data``
+     - 576
+     - beat data
+   * - ``ring_out_valid``
+     - 1
+     - a beat is on the output in this cycle
+   * - ``ring_out_data``
+     - 576
+     - beat data, equal to the input beat
+
+A beat on ``ring_in_*`` in cycle t leaves on ``ring_out_*`` in cycle t+2,
+unchanged. Every beat is accepted. ``ring_out_data`` is unspecified in a
+cycle without ``ring_out_valid``.
+
+AXI4-Lite
+---------
+
+The slave uses the standard AXI4-Lite signals on ``axi_clk``:
+``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[16:0]``,
+``s_axi_awprot[2:0]``, ``s_axi_wvalid``, ``s_axi_wready``,
+``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``, ``s_axi_bvalid``,
+``s_axi_bready``, ``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[16:0]``, ``s_axi_arprot[2:0]``, ``s_axi_rvalid``,
+``s_axi_rready``, ``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
+
+The slave serves one access at a time. A write needs both its address and
+its data, which may arrive in either order or together. When a read and a
+write are both waiting, the write goes first. Every output is driven by a
+register on ``axi_clk``. The protection bits are not used. A write whose
+strobe is not 4'hF is answered SLVERR and changes nothing.
+
+Register map
+~~~~~~~~~~~~
+
+Addresses are byte addresses. Bits 1 and 0 are ignored. An address that is
+not listed is answered SLVERR, reads return zero and writes change
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - description
+   * - 0x00000
+     - ``ID``
+     - RO
+     - 0x5253_4401
+     - block identifier
+   * - 0x00004
+     - ``THRESHOLD``
+     - RW
+     - 0
+     - bits 11:0, the counter value at which a mark is committed. Zero
+       disables marking.
+   * - 0x00008
+     - ``INCREMENT``
+     - RW
+     - 0x040
+     - bits 11:0, added to the hit device's counter
+   * - 0x0000C
+     - ``LEAK``
+     - RW
+     - 0x001
+     - bits 11:0, taken from every counter of the line's rank
+   * - 0x00020 + 4c
+     - ``DROP<c>``
+     - RW
+     - 0
+     - bits 15:0, lines dropped on channel c, saturating at 0xFFFF. A write
+       of any value clears it.
+   * - 0x10000 + 0x2000 c + 0x80 r + 4f
+     - ``HIST``
+     - RW
+     - see text
+     - field f of the history word of rank r (0 to 63) of channel c. Fields
+       0 to 19 are the device counters (bits 11:0). Field 20 is the mark:
+       bit 8 valid, bits 4:0 device. Fields 21 to 31 are not listed.
+
+Unused register bits read as zero and are ignored on writes.
+
+Configuration writes
+~~~~~~~~~~~~~~~~~~~~
+
+``THRESHOLD``, ``INCREMENT`` and ``LEAK`` are kept in the ``clk`` domain.
+The write response is returned only once the new value is in use at every
+history unit. A line whose history update starts after the response is
+returned uses the new value. A line updated between the write's address
+handshake and its response may use either value.
+
+History accesses
+~~~~~~~~~~~~~~~~
+
+A ``HIST`` access goes through the channel's history pipeline as a
+pseudo-line of its rank, so it is ordered after every line of the channel
+that was updated before it and before every later one. It needs a gap in the
+channel's lines: the pseudo-line is placed only where no line's second
+codeword was on ``cw<c>_*`` in three consecutive cycles, that is, where two
+lines are at least four cycles apart. Such a gap occurs whenever the channel
+runs below full rate. DDR5 refresh gives one in every real stream.
+
+- A read returns the complete field, as every earlier line left it.
+- A write replaces the complete field. The other fields of the word are
+  unchanged, and no leak, increment or mark commit is applied.
+- A write of the mark field with a device of 20 or more is stored as
+  written. The tile treats such a mark as no mark.
+- An access that finds no gap within 8192 ``clk`` cycles of reaching the
+  history unit is cancelled before it changes anything and answered SLVERR,
+  so that other registers stay reachable and software can retry.
+
+When requests meet on one resource, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a ``HIST`` write and lines of the same rank
+     - ordered by the pseudo-line's slot, as above. A mark cleared by
+       software stays clear until a line of the rank commits again.
+   * - two lines of one rank in flight, two or three cycles apart
+     - the second reads the word as the first one left it (forwarded from
+       the write buffer), including its increment and any mark it committed
+   * - a mark committed by a line against later lines of the rank
+     - the committing line's own record does not use it. Every later line
+       of the rank does.
+   * - a drop event in the cycle in which software clears ``DROP<c>``
+     - the clear applies first and the event is counted after it
+   * - two AXI accesses
+     - served one at a time, a waiting write before a waiting read
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are synchronous and may be asserted alone.
+
+Core reset (``rst_n`` low):
+
+- No codeword or ring beat is accepted in a cycle with ``rst_n`` low. Lines
+  and beats in flight are dropped, and none is counted.
+- A record or ring beat that was registered before the first rising edge
+  that samples ``rst_n`` low still leaves in that cycle. From the next cycle
+  no record or beat leaves until lines or beats accepted after release come
+  out.
+- The first cycle with ``rst_n`` high accepts a codeword or a ring beat.
+- The history of every rank of every channel reads as zero after the reset,
+  and ``THRESHOLD``, ``INCREMENT``, ``LEAK`` and ``DROP<c>`` return to their
+  reset values.
+- An AXI access to a core register (every register but ``ID``) made while
+  ``rst_n`` is low, or waiting in the core when ``rst_n`` falls, is answered
+  SLVERR. Whether a write answered so had an effect is of no consequence,
+  because the reset clears everything that it could have changed.
+
+AXI reset (``axi_rst_n`` low):
+
+- The slave drops ``s_axi_bvalid`` and ``s_axi_rvalid`` and holds
+  ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low.
+- The core keeps running, and no configuration or history changes.
+- An access that was already handed to the core completes there, so a write
+  takes effect, and its response is discarded. After ``axi_rst_n`` rises,
+  the ready signals stay low until that access has completed.
+
+Tile ports
+----------
+
+``rsd_tile`` is hardened and placed eight times. Its ports are the
+channel's codeword and record ports without the channel number, and these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - 1
+     - in
+     - as at the top
+   * - ``scan_in``, ``scan_out``
+     - 4
+     - in, out
+     - the tile's scan chains
+   * - ``hist_ahead``
+     - 1
+     - out
+     - registered. High two cycles before ``hist_valid`` of the same line.
+   * - ``hist_valid``
+     - 1
+     - out
+     - history request of a complete line, in cycle t+3
+   * - ``hist_rank``
+     - 6
+     - out
+     - the line's rank
+   * - ``hist_hit``
+     - 1
+     - out
+     - the line hit one device
+   * - ``hist_device``
+     - 5
+     - out
+     - the hit device, zero without a hit
+   * - ``mark_valid``, ``mark_device``
+     - 1, 5
+     - in
+     - the rank's mark, returned by the history unit for the line whose
+       request was in cycle t+3. The tile registers it at t+8.
+   * - ``drop_pulse``
+     - 1
+     - out
+     - registered, high for one cycle for each dropped line
+
+Every tile port is registered inside the tile, and the spine registers
+every signal from a tile.
