@@ -53,9 +53,18 @@ The rank position of device d is the number of devices e with a lower
 score, or with an equal score and e < d. All 190 pairs are compared. The
 candidates are the devices at rank positions 0 to CANDIDATES-1, in that
 order. The rank's mark (from the history) is valid when its valid bit is
-set and its device is below 20. When the mark is valid and not among the
-candidates, it replaces the last one. ``CANDIDATES`` is a parameter of
-``rsd_tile`` from 2 to 5, and throughput and latency do not depend on it.
+set and its device is below 20. When the mark is valid it takes the last
+candidate slot, so the mark is always tried. If the mark was also ranked in
+an earlier slot, that slot's trial repeats the mark's, and the device ranked
+last is not tried. No record can differ from the plain rule (replace the
+last candidate only when the mark is not among them): a correction without
+a further symbol needs the device that scores 0, which is always in slot 0,
+and both slots of the mark decode alike. The form keeps the comparison with
+the mark out of the first decoder stage.
+
+``CANDIDATES`` is a parameter of ``rsd_tile`` from 2 to 5, and throughput
+and latency do not depend on it. It is set to 2, which gives the cell count
+nearest the plan of 28,000 (the figures are in the run records).
 
 Trial decode
 ~~~~~~~~~~~~
