@@ -23,3 +23,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+# Port budgets of the tile, derived from the top's in the floorplan document
+[[timing.port]]
+name = "cw_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rec_*"
+modes = ["func"]
+output_ns = [0.0, 0.400]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "mark_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "hist_*"
+modes = ["func"]
+output_ns = [0.0, 0.445]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4

@@ -1,0 +1,146 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE ci help rsd_tile rsd_top
+
+THREADS ?= 8
+BUILD ?= build
+CORNERS := SS TT FF
+
+# build/ may be a link to a cache folder that does not exist yet
+$(shell mkdir -p "$$(readlink -f $(BUILD))")
+
+# Yosys's ABC needs both to run unattended.
+export TMPDIR ?= /tmp
+export TERM ?= xterm
+
+help:
+	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK views-BLOCK BLOCK ci"
+	@echo "BLOCK: rsd_tile, rsd_top; THREADS=$(THREADS) BUILD=$(BUILD)"
+
+# STAMPS
+# A stage reruns when the md5 of its inputs changes, never on dates alone: each stamp is
+# rewritten only when its content differs.
+SETTINGS = tclsh flow/lib/settings.tcl
+FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
+STAGE_TOOLS = echo "openroad $$(openroad -version) threads $(THREADS)"; md5sum /opt/signoff/sdc.tcl
+# Views of the hardened blocks and macros that a level reads, from its setup
+MACRO_FILES = $$($(SETTINGS) $* macro_files)
+
+define stamp
+	@mkdir -p $(dir $@)
+	@{ $(2); md5sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+# $(call openroad,LOG,SCRIPT,ENVIRONMENT) runs one session and prints its summary lines.
+openroad = mkdir -p $(BUILD)/$*/logs; echo "$(1): $*"; \
+  BLOCK=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) $(3) \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/scripts/$(2).tcl \
+  > $(BUILD)/$*/logs/$(1).log 2>&1 || { tail -25 $(BUILD)/$*/logs/$(1).log; exit 1; }; \
+  grep -h "^[0-9a-z_.]*: " $(BUILD)/$*/logs/$(1).log || true
+
+# SYNTHESIS
+$(BUILD)/%/stamps/synth: FORCE
+	$(call stamp,$$($(SETTINGS) $* rtl) $(MACRO_FILES) flow/scripts/synth.tcl flow/lib/kit.tcl flow/lib/settings.tcl \
+	  flow/lib/scan_flops.v,yosys -V; $(SETTINGS) $* synth)
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
+	@mkdir -p $(BUILD)/$*/logs
+	@echo "synth: $*"
+	@BLOCK=$* BUILD_DIR=$(BUILD)/$* yosys -q -c flow/scripts/synth.tcl -l $(BUILD)/$*/logs/1_synth.log \
+	  > /dev/null 2>&1 || { grep -m5 -i "error" $(BUILD)/$*/logs/1_synth.log; exit 1; }
+	@cat $(BUILD)/$*/reports/synth_cells.txt
+
+# CONSTRAINTS
+$(BUILD)/%/stamps/constraints: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,$< flow/scripts/constraints.tcl constraints/$*.func.sdc constraints/$*.shift.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS))
+
+$(BUILD)/%/reports/constraints.txt: $(BUILD)/%/stamps/constraints
+	@for mode in func shift; do $(call openroad,constraints.$$mode,constraints,MODE=$$mode); done
+	@grep -h "^constraints\|^check_setup" $(BUILD)/$*/logs/constraints.*.log > $@
+
+# FLOORPLAN
+$(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v FORCE
+	$(call stamp,$< flow/scripts/floorplan.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS); $(SETTINGS) $* floorplan; $(SETTINGS) $* layers)
+
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
+	@$(call openroad,2_floorplan,floorplan)
+
+# PLACEMENT
+$(BUILD)/%/stamps/global_place: $(BUILD)/%/2_floorplan.odb FORCE
+	$(call stamp,$< flow/scripts/global_place.tcl flow/$*/eco.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS); $(SETTINGS) $* global_place; $(SETTINGS) $* layers)
+
+$(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/stamps/global_place
+	@$(call openroad,3_1_global_place,global_place)
+
+$(BUILD)/%/stamps/place: $(BUILD)/%/3_1_global_place.odb FORCE
+	$(call stamp,$< flow/scripts/place.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS); $(SETTINGS) $* place; $(SETTINGS) $* layers)
+
+$(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
+	@$(call openroad,3_place,place)
+
+# TIMING REPORTS
+# One session for each mode and corner, as sign-off reads them.
+$(BUILD)/%/stamps/timing_3_place: $(BUILD)/%/3_place.odb FORCE
+	$(call stamp,$< flow/scripts/timing.tcl flow/scripts/paths.py constraints/$*.func.sdc \
+	  constraints/$*.shift.sdc $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* layers)
+
+$(BUILD)/%/reports/3_place.timing: $(BUILD)/%/stamps/timing_3_place
+	@for mode in func shift; do $(call openroad,3_place.$$mode.SS,timing,STAGE=3_place MODE=$$mode CORNER=SS); done
+	@grep -h "^3_place" $(BUILD)/$*/logs/3_place.*.SS.log > $@
+
+# TIMING VIEWS
+# Each Liberty comes from a session with its corner alone: with several loaded, every view
+# gets the slow corner's clock-to-output.
+VIEW_STAGE ?= 3_place
+
+$(BUILD)/%/stamps/views: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
+	$(call stamp,$< flow/scripts/views.tcl constraints/$*.func.sdc $(FLOW_LIB), \
+	  $(STAGE_TOOLS); echo $(VIEW_STAGE); $(SETTINGS) $* layers)
+
+$(BUILD)/%/views/done: $(BUILD)/%/stamps/views
+	@for corner in $(CORNERS); do $(call openroad,views.$$corner,views,STAGE=$(VIEW_STAGE) CORNER=$$corner); done
+	@touch $@
+
+# OWN CHECKS
+# $(call check_rules,STAGE) holds a stage's database to the floorplan and scan targets.
+define check_rules
+$$(BUILD)/%/stamps/check_$(1): $$(BUILD)/%/$(1).odb FORCE
+	$$(call stamp,$$< scripts/check_block.tcl scripts/check_top.tcl flow/lib/settings.tcl flow/lib/scan.tcl, \
+	  $$(SETTINGS) $$* floorplan; $$(SETTINGS) $$* place; $$(SETTINGS) $$* layers)
+
+$$(BUILD)/%/reports/check.$(1).txt: $$(BUILD)/%/stamps/check_$(1)
+	@BLOCK=$$* BUILD_DIR=$$(BUILD)/$$* STAGE=$(1) openroad -no_init -no_splash -exit scripts/check_block.tcl \
+	  > $$@.log 2>&1 || { grep -v "^\[INFO" $$@.log | tail -20; exit 1; }
+	@grep "^check" $$@.log | tee $$@
+endef
+$(eval $(call check_rules,2_floorplan))
+$(eval $(call check_rules,3_1_global_place))
+$(eval $(call check_rules,3_place))
+
+# TARGETS
+synth-%: $(BUILD)/%/1_synth.v ;
+floorplan-%: $(BUILD)/%/2_floorplan.odb ;
+global_place-%: $(BUILD)/%/3_1_global_place.odb ;
+place-%: $(BUILD)/%/3_place.odb $(BUILD)/%/reports/3_place.timing $(BUILD)/%/reports/check.3_place.txt
+	@cat $(BUILD)/$*/reports/3_place.timing
+views-%: $(BUILD)/%/views/done ;
+slvt-%: $(BUILD)/%/3_place.odb
+	@python3 scripts/vt_share.py $<
+
+rsd_tile: $(BUILD)/rsd_tile/reports/constraints.txt place-rsd_tile views-rsd_tile slvt-rsd_tile
+
+# The top reads the tile's views as they are: make views-rsd_tile first.
+rsd_top: place-rsd_top
+
+# Synthesis, floorplan and global placement of the tile, with every check that stops a stage.
+ci: $(BUILD)/rsd_tile/reports/constraints.txt $(BUILD)/rsd_tile/reports/check.3_1_global_place.txt
+
+clean-%:
+	rm -rf $(BUILD)/$*

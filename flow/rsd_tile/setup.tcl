@@ -1,0 +1,36 @@
+# SYNTHESIS
+set synth(top) rsd_tile
+set synth(rtl) {
+  rtl/rsd_gf_pkg.sv rtl/clock_gate.sv rtl/rsd_bank.sv rtl/rsd_tile_input.sv rtl/rsd_syndrome.sv
+  rtl/rsd_scorer.sv rtl/rsd_rank.sv rtl/rsd_candidates.sv rtl/rsd_trial.sv rtl/rsd_select.sv
+  rtl/rsd_record.sv rtl/rsd_tile.sv
+}
+set synth(parameters) {}
+set synth(clock_period) 889
+
+# FLOORPLAN
+set floorplan(utilization) 0.52
+set floorplan(aspect) 2.0
+set floorplan(corners) {SS}
+set floorplan(tap_distance) 25
+set floorplan(margin) 1.35
+set floorplan(pin_layer) M5
+set floorplan(pin_length) 0.24
+set floorplan(south_pin_pitch) 0.576
+set floorplan(south_span) 30
+
+# GLOBAL PLACEMENT
+set global_place(corners) {SS}
+set global_place(density) 0.60
+set global_place(padding) 0
+
+# PLACEMENT
+set place(corners) {SS}
+set place(slew_margin) 20
+set place(cap_margin) 20
+set place(setup_margin) 15
+set place(max_utilization) 0.65
+
+# LAYERS
+set layers(signal) M2-M6
+set layers(clock) M4-M6
