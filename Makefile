@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 export TERM ?= xterm
 
 help:
-	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK views-BLOCK BLOCK ci"
+	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK views-BLOCK picture-BLOCK BLOCK ci"
 	@echo "BLOCK: rsd_tile, rsd_top; THREADS=$(THREADS) BUILD=$(BUILD)"
 
 # STAMPS
@@ -108,6 +108,15 @@ $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	@for corner in $(CORNERS); do $(call openroad,views.$$corner,views,STAGE=$(VIEW_STAGE) CORNER=$$corner); done
 	@touch $@
 
+# LAYOUT PICTURE
+$(BUILD)/%/stamps/picture: $(BUILD)/%/3_place.odb FORCE
+	$(call stamp,$< flow/scripts/picture.tcl flow/scripts/picture.py,klayout -v)
+
+$(BUILD)/%/reports/3_place.png: $(BUILD)/%/stamps/picture
+	@BLOCK=$* BUILD_DIR=$(BUILD)/$* STAGE=3_place openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
+	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
+	@grep "^picture" $(BUILD)/$*/logs/picture.log
+
 # OWN CHECKS
 # $(call check_rules,STAGE) holds a stage's database to the floorplan and scan targets.
 define check_rules
@@ -131,16 +140,44 @@ global_place-%: $(BUILD)/%/3_1_global_place.odb ;
 place-%: $(BUILD)/%/3_place.odb $(BUILD)/%/reports/3_place.timing $(BUILD)/%/reports/check.3_place.txt
 	@cat $(BUILD)/$*/reports/3_place.timing
 views-%: $(BUILD)/%/views/done ;
+picture-%: $(BUILD)/%/reports/3_place.png ;
 slvt-%: $(BUILD)/%/3_place.odb
 	@python3 scripts/vt_share.py $<
 
 rsd_tile: $(BUILD)/rsd_tile/reports/constraints.txt place-rsd_tile views-rsd_tile slvt-rsd_tile
 
 # The top reads the tile's views as they are: make views-rsd_tile first.
-rsd_top: place-rsd_top
+rsd_top: place-rsd_top picture-rsd_top
 
+# CONTINUOUS INTEGRATION
 # Synthesis, floorplan and global placement of the tile, with every check that stops a stage.
-ci: $(BUILD)/rsd_tile/reports/constraints.txt $(BUILD)/rsd_tile/reports/check.3_1_global_place.txt
+ci-flow: $(BUILD)/rsd_tile/reports/constraints.txt $(BUILD)/rsd_tile/reports/check.3_1_global_place.txt
+
+# signoff's verdict is its exit code: PARTIAL passes, FAIL stops make.
+SIGNOFF_CORES ?= 3
+# Mutants are drawn at the top, whose RTL holds the tile's; the tile's own draw is left to make signoff.
+FUNCTION_CHECKS_rsd_top ?= lock,design,bench,mutants
+FUNCTION_CHECKS_rsd_tile ?= lock,design,bench
+signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(1).$(2) $(3) \
+  > $(BUILD)/ci/$(1).$(2).log 2>&1; status=$$?; grep -v "^  *note" $(BUILD)/ci/$(1).$(2).log; exit $$status
+
+ci-function-%: FORCE
+	@mkdir -p $(BUILD)/ci
+	@$(call signoff,$*,function,--only $(FUNCTION_CHECKS_$*))
+
+ci-early-rsd_tile: ci-flow
+	@mkdir -p $(BUILD)/ci
+	@$(call signoff,rsd_tile,early,--early $(BUILD)/rsd_tile/3_1_global_place.odb)
+
+# The top's synthesis reads the tile's timing views, which need the placed tile.
+ci-early-rsd_top: ci-flow
+	@$(MAKE) --no-print-directory views-rsd_tile
+	@$(MAKE) --no-print-directory synth-rsd_top
+	@mkdir -p $(BUILD)/ci
+	@$(call signoff,rsd_top,early,--early $(BUILD)/rsd_top/1_synth.v)
+
+ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-rsd_top
+	@echo "ci: every check passed"
 
 clean-%:
 	rm -rf $(BUILD)/$*

@@ -168,3 +168,230 @@ additions apply. ``scan_en`` is held at 1 there and has no delay.
 The tile's timing views are written without input drivers, since
 ``write_timing_model`` would add the clock driver's delay to every arc. The
 top then brings its own drivers.
+
+Top floorplan
+=============
+
+The top ``rsd_top`` holds the eight tiles in two rows of four, with the spine
+between the rows. The floorplan follows the data. Codewords arrive and
+records leave on the north and south edges, straight over the tile of their
+channel. Each tile's history request and mark cross its spine edge to the
+history unit of its channel, which sits with its SRAM in the spine right
+under the tile's pins. The fabric ring enters on the west edge, crosses the
+spine in two registered stages and leaves on the east edge. The AXI4-Lite
+port, the clocks, the resets and the test pins are on the west edge too.
+
+Tile c serves channel c. Channels 0 to 3 form the north row from west to
+east, and channels 4 to 7 the south row, each under the tile of its column.
+The south tiles are mirrored (MX), so that every tile's outer edge faces the
+block's edge and its spine edge faces the spine.
+
+Outline
+-------
+
+The outline is built from the tile's own LEF and not from the cell area,
+since the tiles fill most of it. The sizes are derived as follows, and the
+floorplan script prints the same steps on every run:
+
+- Four tiles stand in a row, with a channel between neighbours and a strip of
+  2.16 um (eight rows) on every side of the block.
+- The channel is the widest below 12 um that makes the tile pitch a whole
+  number of M5 strap pitches (4.32 um). The top's M5 straps then stand at
+  the same place over every tile, in the gaps that the tile leaves between
+  its pins for its own straps.
+- width = 2 x strip + 4 x tile width + 3 x channel
+- spine = width / 2.5 - 2 x (strip + tile height), rounded to whole row
+  pairs (0.54 um)
+- height = 2 x (strip + tile height) + spine
+
+The die and the core are 0.27 um apart (one row), which keeps cells from
+under the pins and keeps the supply grid off the block's edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - tile, from its LEF
+     - 122.094 x 63.180 um
+   * - SRAM ``fakeram7_64x256``
+     - 33.250 x 46.800 um
+   * - tile pitch
+     - 133.920 um (31 M5 strap pitches)
+   * - channel between tiles
+     - 11.826 um
+   * - width
+     - 2 x 2.16 + 4 x 122.094 + 3 x 11.826 = 528.174 um
+   * - spine
+     - 528.174 / 2.5 - 2 x (2.16 + 63.18) = 80.59 um, 80.46 um in row pairs
+   * - die
+     - 528.174 x 211.140 um (2.50:1)
+   * - macros
+     - 74,160 um2, 67% of the core
+   * - standard cells after placement, with taps, ties and port buffers
+     - 8,425 um2, 23% of the core outside the macros
+
+The values follow the tile's LEF at the time of writing, and the script
+derives them again whenever the tile changes. The spine is set by the
+outline's ratio rather than by the cell area, and it is deeper than the cells
+need. The room is kept for the ring's 577 wires and for the SRAMs' buses.
+
+Edge strips
+-----------
+
+The strips along the north and south edges lie between the block's edge and
+the tiles' outer edges. They hold one buffer for every port, since sign-off
+wants a buffer at each port, and a tile pin must not stand alone on a port.
+Each codeword and record port is placed straight over the tile pin that it
+feeds, at the same x, so that the port, its buffer and the tile pin line up
+across the strip. ``buffer_ports`` inserts the buffers in the floorplan, and
+global placement puts them in the strip between the two pins.
+
+Spine
+-----
+
+The spine has one column under each north tile. Column c holds channel c's
+SRAM at its west end, placed MY, and channel c+4's SRAM at its east end,
+placed R0. Both sit on the spine's centre line with their pin edges facing
+each other. The two history units are placed between them, under the spine
+pins of tile c and tile c+4, which share one x range because the south tile
+is a mirror. Each unit's SRAM bus then runs straight from the facing pin edge
+into the unit, and neither unit reaches past an SRAM to its tile.
+
+The ring's stages are fenced in the spine's gaps between two columns, where
+the channels are. Stage 1 lies between columns 0 and 1, a quarter of the
+block's width from the west edge. Stage 2 lies between columns 2 and 3, a
+quarter from the east edge. Each fence spans the whole spine height and holds
+the stage's 577 flops and its clock gate at about a quarter of its rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - place
+   * - spine
+     - y = 65.34 to 145.80 um, centre line 105.57 um
+   * - SRAMs
+     - y = 82.08 to 128.88 um, flush with their column's west or east edge
+   * - ring stage 1 fence
+     - x = 124.254 to 136.080 um (25% of the width)
+   * - ring stage 2 fence
+     - x = 392.094 to 403.920 um (75% of the width)
+
+The ring crosses the SRAMs on M6, since the SRAMs block M1 to M4. Every M6
+strap pair over an SRAM is kept as a band that signals may not enter on M5
+and M6, 0.128 um wider than the pair on each side, so that the via stacks
+from M7 down to the SRAM's M4 rails keep their room. The bands are routing
+blockages that leave supply nets free.
+
+The AXI4-Lite slave is not fenced. Its 122 pins on the west edge draw it to
+the west end, above the first SRAM. The registers ``u_regs`` settle between
+the AXI slave and the history units, at about x = 200 um.
+
+Pins
+----
+
+North and south pins are on M5, west and east pins on M4. Every pin is 0.24
+um deep.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - placement
+   * - north
+     - ``cw0_*`` to ``cw3_*``, ``rec0_*`` to ``rec3_*`` (1736)
+     - each at the x of the tile pin that it feeds
+   * - south
+     - ``cw4_*`` to ``cw7_*``, ``rec4_*`` to ``rec7_*`` (1736)
+     - each at the x of the tile pin that it feeds
+   * - west
+     - from north to south: scan chains 0 to 15, ``s_axi_*``, ``axi_clk``,
+       ``axi_rst_n``, chains 32 to 39, ``ring_in_data[575:288]``,
+       ``ring_in_valid``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
+       ``ring_in_data[287:0]``, chains 16 to 31 (785)
+     - evenly over the spine's height, 0.102 um apart
+   * - east
+     - ``ring_out_*`` (577)
+     - each level with its ``ring_in_*`` bit
+
+The north tiles' scan chains sit at the north end of the west edge and the
+south tiles' at its south end, nearest the tiles' spine pins.
+
+Power grid and taps
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical pairs, in the gaps of the tiles' pins
+     - 0.12
+     - 4.32
+   * - M6
+     - horizontal pairs, one in the middle of each edge strip
+     - 0.288
+     - 8.706
+   * - M7
+     - vertical pairs over the whole block
+     - 0.288
+     - 10.8
+   * - M8
+     - horizontal pairs
+     - 1.6
+     - 21.6
+   * - M9
+     - vertical pairs, the block's supply pins
+     - 1.6
+     - 21.6
+
+The M6 pitch is the distance between the two strips' centres divided into
+whole spans (24 spans of 8.706 um), so that each strip gets one pair for its
+rows. The M7 straps cross the tiles and join their M6 supply pins. The M5
+straps cross the SRAMs and join their M4 rails. The M6 to M7 cuts are 0.078
+um apart and the M8 to M9 cuts 0.114 um, since closer cuts break the kit's
+via rules. Signals are routed on M2 to M7, the clock on M4 to M7. The drop
+on this grid has not been analysed yet.
+
+Tap cells (``TAPCELL_ASAP7_75t_L``) are placed in a checkerboard with a
+distance of 25 um and at both ends of every row, also in the short rows
+beside the tiles and SRAMs. Rows keep 1.08 um from the sides of every macro,
+which gives the SRAMs' pin edges room.
+
+Placed timing
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage, mode, corner
+     - WNS (ps)
+     - TNS (ps)
+   * - global placement, func, SS
+     - -201.4
+     - -39,564
+   * - placement and repair, func, SS
+     - -110.8
+     - -9,907
+   * - placement and repair, shift, SS
+     - 0
+     - 0
+
+Every failing path but one starts at ``rst_n``, ``scan_en`` or ``test_mode``.
+Each of them arrives 444.5 ps into the cycle and must cross the block from the
+west edge to the far tiles, the far SRAMs and the registers. We measured about
+0.57 ps per um of buffered wire from these pins at SS, and the slack at the
+tiles' ``rst_n`` and ``scan_en`` pins falls from +116 ps at the nearest tile
+to -111 ps at tiles 3 and 7, about 500 um away, and crosses zero at about
+310 um. The 200 ps that the tile's budget allows for this distribution is
+therefore not enough for tiles 2, 3, 6 and 7. The only other failing path is
+the history update stage (``use_buffer`` to the write buffer, -2 ps).

@@ -190,7 +190,7 @@ nothing.
      - ``ID``
      - RO
      - 0x5253_4401
-     - block identifier
+     - block identifier. A write is answered OKAY and changes nothing.
    * - 0x00004
      - ``THRESHOLD``
      - RW
@@ -247,7 +247,11 @@ runs below full rate. DDR5 refresh gives one in every real stream.
 - A write replaces the complete field. The other fields of the word are
   unchanged, and no leak, increment or mark commit is applied.
 - A write of the mark field with a device of 20 or more is stored as
-  written. The tile treats such a mark as no mark.
+  written. The tile treats such a mark as no mark, and its valid bit still
+  blocks commits until software clears it.
+- An access reaches its history unit within 48 ``clk`` cycles of its last
+  handshake, and its response is returned within 64 cycles of the slot in
+  which its pseudo-line runs.
 - An access that finds no gap within 8192 ``clk`` cycles of reaching the
   history unit is cancelled before it changes anything and answered SLVERR,
   so that other registers stay reachable and software can retry.

@@ -193,9 +193,10 @@ Each line of rank r updates word r once, in line order:
 1. Every counter is reduced by ``LEAK``, saturating at 0.
 2. With a hit on device d, counter d is raised by ``INCREMENT``,
    saturating at 4095.
-3. If ``THRESHOLD`` is nonzero, the mark is not valid and some counter is
-   at or above ``THRESHOLD``, the lowest such device is committed as the
-   mark.
+3. If ``THRESHOLD`` is nonzero, the mark's valid bit is clear and some
+   counter is at or above ``THRESHOLD``, the lowest such device is committed
+   as the mark. A stored mark with its valid bit set blocks commits even
+   when its device is 20 or more, which only software can write.
 
 The line's record uses the mark as it was before the line's own update. A
 counter left above the threshold while a mark is set therefore commits on

@@ -386,7 +386,7 @@ package rsd_model_pkg;
       int raised = int'(counter_of(next, device)) + int'(settings.increment);
       next[12*device +: 12] = (raised > 4095) ? 12'd4095 : 12'(raised);
     end
-    if (settings.threshold != 0 && !mark_usable(next[245], next[244:240]))
+    if (settings.threshold != 0 && !next[245])
       for (int d = DEVICES - 1; d >= 0; d--)
         if (counter_of(next, d) >= settings.threshold) begin
           next[245] = 1'b1;
