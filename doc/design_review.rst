@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
-the plan added rows S1 to S5, and writing the specification added rows W1
-and W2. The plan and the specification carry every fix. The last column
+the plan added rows S1 to S5, and writing the specification and the first runs
+added rows W1 to W3. The plan and the specification carry every fix. The last column
 names the test or run that shows it. Bench runs are named by their
 ``+test=`` argument.
 
@@ -172,6 +172,18 @@ names the test or run that shows it. Bench runs are named by their
        pseudo-line is placed only with no line request in the cycles
        before, at and after its own.
      - bench ``hist_access`` (2-, 3- and 4-cycle spacing)
+
+   * - W3
+     - Under the correction rules a trial is accepted only for the mark or
+       with no further symbol, and the second needs the device that scores
+       0, which always ranks first. The trial of any other ranked candidate
+       can never be accepted, so its logic cannot change a record.
+     - low
+     - None in the plan, which keeps ranked trials. ``CANDIDATES`` is set to
+       its minimum of 2, whose second slot serves the mark whenever one is
+       valid.
+     - signoff ``mutants`` (survivors in that logic are listed in the run
+       records)
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

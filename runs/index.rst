@@ -1,0 +1,48 @@
+Runs
+====
+
+One row per run that decided something. Timing is at SS (0.63 V, 100 C)
+with 5% OCV and 27 ps of setup uncertainty, placement parasitics and ideal
+clocks unless the record says otherwise. Hold is the worst hold slack at SS
+before clock tree synthesis. Overflow and DRC are not applicable before
+routing. Area is the synthesized cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `tile-c3-place <tile-trial-netlist.rst>`_
+     - rsd_tile, CANDIDATES = 3
+     - placement
+     - -40.4 before repair, 0 after
+     - 0 after
+     - not recorded
+     - n/a
+     - n/a
+     - 4606.8
+   * - `tile-c2-place <tile-trial-netlist.rst>`_
+     - rsd_tile, CANDIDATES = 2
+     - placement
+     - 0 (worst slack +42.8)
+     - 0
+     - -7.9
+     - n/a
+     - n/a
+     - 3754.6
+   * - `bench-first <bench-build.rst>`_
+     - rsd_top RTL
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
