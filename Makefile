@@ -155,10 +155,11 @@ ci-flow: $(BUILD)/rsd_tile/reports/constraints.txt $(BUILD)/rsd_tile/reports/che
 
 # signoff's verdict is its exit code: PARTIAL passes, FAIL stops make.
 SIGNOFF_CORES ?= 3
+SIGNOFF_CORES_rsd_top ?= 5
 # Mutants are drawn at the top, whose RTL holds the tile's; the tile's own draw is left to make signoff.
 FUNCTION_CHECKS_rsd_top ?= lock,design,bench,mutants
 FUNCTION_CHECKS_rsd_tile ?= lock,design,bench
-signoff = signoff run signoff/$(1).toml -j $(SIGNOFF_CORES) --out $(BUILD)/ci/$(1).$(2) $(3) \
+signoff = signoff run signoff/$(1).toml -j $(or $(SIGNOFF_CORES_$(1)),$(SIGNOFF_CORES)) --out $(BUILD)/ci/$(1).$(2) $(3) \
   > $(BUILD)/ci/$(1).$(2).log 2>&1; status=$$?; grep -v "^  *note" $(BUILD)/ci/$(1).$(2).log; exit $$status
 
 ci-function-%: FORCE

@@ -21,6 +21,11 @@ set_load 10 [get_ports ring_*]
 # scan_en and test_mode are left free in this mode, so that the flow also times and repairs
 # the shift paths.
 
+# TILE CONSTANTS
+# Entry 0 of each codeword's corrections is always the even symbol of its device, so the
+# tile drives bit 0 of that position as a constant 0 and its timing view has no arc there.
+set_case_analysis 0 [get_pins {u_tile*/rec_fix_pos[0] u_tile*/rec_fix_pos[18]}]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]

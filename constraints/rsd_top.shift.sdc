@@ -22,6 +22,11 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
 set_load 4 [get_ports *]
 set_load 10 [get_ports ring_*]
 
+# TILE CONSTANTS
+# Entry 0 of each codeword's corrections is always the even symbol of its device, so the
+# tile drives bit 0 of that position as a constant 0 and its timing view has no arc there.
+set_case_analysis 0 [get_pins {u_tile*/rec_fix_pos[0] u_tile*/rec_fix_pos[18]}]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
