@@ -508,6 +508,24 @@ module rsd_top_tb;
       queue_idle(channel, gap);
     endfunction
 
+    // Framing faults of one drop each, from and back to a channel with no open line
+    function void queue_drops(int channel, int count);
+      for (int i = 0; i < count; i++) begin
+        bit [5:0] rank = 6'($urandom);
+        case ($urandom_range(0, 2))
+          0: queue_slot(channel, 1'b1, 1'b0, rank, codeword());
+          1: begin
+            queue_slot(channel, 1'b1, 1'b1, rank, codeword());
+            queue_idle(channel, 1);
+          end
+          default: begin
+            queue_slot(channel, 1'b1, 1'b1, rank, codeword());
+            queue_slot(channel, 1'b1, 1'b0, rank + 6'd1, codeword());
+          end
+        endcase
+      end
+    endfunction
+
     function void queue_beat(bit [575:0] data);
       ring_slot_t slot;
       slot.valid = 1'b1;
@@ -1040,6 +1058,7 @@ module rsd_top_tb;
     bit [31:0] data;
     bit [3:0]  strobe;
     int        order;      // 0 address and data together, 1 address first, 2 data first
+    int        lag;        // axi_clk cycles between the two halves, negative for random
   } request_t;
 
   typedef struct {
@@ -1059,7 +1078,7 @@ module rsd_top_tb;
 
   class register_requests;
     function int submit(bit write, bit [16:0] address, bit [31:0] data, bit [3:0] strobe, int order,
-                                       bit serial);
+                        bit serial, int lag = -1);
       request_t request;
       outcome_t outcome;
       request.id = next_request;
@@ -1069,6 +1088,7 @@ module rsd_top_tb;
       request.data = data;
       request.strobe = strobe;
       request.order = order;
+      request.lag = lag;
       outcome.done = 1'b0;
       outcome.completed = 1'b0;
       outcome.response = 2'b11;
@@ -1137,7 +1157,7 @@ module rsd_top_tb;
   task automatic run_write(request_t request);
     bit address_done = 1'b0;
     bit data_done = 1'b0;
-    int lag = (request.order == 0) ? 0 : $urandom_range(0, 3);  // cycles between the two halves
+    int lag = (request.order == 0) ? 0 : (request.lag >= 0) ? request.lag : $urandom_range(0, 3);
     int delay = response_delay;
     s_axi_awaddr = request.address;
     s_axi_awprot = 3'($urandom);
@@ -1569,6 +1589,44 @@ module rsd_top_tb;
       settle();
       rank += 16;
     end
+    counter_spread(5);
+  endtask
+
+  // Hits on one device of a rank while the other counters hold many values, every counter read back, then
+  // marks committed from those counters. The rank is one that the rounds above leave untouched.
+  task automatic counter_spread(int rank);
+    int highest = 0;
+
+    registers.configure(12'h000, 12'h0B7, 12'h005);
+    settle();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int i = 0; i < 60; i++)
+        source.queue_line(c, rank, (i % 2 == 0) ? KIND_SYMBOL : KIND_DEVICE, $urandom_range(0, DEVICES - 1),
+                          $urandom_range(0, 2));
+    settle();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int f = 0; f < DEVICES; f++) begin
+        registers.hist_check(c, rank, f);
+        if (counter_of(model.history[c][rank], f) > highest)
+          highest = counter_of(model.history[c][rank], f);
+      end
+    settle();
+
+    registers.configure((highest + 12'h080 > 12'hFFF) ? 12'hFFF : highest + 12'h080, 12'h0B7, 12'h005);
+    settle();
+    source.set_mix(0, 35, 35, 20, 10);
+    for (int c = 0; c < CHANNELS; c++) begin
+      weak_device[c][rank] = (5 * c + 3) % DEVICES;
+      source.stream(c, 48, 0, 2, rank, rank);
+    end
+    wait_streams();
+    settle();
+    for (int c = 0; c < CHANNELS; c++) begin
+      expect_true(mark_valid_of(model.history[c][rank]), $sformatf("channel %0d committed no mark from the spread", c));
+      for (int f = 0; f < FIELDS; f++)
+        registers.hist_check(c, rank, f);
+    end
+    settle();
   endtask
 
   // A HIST access issued while the channel runs lines closer than four cycles. The gap of four cycles comes
@@ -1808,6 +1866,7 @@ module rsd_top_tb;
   endtask
 
   task automatic test_malformed();
+    int cleared_at [CHANNELS];
     idle_noise = 1'b1;
     for (int c = 0; c < CHANNELS; c++) begin
       // open line followed by nothing
@@ -1875,6 +1934,49 @@ module rsd_top_tb;
     registers.check(drop_address(6));
     settle();
     expect_true(drop_low[6] > 0, "drops after the clear were counted");
+
+    // exact counts above 64 on every channel, read twice, with the last drop on either clk phase
+    for (int c = 0; c < CHANNELS; c++) begin
+      registers.write(drop_address(c), 32'($urandom));
+      registers.check(drop_address(c));
+    end
+    settle();
+    foreach (cleared_at[c])
+      cleared_at[c] = int'(model.drops[c]);
+    for (int batch = 0; batch < 3; batch++) begin
+      wait_axi_edge();
+      for (int c = 0; c < CHANNELS; c++)
+        source.queue_drops(c, (batch == 0) ? 66 + 3 * c : 1 + (c + batch) % 4);
+      settle();
+      for (int c = 0; c < CHANNELS; c++) begin
+        registers.check(drop_address(c));
+        registers.check(drop_address(c));
+      end
+      settle();
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      expect_true(drop_low[c] > 64 && drop_low[c] == drop_high[c] && drop_low[c] == int'(model.drops[c]) - cleared_at[c],
+                  $sformatf("channel %0d: exact drop count above 64", c));
+
+    // writes refused by their strobe leave the count
+    for (int c = 0; c < CHANNELS; c++) begin
+      void'(registers.submit(1'b1, drop_address(c), 32'h0, (c % 2 == 0) ? 4'h7 : 4'hE, 1 + c % 2, 1'b1, c / 2));
+      registers.check(drop_address(c));
+    end
+    settle();
+
+    // a clear, then drops with no other access before the read
+    for (int c = 0; c < CHANNELS; c++) begin
+      registers.write(drop_address(c), 32'h0);
+      axi_drain();
+      wait_cycles(4 + c % 2);
+      source.queue_drops(c, 3 + c);
+      settle();
+      registers.check(drop_address(c));
+      axi_drain();
+      expect_true(drop_low[c] == 3 + c, $sformatf("channel %0d: drops after a clear", c));
+    end
+    settle();
     idle_noise = 1'b0;
   endtask
 
@@ -1915,6 +2017,8 @@ module rsd_top_tb;
     int        read;
     bit [16:0] unlisted [10] = '{17'h00010, 17'h00014, 17'h0001C, 17'h00040, 17'h00100, 17'h0FFFC,
                                  17'h10054, 17'h1007C, 17'h1FFD4, 17'h08000};
+    bit [3:0]  partial [5] = '{4'h7, 4'hE, 4'h1, 4'h0, 4'hB};
+    bit [16:0] split [6];
 
     // identifier and reset values
     registers.check(17'h00000);
@@ -1974,6 +2078,21 @@ module rsd_top_tb;
     end
     settle();
     response_delay = 0;
+
+    // address and data apart by 0 to 3 cycles in both orders, a full strobe between two partial ones
+    split = '{17'h00004, 17'h00008, 17'h0000C, hist_address(2, 17, 9), hist_address(5, 62, DEVICES), drop_address(4)};
+    for (int order = 1; order <= 2; order++)
+      for (int lag = 0; lag < 4; lag++)
+        foreach (split[i]) begin
+          bit [31:0] value = $urandom;
+          void'(registers.submit(1'b1, split[i], ~value, partial[(lag + i) % 5], order, 1'b1, lag));
+          registers.check(split[i]);
+          void'(registers.submit(1'b1, split[i], value, 4'hF, order, 1'b1, lag));
+          registers.check(split[i]);
+          void'(registers.submit(1'b1, split[i], ~value, partial[(lag + i + 2) % 5], order, 1'b1, lag));
+          registers.check(split[i]);
+        end
+    settle();
 
     // a write and a read waiting together: the write goes first
     for (int round = 0; round < 2; round++) begin
@@ -2187,7 +2306,7 @@ module rsd_top_tb;
       "workload":    watchdog = 6000;
       "classes":     watchdog = 8000;
       "history":     watchdog = 14000;
-      "forwarding":  watchdog = 8000;
+      "forwarding":  watchdog = 12000;
       "hist_access": watchdog = 16000;
       "reset_core":  watchdog = 8000;
       "reset_axi":   watchdog = 8000;
