@@ -194,7 +194,7 @@ since the tiles fill most of it. The sizes are derived as follows, and the
 floorplan script prints the same steps on every run:
 
 - Four tiles stand in a row, with a channel between neighbours and a strip of
-  2.16 um (eight rows) on every side of the block.
+  2.16 um on every side of the block, which is the die margin and seven rows.
 - The channel is the widest below 12 um that makes the tile pitch a whole
   number of M5 strap pitches (4.32 um). The top's M5 straps then stand at
   the same place over every tile, in the gaps that the tile leaves between
@@ -226,10 +226,12 @@ under the pins and keeps the supply grid off the block's edge.
      - 528.174 / 2.5 - 2 x (2.16 + 63.18) = 80.59 um, 80.46 um in row pairs
    * - die
      - 528.174 x 211.140 um (2.50:1)
+   * - synthesized cells, without the macros
+     - 51,497 (6,786 um2, 7,177 scan flops, 18 clock gates)
    * - macros
      - 74,160 um2, 67% of the core
    * - standard cells after placement, with taps, ties and port buffers
-     - 8,425 um2, 23% of the core outside the macros
+     - 8,445 um2, 23% of the core outside the macros
 
 The values follow the tile's LEF at the time of writing, and the script
 derives them again whenever the tile changes. The spine is set by the
@@ -377,21 +379,37 @@ Placed timing
      - WNS (ps)
      - TNS (ps)
    * - global placement, func, SS
-     - -201.4
-     - -39,564
+     - -231.4
+     - -37,973
    * - placement and repair, func, SS
-     - -110.8
-     - -9,907
+     - -130.7
+     - -13,400
    * - placement and repair, shift, SS
      - 0
      - 0
 
-Every failing path but one starts at ``rst_n``, ``scan_en`` or ``test_mode``.
-Each of them arrives 444.5 ps into the cycle and must cross the block from the
-west edge to the far tiles, the far SRAMs and the registers. We measured about
-0.57 ps per um of buffered wire from these pins at SS, and the slack at the
-tiles' ``rst_n`` and ``scan_en`` pins falls from +116 ps at the nearest tile
-to -111 ps at tiles 3 and 7, about 500 um away, and crosses zero at about
-310 um. The 200 ps that the tile's budget allows for this distribution is
-therefore not enough for tiles 2, 3, 6 and 7. The only other failing path is
-the history update stage (``use_buffer`` to the write buffer, -2 ps).
+In shift mode OpenSTA passes no clock through a clock gate whose test enable
+is held at 1. The 2,544 register inputs behind the gates and the ring outputs
+that they drive are therefore not timed there.
+
+Most failing paths start at ``rst_n``, ``scan_en`` or ``test_mode``. Each of
+them arrives 444.5 ps into the cycle and must cross the block from the west
+edge to the far tiles, the far SRAMs, the far history units and the
+registers. We measured about 0.6 ps per um of buffered wire from these pins
+at SS. The slack at the tiles' ``scan_en`` pins falls from +121 ps at tile 0,
+110 um from the pin, to -131 ps at tile 7, 500 um away, and crosses zero at
+about 310 um. The 200 ps that the tile's budget allows for this distribution
+is therefore not enough beyond the first column. ``rst_n`` also reaches 180
+registers of ``u_regs`` through 13 levels of their request logic (-68 ps),
+and ``test_mode`` reaches the far SRAMs' chip enables (-53 ps at channel 7's).
+
+The other failing paths are the history update stage, from ``use_ram`` and
+``use_buffer`` through the leak and the counter update to the write buffer.
+They miss by up to 31 ps in unit 2, 20 ps in unit 0, 13 ps in unit 4 and 8 ps
+in units 5 and 7. Their depth is about 21 gates, and their slack moves by some
+30 ps from one placement to the next.
+
+With ``rst_n``, ``scan_en`` and ``test_mode`` on the north edge over the
+channel between tiles 1 and 2, and every other setting the same, the flow
+placed the top with every path met (worst +15 ps at SS after repair). The
+farthest tile pin is then about 350 um from these pins.

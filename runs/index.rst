@@ -46,3 +46,12 @@ routing. Area is the synthesized cell area.
      - n/a
      - n/a
      - n/a
+   * - `top-place <top-trial-netlist.rst>`_
+     - rsd_top
+     - placement
+     - -130.7
+     - -13,400
+     - not recorded
+     - n/a
+     - n/a
+     - 6,786 (own cells)

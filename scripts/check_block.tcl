@@ -35,6 +35,8 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set cell_area [expr {$cell_area + double([$box getDX]) * [$box getDY]}]
   # Centres, because global placement may leave a cell over the edge until legalization.
+  # Cells not yet placed, as in a floorplan, have no position to judge.
+  if {![$inst isPlaced]} continue
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {

@@ -104,16 +104,16 @@ result srams [expr {[dict size $srams] == 8 && [llength $faults] == 0}] \
 # each with all its cells inside.
 set faults {}
 set positions {}
-foreach {stage target} {1 0.25 2 0.75} {
-  set region [$block findRegion ring_stage$stage]
-  if {$region eq "NULL"} { lappend faults "no fence ring_stage$stage"; continue }
+foreach {ring target} {1 0.25 2 0.75} {
+  set region [$block findRegion ring_stage$ring]
+  if {$region eq "NULL"} { lappend faults "no fence ring_stage$ring"; continue }
   set fence [lindex [$region getBoundaries] 0]
   set share [expr {(([$fence xMin] + [$fence xMax]) / 2.0 - [$die xMin]) / [$die dx]}]
-  lappend positions [format "stage %d at %.0f%%" $stage [expr {100 * $share}]]
-  if {abs($share - $target) > 0.05} { lappend faults [format "stage %d at %.0f%% of the width" $stage [expr {100 * $share}]] }
+  lappend positions [format "stage %d at %.0f%%" $ring [expr {100 * $share}]]
+  if {abs($share - $target) > 0.05} { lappend faults [format "stage %d at %.0f%% of the width" $ring [expr {100 * $share}]] }
   set members 0
   foreach inst [$block getInsts] {
-    if {![string match "u_ring_stage$stage.*" [$inst getName]]} continue
+    if {![string match "u_ring_stage$ring.*" [$inst getName]]} continue
     incr members
     set group [$inst getGroup]
     if {$group eq "NULL" || [$group getRegion] ne $region} { lappend faults "[$inst getName] not in the fence" }
@@ -125,7 +125,7 @@ foreach {stage target} {1 0.25 2 0.75} {
       }
     }
   }
-  if {$members == 0} { lappend faults "no cells of ring stage $stage" }
+  if {$members == 0} { lappend faults "no cells of ring stage $ring" }
 }
 result ring_fences [expr {[llength $faults] == 0}] "[join $positions {, }] of the width[faults $faults]"
 

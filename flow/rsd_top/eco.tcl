@@ -4,10 +4,9 @@
 # out: a dont_touch flop stops the tree builder.
 set spare_masters {NAND2x1 NOR2x1 AOI22x1 OAI22x1 INVx2 BUFx4}
 
-set block [ord::get_db_block]
+set design [ord::get_db_block]
 set columns {}
-set sram_low ""
-foreach inst [$block getInsts] {
+foreach inst [$design getInsts] {
   set box [$inst getBBox]
   if {[regexp {^u_tile[0-3]$} [$inst getName]]} {
     lappend columns [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin]]
@@ -25,13 +24,13 @@ set spares {}
 foreach column $columns {
   lassign $column x spine_high
   foreach y [list [expr {($sram_high + $spine_high) / 2}] [expr {($spine_low + $sram_low) / 2}]] {
-    set low [odb::dbNet_create $block spare_${group}_low]
-    set tie_cell [odb::dbInst_create $block $tie spare_${group}_tie]
+    set low [odb::dbNet_create $design spare_${group}_low]
+    set tie_cell [odb::dbInst_create $design $tie spare_${group}_tie]
     [$tie_cell findITerm [lindex $kit_tie_low 1]] connect $low
     $tie_cell setLocation $x $y
     $tie_cell setPlacementStatus PLACED
     foreach name $spare_masters {
-      set cell [odb::dbInst_create $block [[ord::get_db] findMaster ${name}_ASAP7_75t_L] spare_${group}_$name]
+      set cell [odb::dbInst_create $design [[ord::get_db] findMaster ${name}_ASAP7_75t_L] spare_${group}_$name]
       foreach iterm [$cell getITerms] {
         if {[$iterm isInputSignal]} { $iterm connect $low }
       }

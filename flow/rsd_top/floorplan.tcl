@@ -1,8 +1,9 @@
 # MACROS BY QUERY
+set design [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set tiles [dict create]
 set srams [dict create]
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$design getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "rsd_tile" && [regexp {^u_tile(\d+)$} [$inst getName] -> channel]} {
     dict set tiles $channel $inst
@@ -26,7 +27,6 @@ set sram_height [microns [$sram_master getHeight]]
 # channel is the widest within its limit that keeps the tile pitch a whole number of M5
 # strap pitches, so that the top's straps stand at the same place over every tile.
 set row_height 0.27
-set site_width 0.054
 set strip $floorplan(strip)
 set strap_pitch $floorplan(strap_pitch)
 set tile_pitch [expr {$strap_pitch * floor(($tile_width + $floorplan(channel_limit)) / $strap_pitch)}]
@@ -85,22 +85,21 @@ puts [format "floorplan: spine %.3f to %.3f um, SRAMs %.3f to %.3f um, centre li
 # RING FENCES
 # Each ring stage is fenced in the spine's gap between two columns' SRAMs: stage 1 between
 # columns 0 and 1, stage 2 between columns 2 and 3, a quarter of the width from either edge.
-set block [ord::get_db_block]
-foreach {stage west} {1 0 2 2} {
+foreach {ring west} {1 0 2 2} {
   set x_min [expr {[[[dict get $tiles $west] getBBox] xMax]}]
   set x_max [expr {[[[dict get $tiles [expr {$west + 1}]] getBBox] xMin]}]
-  set region [odb::dbRegion_create $block ring_stage$stage]
+  set region [odb::dbRegion_create $design ring_stage$ring]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region $x_min [expr {round($spine_bottom * $dbu)}] $x_max [expr {round($spine_top * $dbu)}]
-  set group [odb::dbGroup_create $region ring_stage$stage]
+  set group [odb::dbGroup_create $region ring_stage$ring]
   set members 0
-  foreach inst [$block getInsts] {
-    if {[string match "u_ring_stage$stage.*" [$inst getName]]} {
+  foreach inst [$design getInsts] {
+    if {[string match "u_ring_stage$ring.*" [$inst getName]]} {
       $group addInst $inst
       incr members
     }
   }
-  puts [format "floorplan: ring stage %d fenced at %.3f to %.3f um (%.0f%% of the width), %d cells" $stage \
+  puts [format "floorplan: ring stage %d fenced at %.3f to %.3f um (%.0f%% of the width), %d cells" $ring \
     [microns $x_min] [microns $x_max] [expr {100 * [microns [expr {($x_min + $x_max) / 2}]] / $die_width}] $members]
 }
 
@@ -196,7 +195,7 @@ dict for {channel inst} $srams {
     if {$low < [$box yMin] || $high > [$box yMax]} continue
     incr bands
     foreach layer {M5 M6} {
-      set obstruction [odb::dbObstruction_create $block $tech_layer($layer) [$box xMin] \
+      set obstruction [odb::dbObstruction_create $design $tech_layer($layer) [$box xMin] \
         [expr {$low - $band_margin}] [$box xMax] [expr {$high + $band_margin}]]
       $obstruction setExceptPGNetsObstruction
     }
@@ -268,8 +267,11 @@ puts [format "floorplan: %d west pins and %d east pins, %.3f um apart over the s
 # Every port gets a buffer of its own. Placement puts those of the codewords and records in the
 # strip between their pins and the tile.
 buffer_ports -buffer_cell [lindex $kit_buffer 0]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
+
+# buffer_ports leaves each buffer on its pin, partly outside the core. It is moved just inside,
+# where global placement takes it from.
+set core [$design getCoreArea]
+foreach bterm [$design getBTerms] {
   if {[$bterm getNet] eq "NULL"} continue
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]

@@ -71,6 +71,19 @@ regexp {(\d+) objects} [tee -q -s result.string select -count t:SDFH*] -> flops
 regexp {(\d+) objects} [tee -q -s result.string select -count t:ICG*] -> gates
 set file [open $build/reports/synth_cells.txt w]
 puts $file [format "synth: %s cells, %.1f um2, %d scan flops, %d clock gates" $cells $area $flops $gates]
+# Macros count among the cells but have no area in the kit's Liberty.
+if {[info exists macros(lib,SS)]} {
+  set instances 0
+  foreach lib $macros(lib,SS) {
+    set handle [open $lib]
+    foreach {match name} [regexp -all -inline {\ycell\s*\(\s*"?(\w+)"?\s*\)} [read $handle]] {
+      regexp {(\d+) objects} [tee -q -s result.string select -count t:$name] -> count
+      incr instances $count
+    }
+    close $handle
+  }
+  puts $file "synth: [expr {$cells - $instances}] cells of the block's own and $instances macros"
+}
 close $file
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v.tmp
 file rename -force $build/1_synth.v.tmp $build/1_synth.v

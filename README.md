@@ -21,18 +21,24 @@ known miss stands in `signoff/pending`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, SS 0.63 V 100 C, tile placed | 889 ps | see runs | [runs](runs/index.rst) |
-| core clock, SS, top placed | 889 ps | see runs | [runs](runs/index.rst) |
+| core clock at SS 0.63 V 100 C, tile placed | 889 ps | met, worst slack +42.8 ps (placement parasitics) | [tile-c2-place](runs/tile-trial-netlist.rst) |
+| core clock at SS, top placed | 889 ps | WNS -130.7 ps, on reset and scan enable wires | [top-place](runs/top-trial-netlist.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
-| tile cells | about 28,000 | 26,515 (CANDIDATES = 2) | tile synthesis |
-| top cells of its own | about 16,000 | see runs | top synthesis |
-| tile utilization, aspect | 52%, about 2:1 | 52% at floorplan, 1.97:1 | tile floorplan |
-| outline | about 2.5:1 | 2.50:1 | top floorplan |
-| channels between tiles | at most 12 um | 11.8 um | top floorplan |
-| SLVT share | at most 28% | 0% after placement | tile placement |
-| static IR drop | 0.5% tile, 2.5% top | not yet analysed | |
+| tile cells | about 28,000 | 26,515 (CANDIDATES = 2) | [tile-c2-place](runs/tile-trial-netlist.rst) |
+| top cells of its own | about 16,000 | 51,497 (48,983 without buffers and ties) | [top-place](runs/top-trial-netlist.rst) |
+| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 53.0% placed, 1.97:1 | [tile-c2-place](runs/tile-trial-netlist.rst) |
+| outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-place](runs/top-trial-netlist.rst) |
+| channels between tiles | at most 12 um | 11.83 um | [top-place](runs/top-trial-netlist.rst) |
+| SLVT share | at most 28% | 0% of the tile's placed cells | [tile-c2-place](runs/tile-trial-netlist.rst) |
+| static IR drop | 0.5% tile, 2.5% top | not analysed yet | |
+| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 at the top | [bench-first](runs/bench-build.rst) |
+
+Figures of the bench come from `signoff run signoff/rsd_top.toml --only
+design,bench,mutants,coverage`. Placed timing includes 5% OCV and 27 ps of
+setup uncertainty with ideal clocks. Routing, clock trees and the sign-off
+run are not done, so no figure here is a sign-off figure.
 
 ## Using the repository
 
