@@ -2,7 +2,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE ci help rsd_tile rsd_top
+.PHONY: FORCE ci help rsd_tile rsd_top signoff
 
 THREADS ?= 8
 BUILD ?= build
@@ -179,6 +179,14 @@ ci-early-rsd_top: ci-flow
 
 ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-rsd_top
 	@echo "ci: every check passed"
+
+# SIGN-OFF
+# Every level is rebuilt and judged, the tile first. The flow ends at placement for now,
+# so the checks that need a routed database stand in signoff/pending.
+signoff: rsd_tile
+	@$(MAKE) --no-print-directory rsd_top
+	signoff run signoff/rsd_tile.toml -j $(THREADS)
+	signoff run signoff/rsd_top.toml -j $(THREADS)
 
 clean-%:
 	rm -rf $(BUILD)/$*

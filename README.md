@@ -53,7 +53,7 @@ the project's sign-off. The project does not contain or wrap any check that
 | `make ci` | the test command: `signoff` lock, design, bench and mutants, synthesis, floorplan and global placement of the tile with its stop checks, `signoff --early` on both levels, and the floorplan checks |
 | `make rsd_tile` | tile from RTL to placement, timing reports and timing views |
 | `make rsd_top` | top from RTL to placement (needs the tile's views) |
-| `make signoff` | every level rebuilt and judged by `signoff` |
+| `make signoff` | every level rebuilt and judged by `signoff`; the flow ends at placement for now |
 
 `build/` holds every result and is never committed. Make it a link to a cache
 folder on a large disk before the first run.
