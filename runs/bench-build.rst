@@ -51,3 +51,35 @@ either for the mark or with no further symbol, and the second needs a
 device that scores 0, which always ranks first. The trial of any other
 ranked candidate can therefore never be accepted, so its logic cannot be
 seen at the ports. The design review lists this as W3.
+
+After the bench's new tests (run ``bench-survivors``, ``--only
+lock,design,bench,mutants`` at 4 cores), the top's draw caught 29 of 30 over
+all modules and 20 of 20 in control logic, and coverage by the ten runs was
+100% of lines and 100% of branches. The one survivor is mutant 16 above.
+
+The tile's own draw (``signoff run signoff/rsd_tile.toml --only
+lock,design,bench,mutants``, the top's bench with ``dut.u_tile0``) passed its
+bars with four survivors, all in ranking and scoring logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - place
+     - reading
+   * - 0
+     - slot 1's device bit, the table of s0
+     - slot 1 without a mark, as mutant 16 above (W3)
+   * - 4
+     - one comparison flag of the rank network
+     - changes the order among nonzero scores, which only slot 1 sees (W3)
+   * - 19
+     - bit 2 of device 18's score
+     - should show when device 18 fails whole on channel 0 and scores 4
+       instead of 0; the random runs do not reach that case on channel 0. A
+       directed failure of every device on every channel is the next test.
+   * - 27
+     - one product term of a trial decoder's denominator
+     - not yet analysed
+
+The bench-only clean-clone CI run (``make -j3 ci``) took about 21 minutes.
