@@ -82,4 +82,5 @@ bars with four survivors, all in ranking and scoring logic:
      - one product term of a trial decoder's denominator
      - not yet analysed
 
-The bench-only clean-clone CI run (``make -j3 ci``) took about 21 minutes.
+A CI run (``make -j3 ci``) on a clean clone with an empty HOME passed in about
+21 minutes.
