@@ -16,7 +16,8 @@ export TMPDIR ?= /tmp
 export TERM ?= xterm
 
 help:
-	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK views-BLOCK picture-BLOCK BLOCK ci"
+	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK route-BLOCK final-BLOCK"
+	@echo "     gds-BLOCK views-BLOCK picture-BLOCK BLOCK ci signoff"
 	@echo "BLOCK: rsd_tile, rsd_top; THREADS=$(THREADS) BUILD=$(BUILD)"
 
 # STAMPS
@@ -80,35 +81,91 @@ $(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/stamps/global_place
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/3_1_global_place.odb FORCE
 	$(call stamp,$< flow/scripts/place.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
-	  $(STAGE_TOOLS); $(SETTINGS) $* place; $(SETTINGS) $* layers)
+	  $(STAGE_TOOLS); $(SETTINGS) $* scan; $(SETTINGS) $* place; $(SETTINGS) $* layers)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	@$(call openroad,3_place,place)
 
-# TIMING REPORTS
-# One session for each mode and corner, as sign-off reads them.
-$(BUILD)/%/stamps/timing_3_place: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/scripts/timing.tcl flow/scripts/paths.py constraints/$*.func.sdc \
-	  constraints/$*.shift.sdc $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* layers)
+# CLOCK TREE
+$(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
+	$(call stamp,$< flow/scripts/cts.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS); $(SETTINGS) $* cts; $(SETTINGS) $* layers)
 
-$(BUILD)/%/reports/3_place.timing: $(BUILD)/%/stamps/timing_3_place
-	@for mode in func shift; do $(call openroad,3_place.$$mode.SS,timing,STAGE=3_place MODE=$$mode CORNER=SS); done
-	@grep -h "^3_place" $(BUILD)/$*/logs/3_place.*.SS.log > $@
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
+	@$(call openroad,4_cts,cts)
+
+# ROUTING
+$(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
+	$(call stamp,$< flow/scripts/route.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS); $(SETTINGS) $* route; $(SETTINGS) $* layers)
+
+$(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
+	@$(call openroad,5_route,route)
+
+# FILL, NETLIST AND PARASITICS
+# The session also writes 6_final.def, 6_final.v and 6_final.CORNER.spef.
+$(BUILD)/%/stamps/final: $(BUILD)/%/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/final.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS); $(SETTINGS) $* final; $(SETTINGS) $* layers)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final
+	@$(call openroad,6_final,final)
+
+# GDS
+$(BUILD)/%/stamps/gds: $(BUILD)/%/6_final.odb FORCE
+	$(call stamp,$< $(BUILD)/$*/6_final.def flow/scripts/gds.tcl flow/scripts/stream.py $(FLOW_LIB) $(MACRO_FILES), \
+	  klayout -v)
+
+$(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds
+	@$(call openroad,6_final.gds,gds)
+
+# TIMING REPORTS
+# One session for each mode and corner, as sign-off reads them. In func mode scan_en and
+# test_mode are held at 0.
+TIMING_CORNERS_3_place := SS
+TIMING_CORNERS_4_cts := SS FF
+TIMING_CORNERS_6_final := SS FF
+
+define timing_rules
+$$(BUILD)/%/stamps/timing_$(1): $$(BUILD)/%/$(1).odb FORCE
+	$$(call stamp,$$< $$(wildcard $$(BUILD)/$$*/$(1).*.spef) flow/scripts/timing.tcl flow/scripts/paths.py \
+	  constraints/$$*.func.sdc constraints/$$*.shift.sdc $$(FLOW_LIB) $$(MACRO_FILES),$$(STAGE_TOOLS); $$(SETTINGS) $$* layers)
+
+$$(BUILD)/%/reports/$(1).timing: $$(BUILD)/%/stamps/timing_$(1)
+	@for corner in $(TIMING_CORNERS_$(1)); do for mode in func shift; do \
+	  $$(call openroad,$(1).$$$$mode.$$$$corner,timing,STAGE=$(1) MODE=$$$$mode CORNER=$$$$corner); done; done
+	@grep -h "^$(1)" $$(BUILD)/$$*/logs/$(1).*.*.log > $$@
+endef
+$(eval $(call timing_rules,3_place))
+$(eval $(call timing_rules,4_cts))
+$(eval $(call timing_rules,6_final))
 
 # TIMING VIEWS
 # Each Liberty comes from a session with its corner alone: with several loaded, every view
-# gets the slow corner's clock-to-output.
-VIEW_STAGE ?= 3_place
+# gets the slow corner's clock-to-output. The top's hand-off views also hold its layout,
+# netlist, parasitics and SDC.
+VIEW_STAGE ?= 6_final
+HANDOFF_BLOCKS := rsd_top
 
 $(BUILD)/%/stamps/views: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
-	$(call stamp,$< flow/scripts/views.tcl constraints/$*.func.sdc $(FLOW_LIB), \
-	  $(STAGE_TOOLS); echo $(VIEW_STAGE); $(SETTINGS) $* layers)
+	$(call stamp,$< $(wildcard $(BUILD)/$*/$(VIEW_STAGE).*.spef) flow/scripts/views.tcl constraints/$*.func.sdc \
+	  $(FLOW_LIB),$(STAGE_TOOLS); echo $(VIEW_STAGE); $(SETTINGS) $* layers)
 
 $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	@for corner in $(CORNERS); do $(call openroad,views.$$corner,views,STAGE=$(VIEW_STAGE) CORNER=$$corner); done
+	@if [ -n "$(filter $*,$(HANDOFF_BLOCKS))" ]; then \
+	  cp $(BUILD)/$*/6_final.gds $(BUILD)/$*/views/$*.gds; \
+	  cp $(BUILD)/$*/6_final.v $(BUILD)/$*/views/$*.v; \
+	  for corner in $(CORNERS); do cp $(BUILD)/$*/6_final.$$corner.spef $(BUILD)/$*/views/$*.$$corner.spef; done; \
+	  cp constraints/$*.func.sdc constraints/$*.shift.sdc $(BUILD)/$*/views/; \
+	  echo "views: $* hand-off views in $(BUILD)/$*/views"; \
+	fi
 	@touch $@
 
-# LAYOUT PICTURE
+$(foreach block,$(HANDOFF_BLOCKS),$(eval $(BUILD)/$(block)/views/done: $(BUILD)/$(block)/6_final.gds))
+
+# LAYOUT PICTURES
+# Placement by kind of cell, and the routed layout from the GDS.
 $(BUILD)/%/stamps/picture: $(BUILD)/%/3_place.odb FORCE
 	$(call stamp,$< flow/scripts/picture.tcl flow/scripts/picture.py,klayout -v)
 
@@ -116,6 +173,14 @@ $(BUILD)/%/reports/3_place.png: $(BUILD)/%/stamps/picture
 	@BLOCK=$* BUILD_DIR=$(BUILD)/$* STAGE=3_place openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@grep "^picture" $(BUILD)/$*/logs/picture.log
+
+$(BUILD)/%/stamps/picture_6_final: $(BUILD)/%/6_final.gds FORCE
+	$(call stamp,$< flow/scripts/routed_picture.py,klayout -v)
+
+$(BUILD)/%/reports/6_final.png: $(BUILD)/%/stamps/picture_6_final
+	@klayout -b -r flow/scripts/routed_picture.py -rd gds=$(BUILD)/$*/6_final.gds -rd png=$@ \
+	  > $(BUILD)/$*/logs/picture_6_final.log 2>&1 || { tail -5 $(BUILD)/$*/logs/picture_6_final.log; exit 1; }
+	@grep "^picture" $(BUILD)/$*/logs/picture_6_final.log
 
 # OWN CHECKS
 # $(call check_rules,STAGE) holds a stage's database to the floorplan and scan targets.
@@ -132,6 +197,7 @@ endef
 $(eval $(call check_rules,2_floorplan))
 $(eval $(call check_rules,3_1_global_place))
 $(eval $(call check_rules,3_place))
+$(eval $(call check_rules,4_cts))
 
 # TARGETS
 synth-%: $(BUILD)/%/1_synth.v ;
@@ -139,15 +205,22 @@ floorplan-%: $(BUILD)/%/2_floorplan.odb ;
 global_place-%: $(BUILD)/%/3_1_global_place.odb ;
 place-%: $(BUILD)/%/3_place.odb $(BUILD)/%/reports/3_place.timing $(BUILD)/%/reports/check.3_place.txt
 	@cat $(BUILD)/$*/reports/3_place.timing
+cts-%: $(BUILD)/%/4_cts.odb $(BUILD)/%/reports/4_cts.timing $(BUILD)/%/reports/check.4_cts.txt
+	@cat $(BUILD)/$*/reports/4_cts.timing
+route-%: $(BUILD)/%/5_route.odb ;
+final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.timing
+	@cat $(BUILD)/$*/reports/6_final.timing
+gds-%: $(BUILD)/%/6_final.gds ;
 views-%: $(BUILD)/%/views/done ;
-picture-%: $(BUILD)/%/reports/3_place.png ;
-slvt-%: $(BUILD)/%/3_place.odb
+picture-%: $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_final.png ;
+slvt-%: $(BUILD)/%/6_final.odb
 	@python3 scripts/vt_share.py $<
 
-rsd_tile: $(BUILD)/rsd_tile/reports/constraints.txt place-rsd_tile views-rsd_tile slvt-rsd_tile
+rsd_tile: $(BUILD)/rsd_tile/reports/constraints.txt place-rsd_tile cts-rsd_tile final-rsd_tile gds-rsd_tile \
+  views-rsd_tile slvt-rsd_tile
 
 # The top reads the tile's views as they are: make views-rsd_tile first.
-rsd_top: place-rsd_top picture-rsd_top
+rsd_top: place-rsd_top cts-rsd_top final-rsd_top gds-rsd_top views-rsd_top picture-rsd_top
 
 # CONTINUOUS INTEGRATION
 # Synthesis, floorplan and global placement of the tile, with every check that stops a stage.
@@ -157,7 +230,7 @@ ci-flow: $(BUILD)/rsd_tile/reports/constraints.txt $(BUILD)/rsd_tile/reports/che
 SIGNOFF_CORES ?= 3
 SIGNOFF_CORES_rsd_top ?= 5
 # Mutants are drawn at the top, whose RTL holds the tile's; the tile's own draw is left to make signoff.
-FUNCTION_CHECKS_rsd_top ?= lock,design,bench,mutants
+FUNCTION_CHECKS_rsd_top ?= lock,design,bench,mutants,coverage
 FUNCTION_CHECKS_rsd_tile ?= lock,design,bench
 signoff = signoff run signoff/$(1).toml -j $(or $(SIGNOFF_CORES_$(1)),$(SIGNOFF_CORES)) --out $(BUILD)/ci/$(1).$(2) $(3) \
   > $(BUILD)/ci/$(1).$(2).log 2>&1; status=$$?; grep -v "^  *note" $(BUILD)/ci/$(1).$(2).log; exit $$status
@@ -170,9 +243,10 @@ ci-early-rsd_tile: ci-flow
 	@mkdir -p $(BUILD)/ci
 	@$(call signoff,rsd_tile,early,--early $(BUILD)/rsd_tile/3_1_global_place.odb)
 
-# The top's synthesis reads the tile's timing views, which need the placed tile.
+# The top's synthesis reads the tile's timing views. CI stops before the tree, so they come
+# from the placed tile there.
 ci-early-rsd_top: ci-flow
-	@$(MAKE) --no-print-directory views-rsd_tile
+	@$(MAKE) --no-print-directory views-rsd_tile VIEW_STAGE=3_place
 	@$(MAKE) --no-print-directory synth-rsd_top
 	@mkdir -p $(BUILD)/ci
 	@$(call signoff,rsd_top,early,--early $(BUILD)/rsd_top/1_synth.v)
@@ -181,8 +255,7 @@ ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-
 	@echo "ci: every check passed"
 
 # SIGN-OFF
-# Every level is rebuilt and judged, the tile first. The flow ends at placement for now,
-# so the checks that need a routed database stand in signoff/pending.
+# Every level is rebuilt to its GDS and judged, the tile first.
 signoff: rsd_tile
 	@$(MAKE) --no-print-directory rsd_top
 	signoff run signoff/rsd_tile.toml -j $(THREADS)
@@ -190,3 +263,6 @@ signoff: rsd_tile
 
 clean-%:
 	rm -rf $(BUILD)/$*
+
+# OWN CHECKS OF THE FINAL DESIGN
+include scripts/checks.mk

@@ -15,8 +15,8 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
-set_load 4 [get_ports *]
-set_load 10 [get_ports ring_*]
+set_load 4 [all_outputs]
+set_load 10 [get_ports ring_out_*]
 
 # scan_en and test_mode are left free in this mode, so that the flow also times and repairs
 # the shift paths.

@@ -19,8 +19,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
-set_load 4 [get_ports *]
-set_load 10 [get_ports ring_*]
+set_load 4 [all_outputs]
+set_load 10 [get_ports ring_out_*]
 
 # TILE CONSTANTS
 # Entry 0 of each codeword's corrections is always the even symbol of its device, so the

@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first runs
-added rows W1 to W3. The plan and the specification carry every fix. The last column
+added rows W1 to W5. The plan and the specification carry every fix. The last column
 names the test or run that shows it. Bench runs are named by their
 ``+test=`` argument.
 
@@ -184,6 +184,33 @@ names the test or run that shows it. Bench runs are named by their
        valid.
      - signoff ``mutants`` (survivors in that logic are listed in the run
        records)
+   * - W4
+     - The plan puts reset synchronizers at the west end of the spine but has
+       the valid flops at every port take the sampled reset within one
+       cycle. Built that way, ``rst_n`` runs from its west-edge pin straight
+       to the valid flops of every tile and history unit, up to 500 um away,
+       and through 13 levels of request logic in ``u_regs``, with 444.5 ps of
+       the cycle left after the pin's budget.
+     - serious
+     - One plain register at the west end samples ``rst_n``, and every unit
+       takes its output, so the core acts on ``rst_n`` one cycle later. It is
+       not a synchronizer chain (R2). The interface counts the reset rules
+       from the pin.
+     - run ``top-place`` before the fix (placed WNS -130.7 ps at SS, with
+       ``rst_n`` paths at -96.1 ps to tile 7 and -67.8 ps into ``u_regs``),
+       bench ``reset_core``
+   * - W5
+     - Accesses cross from the slave to the core on a request toggle and
+       back on a response toggle. Neither has a reset value, since each must
+       survive the other domain's reset, so a simulation that starts every
+       flop at X keeps both, and the AXI ready signals, unknown after both
+       resets.
+     - moderate
+     - The slave raises a request flag for one ``axi_clk`` cycle. The core
+       holds the access in a flag that only ``rst_n`` clears, and the slave
+       reads that flag directly. Every control flop of the path takes a
+       defined value while the resets are low.
+     - four-state reset simulation, bench ``reset_axi`` and ``reset_core``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

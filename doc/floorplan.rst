@@ -125,11 +125,10 @@ the tile's registers, which the top's clock tree aligns with its own.
   margin. We allow 45 ps.
 - A spine-edge pin is registered in the tile and in the spine, so each side
   gets half the period.
-- ``rst_n``, ``scan_en`` and the scan chains come from the top's own ports,
-  whose budget is half the period, and are carried across the top to all
-  eight tiles. We allow 200 ps for that distribution, which is about 400 um
-  of buffered wire at SS. This is to be checked once the top's floorplan
-  places these ports.
+- ``rst_n`` reaches the tiles from the top's reset register at the west end,
+  so the top has a whole cycle for it less the tile's half. ``scan_en`` and
+  the scan chains come from the top's own ports, whose budget is half the
+  period, and matter only in shift mode at 5 ns.
 - Every minimum delay is 0. The top's minimum budget is 0, and its buffers
   and wires only add to it.
 
@@ -413,3 +412,10 @@ With ``rst_n``, ``scan_en`` and ``test_mode`` on the north edge over the
 channel between tiles 1 and 2, and every other setting the same, the flow
 placed the top with every path met (worst +15 ps at SS after repair). The
 farthest tile pin is then about 350 um from these pins.
+
+We kept the pins on the west edge. ``rst_n`` now goes through one register
+at the west end before it fans out (specification, Resets), and the flow
+holds ``scan_en`` and ``test_mode`` at 0 in func mode for setup, as sign-off
+does. The next placement met every path at SS with a worst slack of
++17.1 ps, and the history update stage ended at +17.7 ps (run
+``top-reset-place``).

@@ -15,6 +15,10 @@ Clocks and resets
   top's clock tree is not built yet, so no insertion delay is quoted here.
 - ``rst_n`` and ``axi_rst_n`` must be asserted and released on edges of their
   own clocks by the chip's reset controller. Each may be asserted alone.
+- The core registers ``rst_n`` once before using it, so it acts one ``clk``
+  cycle after the pin (interface note, Resets).
+- At power-up both resets must be low together for at least two ``clk``
+  cycles. Only then is every control output of the block defined.
 - Every input other than codewords, ring and AXI4-Lite has a budget of half
   its clock's period, counted from the mean clock arrival at the block's
   registers.

@@ -78,7 +78,7 @@ channel may send a new line every two cycles. Line-level framing rules:
 - Every dropped line or lone second codeword adds one to the channel's drop
   counter (register ``DROP<c>``). A second codeword of another rank ends the
   open line and is counted with it, once.
-- Codewords on the port while ``rst_n`` is low are ignored and not counted.
+- Codewords that the core reset ignores are not counted (see Resets).
 
 Correction records out (c = 0 to 7)
 -----------------------------------
@@ -280,24 +280,36 @@ When requests meet on one resource, the outcome is as follows.
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are synchronous and may be asserted alone.
+``rst_n`` and ``axi_rst_n`` are synchronous and may be asserted alone. The
+block registers ``rst_n`` once where it enters and every part of the core
+acts on that copy, so the core follows ``rst_n`` exactly one cycle late. In
+the rules below ``rst_n`` is low in cycles n to m and high in cycles n-1 and
+m+1.
 
 Core reset (``rst_n`` low):
 
-- No codeword or ring beat is accepted in a cycle with ``rst_n`` low. Lines
-  and beats in flight are dropped, and none is counted.
-- A record or ring beat that was registered before the first rising edge
-  that samples ``rst_n`` low still leaves in that cycle. From the next cycle
-  no record or beat leaves until lines or beats accepted after release come
-  out.
-- The first cycle with ``rst_n`` high accepts a codeword or a ring beat.
+- Records and ring beats that are on the outputs up to cycle n+1 leave as
+  usual. From cycle n+2 no record or beat leaves until lines and beats
+  accepted after the reset come out.
+- Codewords and ring beats on the inputs in cycles n+1 to m+1 are ignored.
+  Lines and beats still in flight at the end of cycle n+1 are dropped, and
+  none is counted.
+- Cycle m+2, the second with ``rst_n`` high, is the first that accepts a
+  codeword or a ring beat.
 - The history of every rank of every channel reads as zero after the reset,
   and ``THRESHOLD``, ``INCREMENT``, ``LEAK`` and ``DROP<c>`` return to their
   reset values.
-- An AXI access to a core register (every register but ``ID``) made while
-  ``rst_n`` is low, or waiting in the core when ``rst_n`` falls, is answered
-  SLVERR. Whether a write answered so had an effect is of no consequence,
-  because the reset clears everything that it could have changed.
+- If ``rst_n`` is low in cycle k, the core answers SLVERR at the end of
+  cycle k+1 to every access to a core register (every register but ``ID``)
+  that the slave handed to it by the start of cycle k+1 and that it has not
+  answered yet. Whether a write answered so had an effect is of no
+  consequence, because the reset clears everything that it could have
+  changed.
+
+The slave hands an access to the core at the first ``axi_clk`` edge after
+its handshake (after both handshakes for a write) at which no other access
+is open, and puts the core's answer on the bus at the first ``axi_clk``
+edge after the core gives it.
 
 AXI reset (``axi_rst_n`` low):
 
@@ -307,6 +319,10 @@ AXI reset (``axi_rst_n`` low):
 - An access that was already handed to the core completes there, so a write
   takes effect, and its response is discarded. After ``axi_rst_n`` rises,
   the ready signals stay low until that access has completed.
+
+When the two resets are low together for at least two ``clk`` cycles, as
+at power-up, every valid and ready output is defined once both have risen,
+whatever state the flops started in.
 
 Tile ports
 ----------
@@ -321,10 +337,16 @@ channel's codeword and record ports without the channel number, and these.
      - width
      - direction
      - description
-   * - ``clk``, ``rst_n``, ``scan_en``
+   * - ``clk``, ``scan_en``
      - 1
      - in
      - as at the top
+   * - ``rst_n``
+     - 1
+     - in
+     - the top's registered copy of its ``rst_n``. The tile acts on this
+       pin without delay: it ignores codewords in a cycle in which the pin
+       is low and clears its valid flops at the edge that samples it low.
    * - ``scan_in``, ``scan_out``
      - 4
      - in, out

@@ -267,10 +267,12 @@ Fabric ring
 The 576-bit ring crosses the spine west to east in exactly two cycles.
 Stage 1 registers ``ring_in_*`` about a quarter of the block's width from
 the west edge, and stage 2, a quarter from the east edge, drives
-``ring_out_*`` directly. Data flops load only on a valid beat, through a
-clock gate. Valid flops are clocked every cycle and reset, since a valid
-flop behind its own gate would never clear and would repeat the last beat.
-The same rule holds for every gated register bank in the design.
+``ring_out_*`` directly. Stage 2 holds the beat's complement, because the
+scan flop has only a QN output, so no inverter sits on either side of it.
+Data flops load only on a valid beat, through a clock gate. Valid flops are
+clocked every cycle and reset, since a valid flop behind its own gate would
+never clear and would repeat the last beat. The same rule holds for every
+gated register bank in the design.
 
 Configuration and AXI4-Lite
 ---------------------------
@@ -283,19 +285,41 @@ and responses come back through a ``clk`` holding register to the
 ``axi_clk`` output register, which leaves that hop a full 889 ps. The
 configuration reaches the history units through one more register stage.
 
+The slave hands an access over with a request flag that is high for one
+``axi_clk`` cycle. The core holds the access in a flag of its own from the
+next ``clk`` edge until it answers, and the slave reads that flag directly
+at its edges, which the synchronous clocks allow. Only the core reset clears
+the held flag, so an access handed over before an AXI reset completes in the
+core while the slave keeps its ready signals low. Every control flop on this
+path takes a defined value while the resets are low, so both domains are
+defined after them.
+
 Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are synchronous inputs, asserted and released
 on edges of their own clocks. Every flop uses a synchronous reset, since
-ASAP7's scan flops have no asynchronous one. Every valid flop of a pipeline
-takes ``rst_n`` as sampled, so a line in flight is dropped at the first edge
-that samples it low. Other state, such as the history valid vectors, the
-write buffer flags and the configuration, takes a registered copy of
-``rst_n``, which releases before the first accepted line reaches it. A
-synchronizer is not used, because it would make the first accepting cycle
-uncertain by one and a valid-only port has no ready to cover that. The
-outcome of each reset alone is in the interface note.
+ASAP7's scan flops have no asynchronous one.
+
+``rst_n`` passes through one register on ``clk``, next to its pin at
+the west end of the spine, and this sampled reset is the only reset of the
+core. It drives the tiles' ``rst_n`` pins, the history units, the ring
+stages and the registers. The pin arrives 444.5 ps into the cycle, which is
+too late to reach tiles and history units up to 500 um away, while the
+register leaves the whole next cycle for that. The core therefore acts on
+``rst_n`` exactly one cycle after the pin. The register is a plain flop and
+not a synchronizer chain, because a chain would make the first accepting
+cycle uncertain by one and a valid-only port has no ready to cover that.
+
+Inside each unit every valid flop of a pipeline takes the sampled reset
+directly, so a line in flight is dropped at the first edge that samples it
+low. Other state, such as the history valid vectors, the write buffer flags
+and the configuration, takes a further registered copy, which releases
+before the first accepted line reaches it.
+
+``axi_rst_n`` reaches only the AXI4-Lite slave beside its pin and is used
+as it arrives. The outcome of each reset alone, counted in cycles of the
+pins, is in the interface note.
 
 Test
 ----

@@ -25,12 +25,12 @@ module rsd_axi_slave (
   output logic [1:0]  s_axi_rresp,
 
   // core
-  output logic        request_toggle,
+  output logic        request_valid,       // one axi_clk cycle per access handed over
   output logic        request_write,
   output logic [16:2] request_address,
   output logic [11:0] request_data,
   output logic        request_strobe_full,
-  input  logic        response_toggle,
+  input  logic        request_held,        // clk domain: the core holds an access
   input  logic        response_error,
   input  logic [31:0] response_data
 );
@@ -41,7 +41,6 @@ module rsd_axi_slave (
   logic        write_data_full;
   logic        read_address_full;
   logic        awaiting;
-  logic        outstanding;
   logic        idle;
   logic        write_waiting;
   logic        issue_write;
@@ -57,16 +56,17 @@ module rsd_axi_slave (
   logic        next_outstanding;
 
   // HANDSHAKE
-  // The core owns the request registers while the toggles differ. The core
-  // side may end that between two axi_clk edges, so the state seen here is
-  // at most one edge late and only ever too cautious.
-  assign outstanding = request_toggle != response_toggle;
-  assign idle = ~outstanding & ~awaiting & ~s_axi_bvalid & ~s_axi_rvalid;
+  // The core takes request_valid at the next clk edge and holds the access
+  // until it answers, so from the following axi_clk edge request_held alone
+  // says whether it is open. Only the core's reset clears request_held, so
+  // an access handed over before an AXI reset finishes in the core while
+  // the ready signals stay low.
+  assign idle = ~request_held & ~awaiting & ~s_axi_bvalid & ~s_axi_rvalid;
   assign write_waiting = write_address_full & write_data_full;
   assign issue_write = axi_rst_n & idle & write_waiting;
   assign issue_read = axi_rst_n & idle & ~write_waiting & read_address_full;
   assign issue = issue_write | issue_read;
-  assign response_arrived = awaiting & ~outstanding;
+  assign response_arrived = awaiting & ~request_held;
 
   assign take_write_address = s_axi_awvalid & s_axi_awready;
   assign take_write_data = s_axi_wvalid & s_axi_wready;
@@ -75,7 +75,7 @@ module rsd_axi_slave (
   assign next_write_address_full = (write_address_full | take_write_address) & ~issue_write;
   assign next_write_data_full = (write_data_full | take_write_data) & ~issue_write;
   assign next_read_address_full = (read_address_full | take_read_address) & ~issue_read;
-  assign next_outstanding = outstanding | issue;
+  assign next_outstanding = request_held | issue;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
@@ -92,7 +92,7 @@ module rsd_axi_slave (
       write_address_full <= next_write_address_full;
       write_data_full    <= next_write_data_full;
       read_address_full  <= next_read_address_full;
-      awaiting           <= issue | (awaiting & outstanding);
+      awaiting           <= issue | (awaiting & request_held);
       s_axi_awready      <= ~next_write_address_full & ~next_outstanding;
       s_axi_wready       <= ~next_write_data_full & ~next_outstanding;
       s_axi_arready      <= ~next_read_address_full & ~next_outstanding;
@@ -116,9 +116,12 @@ module rsd_axi_slave (
       read_address <= s_axi_araddr[16:2];
     end
     if (issue) begin
-      request_toggle <= ~request_toggle;
-      request_write  <= issue_write;
+      request_write <= issue_write;
     end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    request_valid <= issue;
   end
 
   assign request_address = request_write ? write_address : read_address;

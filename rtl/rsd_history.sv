@@ -184,6 +184,7 @@ module rsd_history (
   logic [19:0]     selected;
   logic            use_buffer;
   logic            use_ram;
+  logic [11:0]     leak_applied;
   logic [WORD-1:0] read_word;
   logic            read_clk;
 
@@ -205,6 +206,13 @@ module rsd_history (
     use_ram       <= ~buffer_match & rank_valid[read_rank];
   end
 
+  // The leak reaches every counter's borrow prefix, so it is chosen here
+  // and its buffer tree is kept out of the update cycle. A pseudo-line
+  // leaks nothing.
+  always_ff @(posedge clk) begin
+    leak_applied <= read_pseudo ? 12'd0 : leak;
+  end
+
   clock_gate u_read_gate (
     .clk         (clk),
     .enable      (read_valid),
@@ -219,12 +227,36 @@ module rsd_history (
   // UPDATE (t+6)
   // The hit counter and the threshold tests work on the counter before the
   // leak, against terms folded in the configuration, to keep this cycle short.
+
+  // Saturating leak, returned with its no-borrow flag. The borrows come from
+  // a Sklansky prefix written out here, because the flow maps every adder as
+  // Kogge-Stone, and twenty of those per unit cost several hundred cells more
+  // at the same depth.
+  function automatic logic [12:0] leak_counter(logic [11:0] count, logic [11:0] amount);
+    logic [11:0] borrow_generate;
+    logic [11:0] borrow_propagate;
+    logic [11:0] borrow_in;
+    borrow_generate = ~count & amount;
+    borrow_propagate = ~(count ^ amount);
+    for (int level = 0; level < 4; level++) begin
+      for (int i = 0; i < 12; i++) begin
+        if (i[level]) begin
+          int j;
+          j = ((i >> level) << level) - 1;
+          borrow_generate[i] = borrow_generate[i] | (borrow_propagate[i] & borrow_generate[j]);
+          borrow_propagate[i] = borrow_propagate[i] & borrow_propagate[j];
+        end
+      end
+    end
+    borrow_in = {borrow_generate[10:0], 1'b0};
+    return {~borrow_generate[11], borrow_generate[11] ? 12'd0 : count ^ amount ^ borrow_in};
+  endfunction
+
   logic [WORD-1:0]          word;
   logic                     old_mark_valid;
   logic [4:0]               old_mark_device;
   logic                     update_line;
   logic                     hit_line;
-  logic [11:0]              leak_applied;
   logic [DEVICES-1:0]       below_selected;
   logic [DEVICES-1:0][11:0] counter;
   logic [DEVICES-1:0][11:0] leaked;
@@ -254,15 +286,13 @@ module rsd_history (
   assign old_mark_device = word[244:240];
   assign update_line = update_valid & ~update_pseudo;
   assign hit_line = update_line & update_flag;
-  assign leak_applied = update_pseudo ? 12'd0 : leak;
 
   // leak and threshold per device
   always_comb begin
     for (int d = 0; d < DEVICES; d++) begin
       below_selected[d] = d[4:0] < update_select;
       counter[d] = word[12*d +: 12];
-      above_leak[d] = counter[d] >= leak_applied;
-      leaked[d] = above_leak[d] ? counter[d] - leak_applied : 12'd0;
+      {above_leak[d], leaked[d]} = leak_counter(counter[d], leak_applied);
       reaches[d] = {1'b0, counter[d]} >= leak_threshold;
     end
   end
@@ -315,7 +345,10 @@ module rsd_history (
   assign load = update_valid & (~update_pseudo | update_flag);
 
   // WRITE BUFFER (t+7)
-  logic buffer_clk;
+  // The scan flop has only a QN output, so the buffer holds the complement
+  // and its QN feeds the SRAM and the forwarding mux with no inverter.
+  logic            buffer_clk;
+  logic [WORD-1:0] buffer_complement;
 
   clock_gate u_buffer_gate (
     .clk         (clk),
@@ -325,9 +358,11 @@ module rsd_history (
   );
 
   always_ff @(posedge buffer_clk) begin
-    buffer_word <= {new_mark_valid, new_mark_device, new_counter};
-    buffer_rank <= update_rank;
+    buffer_complement <= ~{new_mark_valid, new_mark_device, new_counter};
+    buffer_rank       <= update_rank;
   end
+
+  assign buffer_word = ~buffer_complement;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin

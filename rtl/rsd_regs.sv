@@ -4,12 +4,12 @@ module rsd_regs (
   input  logic        rst_n,
 
   // request from the AXI slave
-  input  logic        request_toggle,
+  input  logic        request_valid,
   input  logic        request_write,
   input  logic [16:2] request_address,
   input  logic [11:0] request_data,
   input  logic        request_strobe_full,
-  output logic        response_toggle,
+  output logic        request_held,
   output logic        response_error,
   output logic [31:0] response_data,
 
@@ -76,12 +76,27 @@ module rsd_regs (
   assign access_field = request_address[6:2];
   assign access_data = request_data;
 
+  // REQUEST
+  // request_valid stays high for two clk cycles, so only its first one
+  // brings a new access. The access is open from then until it is answered.
+  logic request_seen;
+  logic request_new;
+  logic request_open;
+
+  always_ff @(posedge clk) begin
+    request_seen <= request_valid;
+  end
+
+  assign request_new = request_valid & ~request_seen;
+  assign request_open = request_new | request_held;
+
   // SEQUENCING
   // A new request starts only once the registered reset copy is high, so a
   // configuration write never meets the clear of that copy.
   logic             configuring;
   logic             accessing;
   logic             begin_request;
+  logic             answer;
   logic             write_config;
   logic             start_history;
   logic             answer_now;
@@ -95,11 +110,12 @@ module rsd_regs (
   logic [7:0][15:0] drop_count;
   logic [31:0]      read_value;
 
-  assign begin_request = (request_toggle != response_toggle) & ~configuring & ~accessing & rst_n & rst_q;
+  assign begin_request = request_open & ~configuring & ~accessing & rst_n & rst_q;
   assign write_config = begin_request & ~refused & request_write & (is_threshold | is_increment | is_leak);
   assign start_history = begin_request & ~refused & is_history;
   assign answer_now = begin_request & ~write_config & ~start_history;
   assign history_done = accessing & (|access_done);
+  assign answer = answer_now | configuring | history_done;
 
   always_comb begin
     history_error = 1'b0;
@@ -131,37 +147,35 @@ module rsd_regs (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      configuring <= 1'b0;
-      accessing   <= 1'b0;
+      configuring  <= 1'b0;
+      accessing    <= 1'b0;
+      request_held <= 1'b0;
     end else begin
-      configuring <= write_config;
-      accessing   <= start_history | (accessing & ~history_done);
+      configuring  <= write_config;
+      accessing    <= start_history | (accessing & ~history_done);
+      request_held <= request_open & ~answer;
     end
   end
 
   // RESPONSE HOLDING REGISTER
-  // Under core reset a waiting request is answered at once: SLVERR unless
-  // it is an ID access. A configuration write is answered one cycle after
-  // the register loads, at the edge where the units load the new terms.
+  // Under core reset an open request is answered at once: SLVERR unless it
+  // is an ID access. A configuration write is answered one cycle after the
+  // register loads, at the edge where the units load the new terms.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      if (request_toggle != response_toggle) begin
-        response_toggle <= request_toggle;
-        response_error  <= ~id_allowed;
-        response_data   <= (id_allowed & ~request_write) ? IDENTIFIER : 32'd0;
+      if (request_open) begin
+        response_error <= ~id_allowed;
+        response_data  <= (id_allowed & ~request_write) ? IDENTIFIER : 32'd0;
       end
     end else if (answer_now) begin
-      response_toggle <= request_toggle;
-      response_error  <= refused;
-      response_data   <= (refused | request_write) ? 32'd0 : read_value;
+      response_error <= refused;
+      response_data  <= (refused | request_write) ? 32'd0 : read_value;
     end else if (configuring) begin
-      response_toggle <= request_toggle;
-      response_error  <= 1'b0;
-      response_data   <= 32'd0;
+      response_error <= 1'b0;
+      response_data  <= 32'd0;
     end else if (history_done) begin
-      response_toggle <= request_toggle;
-      response_error  <= history_error;
-      response_data   <= {20'd0, history_value};
+      response_error <= history_error;
+      response_data  <= {20'd0, history_value};
     end
   end
 

@@ -1,5 +1,7 @@
 // One pipeline stage of the fabric ring.
-module rsd_ring_stage (
+module rsd_ring_stage #(
+  parameter bit INVERTED = 1'b0   // hold the data as its complement
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -9,7 +11,8 @@ module rsd_ring_stage (
   output logic [575:0] out_data
 );
 
-  logic data_clk;
+  logic         data_clk;
+  logic [575:0] stored;
 
   // VALID
   always_ff @(posedge clk) begin
@@ -21,6 +24,9 @@ module rsd_ring_stage (
   end
 
   // DATA
+  // The scan flop has only a QN output. A stage that stores the complement
+  // takes the previous stage's QN and drives its port from its own QN, with
+  // no inverter on either side.
   clock_gate u_data_gate (
     .clk         (clk),
     .enable      (in_valid),
@@ -29,7 +35,9 @@ module rsd_ring_stage (
   );
 
   always_ff @(posedge data_clk) begin
-    out_data <= in_data;
+    stored <= INVERTED ? ~in_data : in_data;
   end
+
+  assign out_data = INVERTED ? ~stored : stored;
 
 endmodule

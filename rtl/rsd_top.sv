@@ -149,6 +149,16 @@ module rsd_top (
   output logic [1:0]   s_axi_rresp
 );
 
+  // CORE RESET
+  // rst_n arrives late in the cycle at the west edge and cannot reach the far
+  // tiles in the rest of it, so it is registered once here and every unit on
+  // clk takes this copy. The core therefore acts on rst_n one cycle late.
+  logic core_rst_n;
+
+  always_ff @(posedge clk) begin
+    core_rst_n <= rst_n;
+  end
+
   // TILE TO SPINE
   logic [7:0]  hist_ahead;
   logic [7:0]  hist_valid;
@@ -178,12 +188,12 @@ module rsd_top (
   logic [95:0] access_read_data;
 
   // AXI TO CORE
-  logic        request_toggle;
+  logic        request_valid;
   logic        request_write;
   logic [16:2] request_address;
   logic [11:0] request_data;
   logic        request_strobe_full;
-  logic        response_toggle;
+  logic        request_held;
   logic        response_error;
   logic [31:0] response_data;
 
@@ -194,7 +204,7 @@ module rsd_top (
   // TILES
   rsd_tile u_tile0 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[3:0]),
     .scan_out      (scan_out[3:0]),
@@ -222,7 +232,7 @@ module rsd_top (
 
   rsd_tile u_tile1 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[7:4]),
     .scan_out      (scan_out[7:4]),
@@ -250,7 +260,7 @@ module rsd_top (
 
   rsd_tile u_tile2 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[11:8]),
     .scan_out      (scan_out[11:8]),
@@ -278,7 +288,7 @@ module rsd_top (
 
   rsd_tile u_tile3 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[15:12]),
     .scan_out      (scan_out[15:12]),
@@ -306,7 +316,7 @@ module rsd_top (
 
   rsd_tile u_tile4 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[19:16]),
     .scan_out      (scan_out[19:16]),
@@ -334,7 +344,7 @@ module rsd_top (
 
   rsd_tile u_tile5 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[23:20]),
     .scan_out      (scan_out[23:20]),
@@ -362,7 +372,7 @@ module rsd_top (
 
   rsd_tile u_tile6 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[27:24]),
     .scan_out      (scan_out[27:24]),
@@ -390,7 +400,7 @@ module rsd_top (
 
   rsd_tile u_tile7 (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .scan_in       (scan_in[31:28]),
     .scan_out      (scan_out[31:28]),
@@ -419,7 +429,7 @@ module rsd_top (
   // HISTORY UNITS
   rsd_history u_history0 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[0]),
@@ -449,7 +459,7 @@ module rsd_top (
 
   rsd_history u_history1 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[1]),
@@ -479,7 +489,7 @@ module rsd_top (
 
   rsd_history u_history2 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[2]),
@@ -509,7 +519,7 @@ module rsd_top (
 
   rsd_history u_history3 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[3]),
@@ -539,7 +549,7 @@ module rsd_top (
 
   rsd_history u_history4 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[4]),
@@ -569,7 +579,7 @@ module rsd_top (
 
   rsd_history u_history5 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[5]),
@@ -599,7 +609,7 @@ module rsd_top (
 
   rsd_history u_history6 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[6]),
@@ -629,7 +639,7 @@ module rsd_top (
 
   rsd_history u_history7 (
     .clk                      (clk),
-    .rst_n                    (rst_n),
+    .rst_n                    (core_rst_n),
     .scan_en                  (scan_en),
     .test_mode                (test_mode),
     .hist_ahead               (hist_ahead[7]),
@@ -680,25 +690,25 @@ module rsd_top (
     .s_axi_rready        (s_axi_rready),
     .s_axi_rdata         (s_axi_rdata),
     .s_axi_rresp         (s_axi_rresp),
-    .request_toggle      (request_toggle),
+    .request_valid       (request_valid),
     .request_write       (request_write),
     .request_address     (request_address),
     .request_data        (request_data),
     .request_strobe_full (request_strobe_full),
-    .response_toggle     (response_toggle),
+    .request_held        (request_held),
     .response_error      (response_error),
     .response_data       (response_data)
   );
 
   rsd_regs u_regs (
     .clk                      (clk),
-    .rst_n                    (rst_n),
-    .request_toggle           (request_toggle),
+    .rst_n                    (core_rst_n),
+    .request_valid            (request_valid),
     .request_write            (request_write),
     .request_address          (request_address),
     .request_data             (request_data),
     .request_strobe_full      (request_strobe_full),
-    .response_toggle          (response_toggle),
+    .request_held             (request_held),
     .response_error           (response_error),
     .response_data            (response_data),
     .drop_pulse               (drop_pulse),
@@ -723,7 +733,7 @@ module rsd_top (
   // FABRIC RING
   rsd_ring_stage u_ring_stage1 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (ring_in_valid),
     .in_data   (ring_in_data),
@@ -731,9 +741,9 @@ module rsd_top (
     .out_data  (ring_middle_data)
   );
 
-  rsd_ring_stage u_ring_stage2 (
+  rsd_ring_stage #(.INVERTED(1'b1)) u_ring_stage2 (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (core_rst_n),
     .scan_en   (scan_en),
     .in_valid  (ring_middle_valid),
     .in_data   (ring_middle_data),

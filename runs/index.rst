@@ -55,3 +55,21 @@ routing. Area is the synthesized cell area.
      - n/a
      - n/a
      - 6,786 (own cells)
+   * - `top-reset-place <top-reset-register.rst>`_
+     - rsd_top
+     - placement
+     - 0 (worst slack +17.1)
+     - 0
+     - +8.6
+     - n/a
+     - n/a
+     - 6,458 (own cells)
+   * - `tile-route-1 <tile-route.rst>`_
+     - rsd_tile
+     - GDS, sign-off
+     - 0 (worst slack +2.6 at sign-off)
+     - 0
+     - +12.3 at FF
+     - 0
+     - 0 router, 0 judged by the deck
+     - 4,081 (placed cells)

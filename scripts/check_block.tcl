@@ -133,8 +133,56 @@ foreach inst [$block getInsts] {
 result macro_orientation [expr {[llength $faults] == 0}] "$count macros, none turned[faults $faults]"
 
 # SCAN
-lassign [scan_share] scan flops
-result scan_flops [expr {$flops > 0 && $scan == $flops}] "$scan of $flops flip-flops are scan flops"
+lassign [scan_share] scan_count flops
+result scan_flops [expr {$flops > 0 && $scan_count == $flops}] "$scan_count of $flops flip-flops are scan flops"
+
+# Each chain is traced from its scan_in port through SI pins to its scan_out port, and every
+# scan flop must lie on a chain. The target is about 1,000 flops a chain, so up to 5% more passes.
+if {$stage ne "2_floorplan" && $stage ne "3_1_global_place"} {
+  set chain_limit 1050
+  set faults {}
+  set lengths {}
+  set on_chain 0
+  foreach entry $scan(chains) {
+    lassign $entry clock first count
+    for {set chain $first} {$chain < $first + $count} {incr chain} {
+      set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set length 0
+      set end ""
+      while {$net ne "NULL" && $length <= $flops} {
+        # The next SI pin or port, through any buffers that repair put on the net
+        set next "NULL"
+        set nets [list $net]
+        while {[llength $nets] && $next eq "NULL" && $end eq ""} {
+          set net [lindex $nets 0]
+          set nets [lrange $nets 1 end]
+          foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} { set end [$bterm getName] }
+          }
+          foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+              incr length
+              set next [[$inst findITerm QN] getNet]
+            } elseif {[string match BUF* $master] && [$iterm isInputSignal]} {
+              lappend nets [[$inst findITerm Y] getNet]
+            }
+          }
+        }
+        if {$end ne ""} break
+        set net $next
+      }
+      lappend lengths $length
+      incr on_chain $length
+      if {$end ne "scan_out\[$chain\]"} { lappend faults "chain $chain ends at '$end'" }
+      if {$length > $chain_limit} { lappend faults "chain $chain has $length flops" }
+    }
+  }
+  if {$on_chain != $scan_count} { lappend faults "$on_chain of $scan_count scan flops on chains" }
+  result chains [expr {[llength $faults] == 0}] \
+    "[llength $lengths] chains of [join $lengths {, }] flops, at most $chain_limit[faults $faults]"
+}
 
 # TOP LEVEL
 if {[info exists floorplan(channel_limit)]} { source scripts/check_top.tcl }

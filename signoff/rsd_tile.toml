@@ -8,7 +8,7 @@ gds = "build/rsd_tile/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rsd_tile.func.sdc"]
+sdc = ["constraints/rsd_tile.func.sdc", "constraints/rsd_tile.func.signoff.sdc"]
 
 [[mode]]
 name = "shift"
@@ -68,3 +68,8 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
+
+[[allow]]
+what = "constant_output"
+names = ["rec_fix_pos[0]", "rec_fix_pos[18]"]
+reason = "entry 0 of each codeword's corrections is always the even symbol of its device, so bit 0 of its position is 0 by the record format"

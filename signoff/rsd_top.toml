@@ -1,4 +1,4 @@
-include = "signoff/rsd_top.limits.toml"
+include = ["signoff/rsd_top.limits.toml", "signoff/rsd_top.power.toml"]
 design = "designs/rsd_top.json"
 patience = 4
 
@@ -9,7 +9,7 @@ gds = "build/rsd_top/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rsd_top.func.sdc"]
+sdc = ["constraints/rsd_top.func.sdc", "constraints/rsd_top.func.signoff.sdc"]
 
 [[mode]]
 name = "shift"

@@ -246,7 +246,7 @@ module rsd_top_tb;
     longint    placed_at;
     longint    gap_from;    // last line before the slot
     bit [31:0] value;
-    bit        made_in_reset;
+    bit        made_in_reset;   // rst_n low from the second cycle after the handshake until the answer
     bit        reset_hit;   // rst_n fell while it was in flight
     longint    reset_at;
     bit        discarded;
@@ -276,6 +276,7 @@ module rsd_top_tb;
   bit         checking;
   bit         axi_checking;
   bit         in_core_reset;
+  logic       rst_n_before;     // rst_n of the previous cycle, which the core acts on
   int         axi_reset_cycles;
   expected_t  expected [CHANNELS][$];
   beat_t      ring_expected [$];
@@ -726,7 +727,7 @@ module rsd_top_tb;
     inflight[k].placed_at = 0;
     inflight[k].gap_from = 0;
     inflight[k].value = 32'd0;
-    inflight[k].made_in_reset = in_core_reset || rst_n !== 1'b1;
+    inflight[k].made_in_reset = 1'b0;
     inflight[k].reset_hit = 1'b0;
     inflight[k].reset_at = 0;
     inflight[k].discarded = 1'b0;
@@ -885,7 +886,7 @@ module rsd_top_tb;
     end
   endfunction
 
-  // The first cycle that samples rst_n low: what was registered before it still leaves in this cycle.
+  // The first cycle in which the core acts on rst_n low: what was registered before it still leaves in this cycle.
   function automatic void core_reset_begin();
     for (int c = 0; c < CHANNELS; c++) begin
       while (expected[c].size() != 0 && expected[c][expected[c].size()-1].accepted + RECORD_LATENCY > cycle)
@@ -933,8 +934,23 @@ module rsd_top_tb;
       window_lines[channel]++;
   endfunction
 
+  // The slave hands an access over two cycles after its handshake at the earliest, so rst_n low from the
+  // cycle before that until the answer is sure to reach it. Low for a shorter time, either answer may come.
+  function automatic void follow_resets();
+    for (int k = 0; k < 2; k++)
+      if (inflight[k].busy) begin
+        if (cycle == inflight[k].handshake + 1)
+          inflight[k].made_in_reset = (rst_n !== 1'b1);
+        else if (inflight[k].made_in_reset && rst_n === 1'b1) begin
+          inflight[k].made_in_reset = 1'b0;
+          inflight[k].reset_hit = 1'b1;
+          inflight[k].reset_at = inflight[k].handshake;
+        end
+      end
+  endfunction
+
   function automatic void observe();
-    bit reset_now = (rst_n !== 1'b1);
+    bit reset_now = (rst_n_before !== 1'b1);
 
     if (checking) begin
       for (int c = 0; c < CHANNELS; c++)
@@ -945,6 +961,8 @@ module rsd_top_tb;
     if (reset_now && !in_core_reset)
       core_reset_begin();
     in_core_reset = reset_now;
+    rst_n_before = rst_n;
+    follow_resets();
 
     for (int c = 0; c < CHANNELS; c++) begin
       codeword_t first;
@@ -1181,10 +1199,16 @@ module rsd_top_tb;
       if (address_done && data_done)
         access_start(1'b1, request.address, request.data, request.strobe);
       axi_edge();
-      if (address_done)
+      // A taken half may change on the bus at once, so the slave must keep its own copy.
+      if (address_done) begin
         s_axi_awvalid = 1'b0;
-      if (data_done)
+        s_axi_awaddr = ~request.address;
+      end
+      if (data_done) begin
         s_axi_wvalid = 1'b0;
+        s_axi_wdata = ~request.data;
+        s_axi_wstrb = ~request.strobe;
+      end
       if (address_done != data_done) begin
         if (lag > 0)
           lag--;
@@ -1238,6 +1262,7 @@ module rsd_top_tb;
     end
     axi_edge();
     s_axi_arvalid = 1'b0;
+    s_axi_araddr = ~request.address;
     s_axi_rready = (delay == 0);
     forever begin
       axi_sample();
@@ -1715,8 +1740,9 @@ module rsd_top_tb;
   endtask
 
   task automatic test_reset_core();
-    int request;
-    int other;
+    int        request;
+    int        other;
+    bit [16:0] late_reads [2] = '{17'h00008, 17'h00010};
 
     registers.configure(12'h0C0, 12'h080, 12'h002);
     registers.hist_write(0, 1, DEVICES, 32'h0000_0106);
@@ -1745,7 +1771,9 @@ module rsd_top_tb;
     axi_drain();
     wait_cycles(40);
 
-    // the first cycle with rst_n high: a lone second codeword, a line, a ring beat and an AXI access
+    // The first cycle with rst_n high is still ignored and the second accepts. Channel 2 gets a line across
+    // the two, which leaves a lone second codeword, channel 1 a first codeword and then a line, and the ring
+    // a beat in each. An AXI access follows at once.
     wait_axi_edge();
     wait_cycles(1);
     source.stop_streams();
@@ -1753,22 +1781,26 @@ module rsd_top_tb;
     for (int c = 0; c < CHANNELS; c++)
       cw_queue[c].delete();
     ring_queue.delete();
+    source.queue_idle(2, 1);
     source.queue_slot(2, 1'b1, 1'b1, 6'd3, source.codeword());
     source.queue_slot(2, 1'b1, 1'b0, 6'd3, source.codeword());
     source.queue_idle(1, 1);
+    source.queue_slot(1, 1'b1, 1'b1, 6'd4, source.codeword());
     source.queue_line(1, 4, KIND_SYMBOL, 6, 0);
     source.queue_ring_idle(1);
-    source.queue_beat(source.random_beat());
-    source.queue_beat(source.random_beat());
+    for (int i = 0; i < 3; i++)
+      source.queue_beat(source.random_beat());
     wait_axi_edge();
     rst_n = 1'b1;
     request = registers.submit(1'b0, 17'h00004, 32'd0, 4'h0, 0, 1'b0);
     settle();
     expect_true(outcomes[request].completed && outcomes[request].response == OKAY,
                 "THRESHOLD read in the first cycle after the core reset");
-    expect_true(outcomes[request].finished > 0 && model.drops[2] == 1 && records_checked[1] > 0, "traffic at the release");
+    expect_true(outcomes[request].finished > 0 && model.drops[2] == 1 && model.drops[1] == 0 && records_checked[1] > 0,
+                "traffic at the release");
     registers.check(17'h00008);
     registers.check(17'h0000C);
+    registers.check(drop_address(1));
     registers.check(drop_address(2));
     registers.check(drop_address(5));
     registers.hist_check(0, 1, DEVICES);
@@ -1800,6 +1832,37 @@ module rsd_top_tb;
     settle();
     registers.check(17'h00004);
     registers.hist_check(0, 2, DEVICES);
+    settle();
+
+    // A read handed over in the cycle after the core's reset ends waits for the core and is answered as usual,
+    // with data from INCREMENT and with SLVERR from an unlisted address.
+    foreach (late_reads[i]) begin
+      rst_n = 1'b0;
+      wait_cycles(8);
+      request = registers.submit(1'b0, late_reads[i], 32'd0, 4'h0, 0, 1'b0);
+      do
+        wait_cycles(1);
+      while (!inflight[READ].busy);
+      wait_cycles(1);
+      rst_n = 1'b1;
+      axi_wait(request);
+      expect_true(outcomes[request].completed && outcomes[request].response == ((i == 0) ? OKAY : SLVERR),
+                  $sformatf("read of 0x%05h handed over as the core reset ends", late_reads[i]));
+      settle();
+    end
+
+    // A write answered SLVERR in the last cycle of a reset leaves no trace after it.
+    request = registers.submit(1'b1, 17'h00004, 32'h0000_0ABC, 4'hF, 0, 1'b0);
+    do
+      wait_cycles(1);
+    while (!inflight[WRITE].busy);
+    rst_n = 1'b0;
+    wait_cycles(2);
+    rst_n = 1'b1;
+    axi_wait(request);
+    expect_true(outcomes[request].completed && outcomes[request].response == SLVERR,
+                "THRESHOLD write handed over in the last cycle of a reset");
+    registers.check(17'h00004);
     settle();
   endtask
 
@@ -2268,6 +2331,7 @@ module rsd_top_tb;
     checking = 1'b0;
     axi_checking = 1'b0;
     in_core_reset = 1'b0;
+    rst_n_before = 1'b0;
     axi_reset_cycles = 0;
     last_bvalid = 1'b0;
     last_bready = 1'b0;

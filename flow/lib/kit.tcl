@@ -25,3 +25,10 @@ proc kit_libs {corner flavour} {
   lappend files $dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib
   return $files
 }
+
+proc kit_gds {flavour} {
+  return $::kit_dir/gds/asap7sc7p5t_28_$::kit_tag($flavour)_220121a.gds
+}
+
+# The kit's fakeram7 macros come with a LEF alone.
+set kit_gds_allow_empty {fakeram7_.*}

@@ -55,9 +55,59 @@ proc read_constraints {mode} {
   }
 }
 
+# Setup repair and the reports hold scan_en and test_mode at 0, so that the long wires from
+# these pins do not steer repair. Hold repair leaves them free, so that it also covers the
+# shift paths.
+proc hold_test_inputs {} {
+  set ::held_inputs {}
+  foreach name {scan_en test_mode} {
+    if {[llength [get_ports -quiet $name]]} {
+      set_case_analysis 0 [get_ports $name]
+      lappend ::held_inputs $name
+    }
+  }
+}
+
+proc free_test_inputs {} {
+  foreach name $::held_inputs { unset_case_analysis [get_ports $name] }
+  set ::held_inputs {}
+}
+
+proc repair_setup {margin utilization} {
+  hold_test_inputs
+  repair_timing -setup -setup_margin $margin -repair_tns 100 -max_utilization [expr {100 * $utilization}]
+}
+
+# After the tree the port budgets count from the registers' mean clock arrival, so the SDC is
+# read again once the clocks are propagated.
+proc read_built_constraints {mode} {
+  set ::clock_tree_built 1
+  read_constraints $mode
+  set_propagated_clock [all_clocks]
+}
+
 proc set_parasitics {} {
   source $::kit_dir/setRC.tcl
   set_routing_layers -signal $::layers(signal) -clock $::layers(clock)
+}
+
+# A stage's constraints and parasitics for reports and views: the extracted SPEF of the
+# corner where the stage has one, else placement estimates. The SDC comes first, since a load
+# set after the SPEF is timed wrongly.
+proc read_stage_timing {stage mode corner} {
+  if {$stage in {2_floorplan 3_1_global_place 3_place}} {
+    read_constraints $mode
+  } else {
+    read_built_constraints $mode
+  }
+  set_parasitics
+  set spef $::build/$stage.$corner.spef
+  if {[file exists $spef]} {
+    read_spef $spef
+    return "extracted parasitics"
+  }
+  estimate_parasitics -placement
+  return "placement parasitics"
 }
 
 # SUPPLIES
@@ -76,6 +126,9 @@ proc save_stage {name} {
 proc report_stage {name} {
   set file $::build/reports/$name.txt
   utl::redirectFileBegin $file
+  if {[info exists ::held_inputs] && [llength $::held_inputs]} {
+    puts "[join $::held_inputs { and }] held at 0 for this report"
+  }
   report_design_area
   report_tns
   report_wns

@@ -28,14 +28,16 @@ source $kit_dir/openRoad/make_tracks.tcl
 tapcell -distance $floorplan(tap_distance) -tapcell_master $kit_tap -endcap_master $kit_tap
 
 # POWER GRID
-# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the tile's supply pins.
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the tile's supply pins. Most of
+# the static drop lies in the M5 run between two M6 straps and its V5 cuts, so both layers are
+# denser than the kit's default. Wider straps on either layer gave less than closer ones.
 connect_supplies
 set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M6
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 1.08
+add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 2.88 -offset 1.08
 add_pdn_connect -grid tile -layers {M1 M2}
 add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}

@@ -24,12 +24,39 @@ set global_place(corners) {SS}
 set global_place(density) 0.60
 set global_place(padding) 0
 
+# SCAN
+# Each entry: clock port, first chain, number of chains
+set scan(chains) {{clk 0 4}}
+
 # PLACEMENT
 set place(corners) {SS}
 set place(slew_margin) 20
 set place(cap_margin) 20
 set place(setup_margin) 15
 set place(max_utilization) 0.65
+set place(max_fanout) 20
+set place(buffer_inputs) 1
+
+# CLOCK TREE AND REPAIR
+# Hold is repaired at FF and setup at SS in one session.
+set cts(corners) {SS FF}
+set cts(slew_margin) 20
+set cts(cap_margin) 20
+set cts(hold_margin) 15
+set cts(setup_margin) 10
+set cts(max_utilization) 0.65
+
+# ROUTING
+set route(corners) {SS FF}
+set route(adjustments) {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+set route(congestion_iterations) 50
+set route(hold_margin) 10
+set route(max_utilization) 0.70
+set route(end_iteration) 64
+
+# FINAL
+set final(corners) {SS}
+set final(activity) 0.2
 
 # LAYERS
 set layers(signal) M2-M6

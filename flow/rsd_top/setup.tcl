@@ -31,8 +31,13 @@ set floorplan(utilization) 0.72
 
 # GLOBAL PLACEMENT
 set global_place(corners) {SS}
-set global_place(density) 0.60
+# At 0.60 the placer diverged (GPL-0307) once the tile's views came from its routed database.
+set global_place(density) 0.65
 set global_place(padding) 0
+
+# SCAN
+# Each entry: clock port, first chain, number of chains. Chains 0 to 31 run through the tiles.
+set scan(chains) {{clk 32 7} {axi_clk 39 1}}
 
 # PLACEMENT
 set place(corners) {SS}
@@ -40,6 +45,38 @@ set place(slew_margin) 20
 set place(cap_margin) 20
 set place(setup_margin) 15
 set place(max_utilization) 0.80
+
+# CLOCK TREE
+set cts(corners) {SS FF}
+set cts(trunk_buffer) BUFx12_ASAP7_75t_L
+set cts(tap_buffer) BUFx16f_ASAP7_75t_L
+set cts(tile_buffer) BUFx24_ASAP7_75t_L
+set cts(root_buffer) BUFx12_ASAP7_75t_L
+set cts(tree_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts(cluster_size) 20
+set cts(cluster_diameter) 40
+set cts(delay_buffer) BUFx4_ASAP7_75t_L
+set cts(delay_step) 20
+set cts(trim_buffers) {
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L
+}
+set cts(balance_rounds) 8
+set cts(balance_margin) 15
+set cts(slew_margin) 20
+set cts(cap_margin) 20
+set cts(hold_margin) 10
+set cts(setup_margin) 0
+set cts(max_utilization) 0.80
+
+# POWER
+# Bumps on M9 for the drop analysis: one for each rail every bump_pitch um, and a VDD and a VSS
+# bump over each SRAM pair. Each is fed at points every point_step um along the straps of its
+# net under its pad. volts is the slow corner's supply.
+set power(bump_pitch) 50
+set power(pad) 16
+set power(point_step) 2
+set power(volts) 0.63
 
 # LAYERS
 set layers(signal) M2-M7

@@ -1,0 +1,63 @@
+Project checks beyond sign-off
+==============================
+
+The sign-off command does not trace scan chains, simulate from an unknown
+state, time across the hierarchy flat or hold the layout to the floorplan's
+own targets. These checks are the project's. Each was run once on a bad input
+and failed there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - command
+     - result on the design
+     - bad input and its result
+   * - four-state reset
+     - ``make reset_x``
+     - PASS: 29, 15, 10 and 5 checks in the runs power_up, alone, core and
+       axi, 48 s
+     - the RTL before the reset-safe AXI handshake: ``reset_x power_up: 11
+       passed, 18 failed``, first ``FAIL power_up: s_axi_awready defined, 183
+       samples, first at 15 ns: x``
+   * - scan shift
+     - ``make scan_shift-rsd_tile``, ``make scan_shift-rsd_top``
+     - tile, run ``tile-route-1``: ``scan_shift rsd_tile: 4 passed, 0 failed,
+       1916 cycles, icarus``; the top on a stitched placed netlist: 40 passed
+     - one link of chain 2 skipped: ``FAIL chain 2: pattern comes out after
+       530 cycles, the report gives 531 flops``; a floating link:
+       ``FAIL chain 2: unknown value 'x' at cycle 530``; a missing netlist
+       fails too
+   * - flat timing
+     - ``make flat_sta``
+     - not yet run on a routed top; see below
+     - a missing tile netlist: ``flat_sta func SS: FAIL, missing
+       build/rsd_tile/6_final.v``; the placed top without a clock tree:
+       ``FAIL, negative or missing: setup, hold``
+   * - floorplan and scan targets
+     - ``make place-BLOCK`` (``scripts/check_block.tcl``)
+     - PASS at the top after placement, with eight traced chains of 1,029
+       (seven on ``clk``) and 72 flops (``axi_clk``)
+     - one SI pin disconnected: ``check chains: FAILED, 8 chains of 1029,
+       1029, 735, ...; 6981 of 7275 scan flops on chains, chain 34 ends at ''``
+   * - clock tree targets
+     - ``scripts/check_clock.tcl`` at SS and FF
+     - tap spread 5.5 ps at SS and 7.1 ps at FF on a trial tree over an
+       earlier top placement; the trial failed three items (two tiles' port
+       registers 21 to 24 ps early on average against 20, ``axi_clk`` 29.7 ps
+       from ``u_regs``), which the balancing then addressed
+     - two buffers put in front of column 3's tap: tap spread 59.9 ps, 1,418
+       registers outside 30 ps, exit 1
+   * - bump map
+     - ``scripts/bumps.py``
+     - 42 VDD and 39 VSS bumps, each fed at points along the M9 straps under
+       its 16 um pad
+     - the grid before the M9 straps were widened: ``the M9 strap at x =
+       3.270 um is 1.600 um wide``, exit 1
+
+The scan check builds cell models from the kit's Liberty with Yosys and
+writes the clock gate's model by hand. Icarus runs the tile, so an unknown
+value shows. The top runs in Verilator, which has two states, so there an
+unknown value can only show as a mismatch. Flat timing has run only on a
+stand-in (the routed tile and a placed top without a tree), where it fails
+as it must. It has never passed, since the top is not routed yet.

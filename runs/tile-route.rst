@@ -1,0 +1,86 @@
+First routed tile
+=================
+
+Run ``tile-route-1``: ``make rsd_tile THREADS=8`` from the trial netlist
+(``CANDIDATES`` = 2) through scan stitching, the clock tree, routing, fill,
+extraction, GDS and the timing views, then ``signoff run
+signoff/rsd_tile.toml -j 6`` on the result (folder ``sig_tile_full``).
+
+What the stages gave
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS, worst slack (ps)
+     - hold, worst slack (ps)
+     - other
+   * - placement, SS, ideal clocks
+     - 0, +42.8
+     - +8.6
+     - four chains of 531 and 532 flops, stitched by location
+   * - clock tree, SS and FF
+     - -6.4 at SS
+     - -0.4 at FF
+     - 2,710 hold buffers, area from 3,776 to 4,107 um2
+   * - global route
+     - -9.9, then +1.4 after repair
+     - +5.5, then +10.0
+     - no overflow; M2 56%, M3 36%, M4 29%, M5 4%, M6 7% of tracks
+   * - detailed route
+     - 
+     - 
+     - 0 violations after 64 minutes, 143,417 um of wire
+   * - final, extracted, SS
+     - 0, +9.4
+     - +28.0
+     - 29,711 cells besides fill and taps, 57% utilization
+   * - final, extracted, FF
+     - 0, +93.6
+     - +10.1
+     - 
+
+Sign-off
+--------
+
+Every check that ran on the layout passed: placement, grid, routing, power,
+ir, parasitics, corners, slack, clocks, electrical apart from one item, sdc,
+constrained, exceptions, equiv, rtl, crossings, gatesim, lvs and drc. From
+``report.json``::
+
+    setup_slack_func_SS_ns 0.002568     hold_slack_func_FF_ns 0.012266
+    clock_skew_ns 0.0466                port_skew_ns 0.0246     clock_slew_ps 31.4
+    power_mw 13.24                      ir_drop_pct 0.067
+    router_violations 0                 drc_violations 0        drc_stock_markers 37266
+
+The deck ran on 36 of the die's 91 windows and found only the 13 classes of
+marker that stock blocks break too. The rtl check proved 6,489 of 6,531
+compare points and took the other 42 (rank network registers) over 20,000
+random cycles.
+
+The verdict was FAIL only because the pending list still held rows for
+checks that now pass (gatesim, equiv, rtl, crossings, drc, lvs), and OPEN on
+three items:
+
+- structure: ``rec_fix_pos[0]`` and ``rec_fix_pos[18]`` are constant by the
+  record format. They are now listed under ``[[allow]]`` with that reason.
+- electrical: ``cw_rank[0]``, ``cw_rank[1]``, ``cw_rank[3]`` and ``cw_valid``
+  meet logic with no buffer between. The placement stage now buffers every
+  input port of the tile.
+- record: no recorded run yet.
+
+What the run showed
+-------------------
+
+The detailed router needed 64 minutes on 8 threads, with 6,576 violations
+after its first pass. Global routing left M5 and M6 almost empty and put 56%
+of M2's tracks to use, so the router worked in the lowest layers. The static
+drop that sign-off measured (0.067% at the workload's 13.2 mW) is far below
+the placement estimate of 1.37% with assumed activity.
+
+The flow was changed after this run (port buffers at placement, a denser M5
+and M6 grid, a fanout limit for repair), so this database is not the one that
+the committed scripts rebuild. Run ``tile-route-2`` is that rebuild.
+
+.. image:: img/rsd_tile_route.png

@@ -1,0 +1,63 @@
+# PROJECT CHECKS
+# Reset simulation of the RTL, scan shift through the final netlists and flat timing across
+# the hierarchy. Each result file holds the check's own lines and is kept only when it passes.
+.PHONY: checks reset_x scan_shift flat_sta
+
+CHECKS ?= $(BUILD)/checks
+SCAN_SHIFT_JOBS ?= 4
+# Icarus keeps four states but takes minutes on the tile, so the top runs in Verilator.
+SCAN_SHIFT_SIMULATOR_rsd_tile ?= icarus
+SCAN_SHIFT_SIMULATOR_rsd_top ?= verilator
+FLAT_STA_THREADS ?= 4
+FLAT_STA_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode).$(corner)))
+RESET_X_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rsd_top.json'))['files']))")
+
+# RESET SIMULATION
+$(CHECKS)/stamps/reset_x: FORCE
+	$(call stamp,designs/rsd_top.json $(RESET_X_RTL) sim/fakeram7_64x256.sv tb/reset_x_tb.sv scripts/reset_x.sh, \
+	  iverilog -V 2>&1 | sed -n 1p; yosys -V)
+
+$(CHECKS)/reset_x.txt: $(CHECKS)/stamps/reset_x
+	@echo "reset_x: rsd_top RTL"
+	@scripts/reset_x.sh $(CHECKS)/reset_x > $@.log 2>&1 || { grep -v "^PASS" $@.log; exit 1; }
+	@mv $@.log $@
+	@grep "^reset_x" $@
+
+# SCAN SHIFT
+# The top's chains 0 to 31 run through the tiles, so its run also reads the tile's netlist.
+scan_shift_inputs = $(BUILD)/$(1)/6_final.v $(BUILD)/$(1)/reports/scan_chains.txt \
+  $(if $(filter rsd_top,$(1)),$(BUILD)/rsd_tile/6_final.v $(BUILD)/rsd_tile/reports/scan_chains.txt)
+
+$(CHECKS)/stamps/scan_shift.%: FORCE
+	$(call stamp,$(wildcard $(call scan_shift_inputs,$*)) tb/scan_shift_tb.sv scripts/scan_shift.py \
+	  sim/fakeram7_64x256.sv flow/lib/kit.tcl,echo $(SCAN_SHIFT_SIMULATOR_$*); verilator --version; yosys -V)
+
+$(CHECKS)/scan_shift.%.txt: $(CHECKS)/stamps/scan_shift.%
+	@echo "scan_shift: $*"
+	@python3 scripts/scan_shift.py $* --build $(BUILD) --out $(CHECKS)/scan_shift.$* --jobs $(SCAN_SHIFT_JOBS) \
+	  --simulator $(SCAN_SHIFT_SIMULATOR_$*) > $@.log 2>&1 || { grep -v "^PASS" $@.log | tail -20; exit 1; }
+	@mv $@.log $@
+	@grep "^scan_shift" $@
+
+# FLAT TIMING
+# One sta session for each mode and corner: a session has one corner loaded, and OpenSTA
+# cannot drop an SDC once read.
+$(CHECKS)/stamps/flat_sta: FORCE
+	$(call stamp,$(wildcard $(BUILD)/rsd_tile/6_final.v $(BUILD)/rsd_top/6_final.v $(BUILD)/rsd_t*/6_final.*.spef) \
+	  scripts/flat_sta.tcl constraints/rsd_top.func.sdc constraints/rsd_top.shift.sdc flow/lib/kit.tcl, \
+	  sta -version; md5sum /opt/signoff/sdc.tcl)
+
+$(CHECKS)/flat_sta/%.txt: $(CHECKS)/stamps/flat_sta
+	@mkdir -p $(dir $@)
+	@MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) BUILD_ROOT=$(BUILD) OUT=$(CHECKS)/flat_sta \
+	  sta -no_init -no_splash -threads $(FLAT_STA_THREADS) -exit scripts/flat_sta.tcl > $@.log 2>&1 \
+	  || { grep "^flat_sta" $@.log || tail -5 $@.log; exit 1; }
+	@grep "^flat_sta" $@.log > $@
+	@grep -v ": worst " $@
+
+# TARGETS
+reset_x: $(CHECKS)/reset_x.txt
+scan_shift: $(CHECKS)/scan_shift.rsd_tile.txt $(CHECKS)/scan_shift.rsd_top.txt
+scan_shift-%: $(CHECKS)/scan_shift.%.txt ;
+flat_sta: $(addprefix $(CHECKS)/flat_sta/,$(addsuffix .txt,$(FLAT_STA_RUNS)))
+checks: reset_x scan_shift flat_sta
