@@ -251,7 +251,7 @@ ci-early-rsd_top: ci-flow
 	@mkdir -p $(BUILD)/ci
 	@$(call signoff,rsd_top,early,--early $(BUILD)/rsd_top/1_synth.v)
 
-ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-rsd_top
+ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-rsd_top reset_x
 	@echo "ci: every check passed"
 
 # SIGN-OFF
