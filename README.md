@@ -12,33 +12,44 @@ pipeline stages and the AXI4-Lite registers.
 
 ![placed top level](runs/img/rsd_top_place.png)
 
-**Status: not signed off.** The design is at its trial netlist: both levels
-are synthesized at full size and placed on their designed floorplans. Clock
-trees, routing, GDS and the full sign-off run are the next work, and every
-known miss stands in `signoff/pending`.
+![routed tile](runs/img/rsd_tile_route.png)
+
+**Status: not signed off.** The tile is routed to GDS with its hand-off views,
+and its sign-off run passed every layout, timing, logic and function check
+that ran; what remains open for it stands in `signoff/pending`. The top is
+placed on its designed floorplan with every path met at SS, and its clock
+tree script is written, but it is not routed yet, so most of its checks
+cannot run. The RTL is not frozen.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, tile placed | 889 ps | met, worst slack +42.8 ps (placement parasitics) | [tile-c2-place](runs/tile-trial-netlist.rst) |
-| core clock at SS, top placed | 889 ps | WNS -130.7 ps, on reset and scan enable wires | [top-place](runs/top-trial-netlist.rst) |
+| core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +2.6 ps at SS, hold +12.3 ps at FF (sign-off) | [tile-route-1](runs/tile-route.rst) |
+| core clock at SS, top placed | 889 ps, WNS no worse than -45 ps | met, worst slack +17.1 ps (placement parasitics, ideal clocks) | [top-reset-place](runs/top-reset-register.rst) |
+| core clock, top routed | 889 ps | not routed yet | |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
-| tile cells | about 28,000 | 26,515 (CANDIDATES = 2) | [tile-c2-place](runs/tile-trial-netlist.rst) |
-| top cells of its own | about 16,000 | 51,497 (48,983 without buffers and ties) | [top-place](runs/top-trial-netlist.rst) |
-| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 53.0% placed, 1.97:1 | [tile-c2-place](runs/tile-trial-netlist.rst) |
-| outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-place](runs/top-trial-netlist.rst) |
-| channels between tiles | at most 12 um | 11.83 um | [top-place](runs/top-trial-netlist.rst) |
-| SLVT share | at most 28% | 0% of the tile's placed cells | [tile-c2-place](runs/tile-trial-netlist.rst) |
-| static IR drop | 0.5% tile, 2.5% top | not analysed yet | |
-| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 29 of 30, 20 of 20 at the top | [bench-first](runs/bench-build.rst) |
+| tile cells | about 28,000 | 26,515 synthesized (CANDIDATES = 2), 29,711 placed after the tree and repair | [tile-route-1](runs/tile-route.rst) |
+| top cells of its own | about 16,000; sign-off bar 48,000 | 45,528 synthesized, 42,940 without buffers and ties | [top-reset-place](runs/top-reset-register.rst) |
+| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 56.9% routed, 1.97:1 | [tile-route-1](runs/tile-route.rst) |
+| outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
+| channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532; top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk` | [tile-route-1](runs/tile-route.rst), [top-reset-place](runs/top-reset-register.rst) |
+| clock skew at the tile's port registers | within 30 ps | port skew 24.6 ps, clock skew 46.6 ps (sign-off) | [tile-route-1](runs/tile-route.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 5.5 ps and 7.1 ps on a trial tree over an earlier placement | [own-checks](runs/own-checks.rst) |
+| SLVT share | at most 28% | 0% in the tile | [tile-route-1](runs/tile-route.rst) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.067% (sign-off); top estimate 3.65% on the placed grid, not met | [tile-route-1](runs/tile-route.rst) |
+| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; tile draw passes | [top-reset-place](runs/top-reset-register.rst) |
 
-Figures of the bench come from `signoff run signoff/rsd_top.toml --only
-design,bench,mutants,coverage`. Placed timing includes 5% OCV and 27 ps of
-setup uncertainty with ideal clocks. Routing, clock trees and the sign-off
-run are not done, so no figure here is a sign-off figure.
+Bench figures come from `signoff run signoff/rsd_top.toml --only
+design,bench,mutants,coverage`. Timing includes 5% OCV and 27 ps of setup
+uncertainty. The SRAM has a typical Liberty view alone, derated by 10%, so
+figures at the top that rest on it are estimates. The project's own checks
+(four-state reset simulation, scan shift, flat timing, floorplan, scan and
+clock targets) are described with their results in
+[own-checks](runs/own-checks.rst). Flat timing has not run on a routed top.
 
 ## Using the repository
 
@@ -50,10 +61,11 @@ the project's sign-off. The project does not contain or wrap any check that
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff` lock, design, bench and mutants, synthesis, floorplan and global placement of the tile with its stop checks, `signoff --early` on both levels, and the floorplan checks |
-| `make rsd_tile` | tile from RTL to placement, timing reports and timing views |
-| `make rsd_top` | top from RTL to placement (needs the tile's views) |
-| `make signoff` | every level rebuilt and judged by `signoff`; the flow ends at placement for now |
+| `make ci` | the test command: `signoff` lock, design, bench, mutants and coverage, synthesis, floorplan and global placement of the tile with its stop checks, `signoff --early` on both levels, the floorplan checks and the four-state reset simulation |
+| `make rsd_tile` | tile from RTL to GDS, with timing reports, timing views per corner and the SLVT share |
+| `make rsd_top` | top from RTL to GDS and its hand-off views (needs the tile's views) |
+| `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta` |
+| `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks |
 
 `build/` holds every result and is never committed. Make it a link to a cache
 folder on a large disk before the first run.
