@@ -198,6 +198,7 @@ names the test or run that shows it. Bench runs are named by their
        from the pin.
      - run ``top-place`` before the fix (placed WNS -130.7 ps at SS, with
        ``rst_n`` paths at -96.1 ps to tile 7 and -67.8 ps into ``u_regs``),
+       run ``top-reset-place`` after it (every path met, worst +17.1 ps),
        bench ``reset_core``
    * - W5
      - Accesses cross from the slave to the core on a request toggle and

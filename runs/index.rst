@@ -73,3 +73,12 @@ routing. Area is the synthesized cell area.
      - 0
      - 0 router, 0 judged by the deck
      - 4,081 (placed cells)
+   * - `top-cts-1 <top-cts-1.rst>`_
+     - rsd_top
+     - clock tree, failed in hold repair
+     - not reached
+     - not reached
+     - -82.0 before repair, -32.2 after 13,357 buffers
+     - n/a
+     - n/a
+     - 6,458 (own cells)
