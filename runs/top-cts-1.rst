@@ -42,7 +42,17 @@ corner. Signoff reads one corner a session and would not see this. The
 trial tree over the older placement, built with SS alone, had a worst hold
 slack of -59 ps at the same kind of pin.
 
-Next: time hold at FF alone on this tree, compare ``at_mean_arrival`` in one
-and in two corner sessions, and repair hold one corner at a time if that is
-the cause. Nothing was saved from this run, since the stage failed before
-its database was written.
+The same tree was then built in a session with FF alone and the same pin
+timed there (``build/lead/hold_exp``, not a make target)::
+
+    u_history7.buffer_complement[70]$_DFF_P_/CLK   349.7   reference register
+    u_tile5/cw_data[155] via input1703              361.2   data arrival time
+    u_tile5/clk 276.6 + uncertainty 8.0 + library hold time 84.0
+                                                     368.6   data required time
+                                                      -7.4   slack (VIOLATED)
+
+At FF alone the pin misses by 7.4 ps, not 82, so most of the stage's figure
+comes from timing both corners in one session. The next run repairs hold in
+a session of its own for each corner, as sign-off times them, and brings the
+tile pins of columns 1 and 2 onto their aim. Nothing was saved from the
+failed stage, since it stopped before its database was written.
