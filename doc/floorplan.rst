@@ -97,11 +97,11 @@ Power grid and taps
    * - M5
      - vertical straps, VDD and VSS in pairs
      - 0.12
-     - 2.16
+     - 1.08
    * - M6
      - horizontal straps, the tile's supply pins
      - 0.288
-     - 4.32
+     - 2.88
 
 The top connects to the M6 straps, which are the tile's VDD and VSS pins, so
 the tile's IR drop (at most 0.5%) is measured from them. Signals are routed
@@ -344,24 +344,36 @@ Power grid and taps
      - 8.706
    * - M7
      - vertical pairs over the whole block
-     - 0.288
-     - 10.8
+     - 0.544
+     - 5.4
    * - M8
      - horizontal pairs
-     - 1.6
-     - 21.6
+     - 2.0
+     - 7.2
    * - M9
      - vertical pairs, the block's supply pins
-     - 1.6
-     - 21.6
+     - 2.0
+     - 7.2
 
 The M6 pitch is the distance between the two strips' centres divided into
 whole spans (24 spans of 8.706 um), so that each strip gets one pair for its
 rows. The M7 straps cross the tiles and join their M6 supply pins. The M5
 straps cross the SRAMs and join their M4 rails. The M6 to M7 cuts are 0.078
 um apart and the M8 to M9 cuts 0.114 um, since closer cuts break the kit's
-via rules. Signals are routed on M2 to M7, the clock on M4 to M7. The drop
-on this grid has not been analysed yet.
+via rules. Signals are routed on M2 to M7, the clock on M4 to M7.
+
+The block is fed at bumps on M9, one per rail every 50 um and a VDD and a
+VSS bump over each SRAM pair. Each bump is given to the drop analysis as
+points every 2 um along the M9 straps under its 16 um pad
+(``scripts/bumps.py``). With M7 to M9 at 0.288 um and 1.6 um on a 10.8 um
+and 21.6 um pitch, the drop estimated on the placed top was 11.9% (VDD).
+The grid above, with the tile's power taken as 45 mW each, gave 3.65% (VDD)
+and 3.69% (VSS) against the top's 2.5%. The SRAMs and the tiles are worst,
+the spine's own cells see at most 2.3%, and lowering the tile's power barely
+changes it, so the path down to the SRAMs' M4 rails is the next to widen.
+The estimate takes each macro's current at one node in its centre, which
+may overstate their drop. These figures are from ``analyze_power_grid`` on
+an earlier placement, not from sign-off.
 
 Tap cells (``TAPCELL_ASAP7_75t_L``) are placed in a checkerboard with a
 distance of 25 um and at both ends of every row, also in the short rows

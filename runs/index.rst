@@ -82,3 +82,12 @@ routing. Area is the synthesized cell area.
      - n/a
      - n/a
      - 6,458 (own cells)
+   * - `tile-route-2 <tile-route.rst>`_
+     - rsd_tile
+     - GDS, sign-off (recorded)
+     - 0 (worst slack +4.7 at sign-off)
+     - 0
+     - -3.1 at FF, one endpoint
+     - 0
+     - 0 router, 0 judged by the deck
+     - 4,074 (placed cells)

@@ -83,4 +83,54 @@ The flow was changed after this run (port buffers at placement, a denser M5
 and M6 grid, a fanout limit for repair), so this database is not the one that
 the committed scripts rebuild. Run ``tile-route-2`` is that rebuild.
 
+Rebuild from the committed scripts
+----------------------------------
+
+Run ``tile-route-2``: ``make rsd_tile THREADS=8`` from a fresh synthesis with
+the committed flow, then ``signoff run signoff/rsd_tile.toml -j 10 --record``
+(folder ``build/signoff/rsd_tile``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-route-1
+     - tile-route-2
+   * - hold buffers at the tree
+     - 2,710
+     - 2,721
+   * - global route, M2 and M5 use
+     - 56%, 4%
+     - 55%, 5%
+   * - detailed route
+     - 0 violations, 64 min
+     - 0 violations, about 65 min
+   * - cells besides fill and taps
+     - 29,711
+     - 29,754
+   * - SLVT share
+     - 0%
+     - 0.3% (93 cells)
+   * - sign-off worst setup slack, SS
+     - +2.6 ps
+     - +4.7 ps
+   * - sign-off worst hold slack, FF
+     - +12.3 ps
+     - -3.1 ps (one endpoint)
+   * - ports meeting logic without a buffer
+     - 4
+     - 0
+
+Every check passed but one item of ``slack``::
+
+    fail hold/func/FF: -0.003087 ns (at least 0), scan_in[3] to
+      u_input.u_input_bank.q[270]$_DFF_P_/SI; 1 of 4291 endpoints miss
+
+The flow's own report at FF, with parasitics extracted the same way, read
+-1.4 ps on its worst hold path, so the flow's hold margin of 15 ps at the
+tree did not survive routing on this input. The miss is listed in the
+pending list. It is a one-buffer fix for an ECO on the routed database,
+which is not written yet. The scan shift simulation passes on this netlist
+(``scan_shift rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``).
+
 .. image:: img/rsd_tile_route.png
