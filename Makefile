@@ -88,7 +88,7 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 
 # CLOCK TREE
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/scripts/cts.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/cts_finish.tcl flow/scripts/cts_repair.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* cts; $(SETTINGS) $* layers)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
@@ -113,7 +113,8 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/stamps/final
 
 # GDS
 $(BUILD)/%/stamps/gds: $(BUILD)/%/6_final.odb FORCE
-	$(call stamp,$< $(BUILD)/$*/6_final.def flow/scripts/gds.tcl flow/scripts/stream.py $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< $(BUILD)/$*/6_final.def flow/scripts/gds.tcl flow/scripts/stream.py $(FLOW_LIB) $(MACRO_FILES) \
+	  $$($(SETTINGS) $* layout | cut -d' ' -f2-), \
 	  klayout -v)
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds

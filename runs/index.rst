@@ -91,3 +91,12 @@ routing. Area is the synthesized cell area.
      - 0
      - 0 router, 0 judged by the deck
      - 4,074 (placed cells)
+   * - `tile-route-3 <tile-route.rst>`_
+     - rsd_tile
+     - GDS, sign-off (recorded)
+     - 0 (worst slack +18.0 at sign-off)
+     - 0
+     - +4.4 at FF
+     - 0
+     - 0 router, 0 judged by the deck
+     - 4,138 (placed cells)

@@ -133,4 +133,70 @@ pending list. It is a one-buffer fix for an ECO on the routed database,
 which is not written yet. The scan shift simulation passes on this netlist
 (``scan_shift rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``).
 
+Hold margin at global route
+---------------------------
+
+Run ``tile-route-3``: ``make rsd_tile THREADS=8`` with two changes to the
+routing stage, then ``signoff run signoff/rsd_tile.toml -j 6`` (folder
+``build/lead/signoff_tile``) and the same again with ``--record``.
+
+- Repair after global routing now also runs when hold has less than
+  ``route(hold_margin)`` left, and the tile's margin is 20 ps instead of 10.
+  Detailed routing had taken 16 ps of hold from the tree's figure on the
+  scan input that failed in ``tile-route-2``.
+- The global-route adjustments of M2 and M3 went from 0.35 and 0.25 to 0.5
+  and 0.35, to move wires off M2.
+
+From the stage log::
+
+    route: global route parasitics, worst setup -15.0 ps, worst hold 11.3 ps
+    [INFO RSZ-0032] Inserted 884 hold buffers.
+    route: after repair, worst setup 1.8 ps, worst hold 18.6 ps
+    route: 0 violations, wire length 145169 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - tile-route-2
+     - tile-route-3
+   * - hold buffers at the tree, at global route
+     - 2,721, none
+     - 2,721, 884
+   * - global route, M2 and M5 use
+     - 55%, 5%
+     - 60%, 7%
+   * - detailed route
+     - 0 violations, about 65 min
+     - 0 violations, 57 min
+   * - cells besides fill and taps, utilization
+     - 29,754, 56.8%
+     - 30,639, 57.7%
+   * - sign-off worst setup slack, SS
+     - +4.7 ps
+     - +18.0 ps
+   * - sign-off worst hold slack, FF
+     - -3.1 ps (one endpoint)
+     - +4.4 ps
+   * - power, static drop
+     - 13.2 mW, 0.067%
+     - 13.4 mW, 0.067%
+   * - clock skew, port skew, latency at SS
+     - 51.5, 23.7, 277 ps
+     - 52.0, 23.2, 278 ps
+
+Every check passed. The verdict of the first run was FAIL only on the
+pending row of the old hold miss, which no longer fails and was removed.
+The heavier adjustments of M2 and M3 did not move the wires as intended:
+global routing still used M2 most, and detailed routing took about as long.
+The hold slack of 4.4 ps at FF is close to the 4 to 6 ps by which flat
+timing across the hierarchy can read a block's hold worse than the block
+alone, so flat timing of the top is the check that decides it.
+
+The top's repair sessions (``flow/scripts/cts_repair.tcl``) gained an
+option after this tile was built. The tile repairs in one session and never
+runs that script, so the committed scripts rebuild the same tile, but make
+will redo its stages from the clock tree on, since the script is one of the
+stage's inputs.
+
 .. image:: img/rsd_tile_route.png

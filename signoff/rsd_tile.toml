@@ -73,3 +73,15 @@ load_ff = 4
 what = "constant_output"
 names = ["rec_fix_pos[0]", "rec_fix_pos[18]"]
 reason = "entry 0 of each codeword's corrections is always the even symbol of its device, so bit 0 of its position is 0 by the record format"
+
+# OUTLINE
+# Fixed at RTL freeze: the die that the core at 52% utilization gives.
+[[goal]]
+figure = "die_width_um"
+min = 122.09
+max = 122.10
+
+[[goal]]
+figure = "die_height_um"
+min = 63.17
+max = 63.19

@@ -48,9 +48,11 @@ set cts(max_utilization) 0.65
 
 # ROUTING
 set route(corners) {SS FF}
-set route(adjustments) {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15}
+# Global routing with M2 at 0.35 left M2 55% full and M5 and M6 under 8%, and detailed routing
+# took about an hour (runs tile-route-1 and tile-route-2): M2 and M3 are reduced further.
+set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
 set route(congestion_iterations) 50
-set route(hold_margin) 10
+set route(hold_margin) 20
 set route(max_utilization) 0.70
 set route(end_iteration) 64
 

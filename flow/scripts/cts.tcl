@@ -1,4 +1,5 @@
 source flow/lib/session.tcl
+source flow/scripts/cts_finish.tcl
 open_stage 3_place $cts(corners)
 read_constraints func
 set_parasitics
@@ -19,15 +20,28 @@ foreach name {scan_en test_mode} {
 repair_design -slew_margin $cts(slew_margin) -cap_margin $cts(cap_margin)
 
 # HOLD AND SETUP REPAIR
+# With cts(repair_sessions) set, each repair runs in a session of its own with one corner
+# loaded, as sign-off times them. The last session finishes the stage.
+if {[info exists cts(repair_sessions)]} {
+  save_stage 4_1_tree
+  set input 4_1_tree
+  set count 0
+  foreach session $cts(repair_sessions) {
+    lassign $session task corner
+    incr count
+    set output [expr {$count == [llength $cts(repair_sessions)] ? "4_cts" : "4_2_repair_$count"}]
+    puts "cts: $task repair at $corner, $input to $output"
+    set ::env(TASK) $task
+    set ::env(CORNER) $corner
+    set ::env(STAGE_IN) $input
+    set ::env(STAGE_OUT) $output
+    exec openroad -no_init -no_splash -threads $::env(THREADS) -exit flow/scripts/cts_repair.tcl \
+      >@ stdout 2>@ stderr
+    set input $output
+  }
+  return
+}
+
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}]
 repair_setup $cts(setup_margin) $cts(max_utilization)
-
-detailed_placement
-check_placement
-connect_supplies
-check_supplies
-
-estimate_parasitics -placement
-report_clock_skew -digits 1 > $build/reports/4_cts.skew.txt
-report_stage 4_cts
-save_stage 4_cts
+finish_cts_stage

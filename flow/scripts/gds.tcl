@@ -3,7 +3,7 @@ source flow/lib/session.tcl
 set lefs [list $kit_tech_lef [kit_lef LVT] [kit_lef SLVT]]
 set layouts [list [kit_gds LVT] [kit_gds SLVT]]
 if {[info exists macros(lef)]} { lappend lefs {*}$macros(lef) }
-if {[info exists macros(gds)]} { lappend layouts {*}$macros(gds) }
+if {[info exists layout(macros)]} { lappend layouts {*}$layout(macros) }
 foreach file [concat $lefs $layouts] {
   if {![file exists $file]} { error "gds: $file is missing" }
 }

@@ -32,7 +32,9 @@ proc slacks {} {
 estimate_parasitics -global_routing
 lassign [slacks] setup hold
 puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-if {$setup < 0 || $hold < 0} {
+# Repair runs when setup misses, or when hold has less than its margin left: on one scan input
+# of the tile, the tree's hold margin of 15 ps ended at -3.1 ps after routing (run tile-route-2).
+if {$setup < 0 || $hold < $route(hold_margin)} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
   repair_setup 0 $route(max_utilization)

@@ -24,5 +24,6 @@ for name, layer, colour, pattern in LAYERS:
     view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
-view.save_image(png, 1600, 860)
+# Small enough to commit with a run record
+view.save_image(png, 800, 430)
 print(f"picture: {png}")

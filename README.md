@@ -51,6 +51,17 @@ figures at the top that rest on it are estimates. The project's own checks
 clock targets) are described with their results in
 [own-checks](runs/own-checks.rst). Flat timing has not run on a routed top.
 
+## RTL freeze
+
+The RTL is frozen at commit 93d8af6, the last commit that changed `rtl/`.
+The bench covers 100% of its lines and branches (run tile-route-3). The
+tile's core, sized for 52% utilization of its synthesized cells, gives a die
+of 122.094 x 63.180 um (7,713.9 um2), and four tiles in a row with their
+channels give the top an outline of 528.174 x 211.140 um (2.50:1). Both
+outlines stand as goals in `signoff/rsd_tile.toml` and `signoff/rsd_top.toml`.
+From here on an RTL change needs a reason from a report, a review or a
+failing test, written in its commit message and run record.
+
 ## Using the repository
 
 The project needs the installed tools of its machine: Yosys (with read_slang),
