@@ -14,7 +14,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_64x256]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_64x256]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+# The timing views are written without drivers: write_timing_model would count the clock
+# port's driver into every arc.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports ring_out_*]
 

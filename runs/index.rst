@@ -100,3 +100,21 @@ routing. Area is the synthesized cell area.
      - 0
      - 0 router, 0 judged by the deck
      - 4,138 (placed cells)
+   * - `top-cts-2 <top-cts-2.rst>`_
+     - rsd_top, tile views from its tree stage
+     - clock tree, failed in hold repair
+     - not reached
+     - not reached
+     - -87.3 at FF alone, tiles' codeword inputs
+     - n/a
+     - n/a
+     - 6,458 (own cells)
+   * - `top-cts-3 <top-cts-2.rst>`_
+     - rsd_top
+     - clock tree
+     - -212.9 (east tiles' scan outputs in func)
+     - not recorded
+     - -86.956 at FF before repair, -30.6 within the 10 ps margin after 25,056 buffers
+     - n/a
+     - n/a
+     - 6,458 (own cells)

@@ -62,12 +62,12 @@ proc flop {pin} {
 }
 
 # TAPS
-# The H-tree ends at two tap buffers on each column and ring fence.
+# The H-tree ends at three tap buffers on each column and ring fence.
 set taps {}
 set missing {}
 foreach point {column0 ring1 column1 column2 ring2 column3} {
   set times {}
-  foreach kind {regs gates} {
+  foreach kind {regs gates tiles} {
     if {[llength [get_cells -quiet clkbuf_tap_${point}_$kind]]} {
       lappend times [arrival clkbuf_tap_${point}_$kind/A]
     } else {

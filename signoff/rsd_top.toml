@@ -35,3 +35,15 @@ reason = "scan chains are stitched by placement after synthesis"
 what = "unread_input"
 names = ["s_axi_awprot", "s_axi_arprot"]
 reason = "the register map has no protection levels"
+
+# OUTLINE
+# Fixed at RTL freeze: four tiles and three channels wide, 2.5:1.
+[[goal]]
+figure = "die_width_um"
+min = 528.17
+max = 528.18
+
+[[goal]]
+figure = "die_height_um"
+min = 211.13
+max = 211.15

@@ -226,20 +226,28 @@ set trunk_buffers $clock_built
 
 # The trunk is routed at twice the width and spacing, best on M6 and M7 above the spine's
 # signals. The rule goes on before any timing, since the estimates follow it.
+# Every net of the trunk gets it: with the rule on the dummy loads' input net alone, the inner
+# columns' taps came 22 ps after the outer ones (run top-cts-2).
 create_ndr -name clock_trunk -width *2 -spacing *2
+set trunk_nets {}
 foreach inst $trunk_buffers {
-  assign_ndr -ndr clock_trunk -net [[[$inst findITerm A] getNet] getName]
+  lappend trunk_nets [[[$inst findITerm A] getNet] getName]
+  if {![string match *_load* [$inst getName]]} { lappend trunk_nets [[[$inst findITerm Y] getNet] getName] }
 }
+foreach net [lsort -unique $trunk_nets] { assign_ndr -ndr clock_trunk -net $net }
 
 # TAPS
-# Each tap point has two buffers. One drives the point's flops through the tree builder's
-# leaf tree. The other drives the clock gates and, at a column, the tiles, which each get a
-# buffer next to their pin.
+# Each tap point has three buffers. One drives the point's flops through the tree builder's
+# leaf tree, one the clock gates, and one the tiles of a column, which each get a buffer next
+# to their pin. With the tiles on the gates' buffer, the delay buffers put in front of the
+# gates loaded it and left the inner columns' tiles up to 21 ps late (run top-cts-1). A ring
+# point's third buffer is a dummy load, so that every tap sees the same load.
 set tree_nets {}
 dict for {point tap} $tap_points {
   lassign $tap input x
   set regs [clock_buffer tap_${point}_regs $cts(tap_buffer) [expr {$x - [clock_dbu 1]}] $centre_y $input]
   set others [clock_buffer tap_${point}_gates $cts(tap_buffer) [expr {$x + [clock_dbu 1]}] $centre_y $input]
+  set tiles [clock_buffer tap_${point}_tiles $cts(tap_buffer) $x [expr {$centre_y - [clock_dbu 1.08]}] $input]
   if {[dict exists $flops $point]} {
     foreach iterm [dict get $flops $point] { $iterm connect $regs }
     lappend tree_nets [$regs getName]
@@ -256,7 +264,7 @@ dict for {point tap} $tap_points {
       set pin_y [expr {min(max(([$box yMin] + [$box yMax]) / 2, $spine_low), $spine_high)}]
       set channel [regsub {^u_tile} [[$iterm getInst] getName] {}]
       $iterm connect [clock_buffer tile$channel $cts(tile_buffer) [expr {([$box xMin] + [$box xMax]) / 2}] \
-        $pin_y $others]
+        $pin_y $tiles]
     }
   }
 }

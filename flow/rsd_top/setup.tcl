@@ -16,6 +16,9 @@ foreach corner {SS TT FF} {
     $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib]
 }
 
+# The tile's layout, merged into the top's GDS
+set layout(macros) [list build/rsd_tile/6_final.gds]
+
 # FLOORPLAN
 set floorplan(corners) {SS}
 set floorplan(aspect) 2.5
@@ -68,6 +71,27 @@ set cts(cap_margin) 20
 set cts(hold_margin) 10
 set cts(setup_margin) 0
 set cts(max_utilization) 0.80
+# Hold is repaired at FF and setup at SS, each in a session with its corner alone.
+set cts(repair_sessions) {{hold FF} {setup SS}}
+# At FF the top's tree shortens the tiles' lead on the registers more than the tiles' own
+# latency shrinks, so every codeword input needs hold buffers, over the default of 20% of the
+# cells (RSZ-0060 in runs top-cts-1 and top-cts-2). Those paths have over 200 ps of setup slack
+# at SS (run top-cts-3).
+set cts(max_buffer_percent) 40
+
+# ROUTING
+# Global-route repair reads SS alone, since the top's hold is repaired in the tree stage's
+# session with FF alone.
+set route(corners) {SS}
+set route(adjustments) {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route(congestion_iterations) 50
+set route(hold_margin) 0
+set route(max_utilization) 0.85
+set route(end_iteration) 64
+
+# FINAL
+set final(corners) {SS}
+set final(activity) 0.2
 
 # POWER
 # Bumps on M9 for the drop analysis: one for each rail every bump_pitch um, and a VDD and a VSS
@@ -77,6 +101,8 @@ set power(bump_pitch) 50
 set power(pad) 16
 set power(point_step) 2
 set power(volts) 0.63
+# The tile's own sign-off power at SS (run tile-route-3), which the drop estimate adds to each copy
+set power(tile_mw) 13.38
 
 # LAYERS
 set layers(signal) M2-M7
