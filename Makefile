@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 export TERM ?= xterm
 
 help:
-	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK route-BLOCK final-BLOCK"
+	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK route-BLOCK eco-BLOCK final-BLOCK"
 	@echo "     gds-BLOCK views-BLOCK picture-BLOCK BLOCK ci signoff"
 	@echo "BLOCK: rsd_tile, rsd_top; THREADS=$(THREADS) BUILD=$(BUILD)"
 
@@ -101,6 +101,20 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	@$(call openroad,5_route,route)
+
+# ECO
+# Hold and setup on the routed database, each corner in a session of its own. The sessions
+# write 5_route.CORNER.spef and the logs 5_eco.*.log. The stage is not yet in the chain to
+# final: its repair path has not completed on a routed database.
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl \
+  flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
+
+$(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
+	$(call stamp,$< $(ECO_SCRIPTS) constraints/$*.func.sdc constraints/$*.func.signoff.sdc constraints/$*.shift.sdc \
+	  $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* eco; $(SETTINGS) $* route; $(SETTINGS) $* layers)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
+	@$(call openroad,5_eco,eco)
 
 # FILL, NETLIST AND PARASITICS
 # The session also writes 6_final.def, 6_final.v and 6_final.CORNER.spef.
@@ -209,6 +223,7 @@ place-%: $(BUILD)/%/3_place.odb $(BUILD)/%/reports/3_place.timing $(BUILD)/%/rep
 cts-%: $(BUILD)/%/4_cts.odb $(BUILD)/%/reports/4_cts.timing $(BUILD)/%/reports/check.4_cts.txt
 	@cat $(BUILD)/$*/reports/4_cts.timing
 route-%: $(BUILD)/%/5_route.odb ;
+eco-%: $(BUILD)/%/5_eco.odb ;
 final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.timing
 	@cat $(BUILD)/$*/reports/6_final.timing
 gds-%: $(BUILD)/%/6_final.gds ;

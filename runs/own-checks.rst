@@ -54,6 +54,23 @@ and failed there.
        its 16 um pad
      - the grid before the M9 straps were widened: ``the M9 strap at x =
        3.270 um is 1.600 um wide``, exit 1
+   * - static drop estimate
+     - ``BLOCK=rsd_top BUILD_DIR=build/rsd_top STAGE=3_place openroad -exit
+       scripts/ir_estimate.tcl``
+     - on the top's placement with the bump map, input activity 0.2 and the
+       tile's sign-off power: 2.25% VDD and 1.88% VSS, worst between column
+       1's two SRAMs
+     - the bump map missing, or without ``sources.VSS``: exit 1
+   * - ECO stage
+     - ``make eco-BLOCK`` (``flow/scripts/eco.tcl``)
+     - on the routed tile (run ``tile-route-3``) at a 5 ps hold margin:
+       ``eco: nothing to fix, worst hold 6.5 ps at FF, worst setup 18.0 ps at
+       SS``; with a 25 ps margin forced, 428 hold buffers went in and the
+       detailed route stopped with DRT-1231, and its fallback (all signal
+       nets routed again) was stopped unfinished
+     - an empty build folder: ``eco: session 5_route.extract failed``; a
+       repair session without its SPEF: ``eco: .../5_route.FF.spef is
+       missing``, exit 1
 
 The scan check builds cell models from the kit's Liberty with Yosys and
 writes the clock gate's model by hand. Icarus runs the tile, so an unknown

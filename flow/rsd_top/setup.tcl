@@ -89,6 +89,17 @@ set route(hold_margin) 0
 set route(max_utilization) 0.85
 set route(end_iteration) 64
 
+# ECO
+# Hold is read at FF in both modes and setup at SS in func mode.
+set eco(checks) {{hold func FF} {hold shift FF} {setup func SS}}
+set eco(hold_margin) 5
+set eco(max_utilization) 0.85
+# For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores
+# the kit's dont_use list
+set eco(delay_cell) HB1xp67_ASAP7_75t_L
+set eco(delay_passes) 4
+set eco(end_iteration) 64
+
 # FINAL
 set final(corners) {SS}
 set final(activity) 0.2
