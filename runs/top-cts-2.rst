@@ -37,6 +37,13 @@ branch. In ``top-cts-3`` the eight tile pins lie within 3 ps of each other::
 All of them are 9 to 11 ps after their aim, which is within half a delay
 buffer's step, so the balancing stopped there.
 
+The clock check on the finished stage (``scripts/check_clock.tcl``,
+placement parasitics) reads the six H-tree taps within 1.7 ps at SS and
+1.5 ps at FF, every clk register within 30 ps of the mean, the ring stages
+within 12 ps, and ``axi_clk`` 2.1 ps from ``u_regs``. It fails four tiles at
+SS, whose port registers lie 20.8 to 22.2 ps early on average against 20 and
+up to 35.3 ps against 30 (tiles 2, 3, 6 and 7). At FF every item passes.
+
 Hold at the tiles' inputs
 -------------------------
 
@@ -76,6 +83,14 @@ inputs the hold margin inside the tile, where its flow can repair them
 (a minimum input delay below 0 in the tile's constraints, the specification's
 bar staying at 0 at the top), together with a tile aim a few tens of ps
 earlier.
+
+That fix was tried in a scratch session on the tile's clock tree database
+(``4_cts.odb`` of run ``tile-route-3``, FF alone, placement parasitics): with
+the codeword inputs' minimum delay at -100 ps, hold repair at a 10 ps margin
+added 3,276 buffers (+5.8% of the cell area, utilization from 57% to 60%) and
+took the worst hold from -87.4 ps to +10.0 ps. The tile has the room, and
+the repair is made once for all eight copies. The margin belongs in the
+flow's repair, not in the sign-off constraints, whose bar stays at 0.
 
 The scan outputs of the east tiles reach the west edge over 470 um, which
 the func mode's port budget of half a period does not allow. The ports or a

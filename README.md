@@ -14,34 +14,35 @@ pipeline stages and the AXI4-Lite registers.
 
 ![routed tile](runs/img/rsd_tile_route.png)
 
-**Status: not signed off.** The tile is routed to GDS with its hand-off views,
-and its recorded sign-off run passed 25 checks and failed one: hold at FF
-misses by 3.1 ps on one scan input, which stands in `signoff/pending`. The top is
-placed on its designed floorplan with every path met at SS, and its clock
-tree script is written, but it is not routed yet, so most of its checks
-cannot run. The RTL is not frozen.
+**Status: not signed off.** The tile is signed off: its recorded sign-off
+run passes every check (run tile-route-3). The top has its clock tree with
+the H-tree taps within 2 ps, but hold at FF misses at every tile's codeword
+inputs, by 87 ps before repair and 31 ps after 25,056 hold buffers, and the
+east tiles' scan outputs miss their func-mode port budget (run top-cts-3).
+It is routed from that database as a first pass; its checks stand in
+`signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +4.7 ps at SS; hold at FF misses by 3.1 ps on one scan input (sign-off) | [tile-route-2](runs/tile-route.rst) |
+| core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +18.0 ps at SS, hold +4.4 ps at FF (sign-off) | [tile-route-3](runs/tile-route.rst) |
 | core clock at SS, top placed | 889 ps, WNS no worse than -45 ps | met, worst slack +17.1 ps (placement parasitics, ideal clocks) | [top-reset-place](runs/top-reset-register.rst) |
-| core clock, top routed | 889 ps | not routed yet | |
+| core clock, top after the tree | 889 ps | setup -212.9 ps at SS on the east tiles' scan outputs (26 endpoints), hold at FF -30.6 ps within a 10 ps margin at the tiles' codeword inputs (flow, placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
-| tile cells | about 28,000 | 26,515 synthesized (CANDIDATES = 2), 29,754 placed after the tree and repair | [tile-route-2](runs/tile-route.rst) |
+| tile cells | about 28,000 | 26,515 synthesized (CANDIDATES = 2), 30,639 placed after the tree and repair | [tile-route-3](runs/tile-route.rst) |
 | top cells of its own | about 16,000; sign-off bar 48,000 | 45,528 synthesized, 42,940 without buffers and ties | [top-reset-place](runs/top-reset-register.rst) |
-| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 56.8% routed, 1.97:1 | [tile-route-2](runs/tile-route.rst) |
+| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 57.7% routed, 1.97:1 | [tile-route-3](runs/tile-route.rst) |
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
-| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes; top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk` | [tile-route-2](runs/tile-route.rst), [top-reset-place](runs/top-reset-register.rst) |
-| clock skew at the tile's port registers | within 30 ps | port skew 23.7 ps, clock skew 51.5 ps (sign-off) | [tile-route-2](runs/tile-route.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 5.5 ps and 7.1 ps on a trial tree over an earlier placement | [own-checks](runs/own-checks.rst) |
-| SLVT share | at most 28% | 0.3% in the tile | [tile-route-2](runs/tile-route.rst) |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.067% (sign-off); top estimate 3.65% on the placed grid, not met | [tile-route-2](runs/tile-route.rst) |
-| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; tile draw passes | [top-reset-place](runs/top-reset-register.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist; top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk` | [tile-route-3](runs/tile-route.rst), [top-cts-3](runs/top-cts-2.rst) |
+| clock skew at the tile's port registers | within 30 ps | port skew 23.2 ps, clock skew 52.0 ps (sign-off); at the top, four tiles' port registers 20.8 to 22.2 ps early on average against 20 at SS | [tile-route-3](runs/tile-route.rst), [top-cts-3](runs/top-cts-2.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 1.7 ps at SS, 1.5 ps at FF (placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
+| SLVT share | at most 28% | 0.3% in the tile | [tile-route-3](runs/tile-route.rst) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.067% (sign-off); top estimate 2.25% VDD, 1.88% VSS on the placement with the bump map | [tile-route-3](runs/tile-route.rst), [own-checks](runs/own-checks.rst) |
+| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; tile draw passes | [tile-route-3](runs/tile-route.rst), CI |
 
 Bench figures come from `signoff run signoff/rsd_top.toml --only
 design,bench,mutants,coverage`. Timing includes 5% OCV and 27 ps of setup
