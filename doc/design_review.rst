@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first runs
-added rows W1 to W5. The plan and the specification carry every fix. The last column
+added rows W1 to W7. The plan and the specification carry every fix but those of W6
+and W7, which are open. The last column
 names the test or run that shows it. Bench runs are named by their
 ``+test=`` argument.
 
@@ -212,6 +213,29 @@ names the test or run that shows it. Bench runs are named by their
        reads that flag directly. Every control flop of the path takes a
        defined value while the resets are low.
      - four-state reset simulation, bench ``reset_axi`` and ``reset_core``
+   * - W6
+     - At FF a codeword input, which may change 0 ps after the mean clock of
+       the top's registers, misses hold at every tile by 87 ps. The H-tree
+       leads each tile's clock pin by the tile's internal latency at SS, but
+       at FF that lead, made of the top's delay buffers and leaf trees,
+       shrinks more than the tile's own latency, and the 5% derates of the
+       two branches below the trunk add about 35 ps. Repair at the top took
+       25,056 buffers and still missed.
+     - serious
+     - Open. The tile's own hold repair gets a margin on its codeword
+       inputs, so that its views need less hold at those pins (a trial took
+       3,276 buffers in the tile), and the tiles are aimed a few tens of ps
+       earlier against the tiles' outputs, which have about 94 ps of hold
+       to spare at FF.
+     - run ``top-cts-3``
+   * - W7
+     - In func mode the scan outputs of the east tiles reach the west edge
+       over 470 um and miss the port budget of half a period by up to
+       213 ps at SS, since the plan puts every scan port on the west edge.
+     - moderate
+     - Open. A register at the west end on each long chain output, or
+       scan ports over their tiles.
+     - run ``top-cts-3``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

@@ -42,7 +42,7 @@ It is routed from that database as a first pass; its checks stand in
 | H-tree tap spread | within 10 ps at SS and FF | 1.7 ps at SS, 1.5 ps at FF (placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
 | SLVT share | at most 28% | 0.3% in the tile | [tile-route-3](runs/tile-route.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.067% (sign-off); top estimate 2.25% VDD, 1.88% VSS on the placement with the bump map | [tile-route-3](runs/tile-route.rst), [own-checks](runs/own-checks.rst) |
-| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; tile draw passes | [tile-route-3](runs/tile-route.rst), CI |
+| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-3](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
 Bench figures come from `signoff run signoff/rsd_top.toml --only
 design,bench,mutants,coverage`. Timing includes 5% OCV and 27 ps of setup
