@@ -88,8 +88,13 @@ That fix was tried in a scratch session on the tile's clock tree database
 (``4_cts.odb`` of run ``tile-route-3``, FF alone, placement parasitics): with
 the codeword inputs' minimum delay at -100 ps, hold repair at a 10 ps margin
 added 3,276 buffers (+5.8% of the cell area, utilization from 57% to 60%) and
-took the worst hold from -87.4 ps to +10.0 ps. The tile has the room, and
-the repair is made once for all eight copies. The margin belongs in the
+took the worst hold from -87.4 ps to +10.0 ps. Views written from that
+database (placement parasitics) need 19.0 ps of hold at FF at
+``cw_data[248]``, against 115.1 ps in the views of the tile's own tree stage
+without the margin, and their setup at SS there rose to +23.7 ps, well inside
+the codeword inputs' budget of 400 ps. With the same top tree, the top's
+worst codeword hold of -87 ps would so come to about +9 ps. The tile has the
+room, and the repair is made once for all eight copies. The margin belongs in the
 flow's repair, not in the sign-off constraints, whose bar stays at 0.
 
 The scan outputs of the east tiles reach the west edge over 470 um, which
