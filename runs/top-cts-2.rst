@@ -93,7 +93,7 @@ database (placement parasitics) need 19.0 ps of hold at FF at
 ``cw_data[248]``, against 115.1 ps in the views of the tile's own tree stage
 without the margin, and their setup at SS there rose to +23.7 ps, well inside
 the codeword inputs' budget of 400 ps. With the same top tree, the top's
-worst codeword hold of -87 ps would so come to about +9 ps. The tile has the
+worst codeword hold of -87 ps would therefore come to about +9 ps. The tile has the
 room, and the repair is made once for all eight copies. The margin belongs in the
 flow's repair, not in the sign-off constraints, whose bar stays at 0.
 
