@@ -118,3 +118,12 @@ routing. Area is the synthesized cell area.
      - n/a
      - n/a
      - 6,458 (own cells)
+   * - `top-route-1 <top-route-1.rst>`_
+     - rsd_top
+     - detailed route, stopped in its fourth pass
+     - -303.0 at global route (east tiles' scan outputs)
+     - not recorded
+     - +0.3 at SS at global route
+     - 0 at global route; 1,652 router violations after three passes
+     - not reached
+     - 6,458 (own cells)

@@ -194,9 +194,9 @@ timing across the hierarchy can read a block's hold worse than the block
 alone, so flat timing of the top is the check that decides it.
 
 The top's repair sessions (``flow/scripts/cts_repair.tcl``) gained an
-option after this tile was built. The tile repairs in one session and never
-runs that script, so the committed scripts rebuild the same tile, but make
-will redo its stages from the clock tree on, since the script is one of the
-stage's inputs.
+option, and a comment in ``flow/scripts/cts.tcl`` changed, after this tile
+was built. The tile repairs in one session and never runs that script, so
+the committed scripts rebuild the same tile, but make will redo its stages
+from the clock tree on, since both files are inputs of the stage.
 
 .. image:: img/rsd_tile_route.png

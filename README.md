@@ -19,8 +19,9 @@ run passes every check (run tile-route-3). The top has its clock tree with
 the H-tree taps within 2 ps, but hold at FF misses at every tile's codeword
 inputs, by 87 ps before repair and 31 ps after 25,056 hold buffers, and the
 east tiles' scan outputs miss their func-mode port budget (run top-cts-3).
-It is routed from that database as a first pass; its checks stand in
-`signoff/pending`. The RTL is frozen.
+A first routing of that database was stopped in its detailed route, with
+1,652 violations left after three passes (run top-route-1), so the top has
+no GDS yet, and its checks stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
@@ -76,6 +77,7 @@ the project's sign-off. The project does not contain or wrap any check that
 | `make ci` | the test command: `signoff` lock, design, bench, mutants and coverage, synthesis, floorplan and global placement of the tile with its stop checks, `signoff --early` on both levels, the floorplan checks and the four-state reset simulation |
 | `make rsd_tile` | tile from RTL to GDS, with timing reports, timing views per corner and the SLVT share |
 | `make rsd_top` | top from RTL to GDS and its hand-off views (needs the tile's views) |
+| `make eco-BLOCK` | the ECO stage on the routed database: hold at FF and setup at SS, one corner a session; not yet in the chain to `final` |
 | `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta` |
 | `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks |
 
