@@ -83,11 +83,17 @@ set cts(max_buffer_percent) 40
 # Global-route repair reads SS alone, since the top's hold is repaired in the tree stage's
 # session with FF alone.
 set route(corners) {SS}
-set route(adjustments) {M2 0.35 M3 0.25 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# The first detailed route left most of its violations on M2 and M3 in the spine, while global
+# route had no overflow and left M5 and M7 almost empty (run top-route-1): M2 and M3 are
+# reduced as far as the tile's.
+set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
 set route(hold_margin) 0
 set route(max_utilization) 0.85
-set route(end_iteration) 64
+# The first detailed route had not converged after four passes and two and a half hours
+# (run top-route-1). Six passes bound the run, so that it reaches a layout and a sign-off
+# verdict, with the violations that are left counted there.
+set route(end_iteration) 6
 
 # ECO
 # Hold is read at FF in both modes and setup at SS in func mode.

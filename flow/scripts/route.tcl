@@ -50,10 +50,14 @@ if {$setup < 0 || $hold < $route(hold_margin)} {
 hold_test_inputs
 report_stage 5_1_global_route
 free_test_inputs
+save_stage 5_1_global_route
 
 # DETAILED ROUTE
+# Each pass writes its markers (5_route.drc.rpt-N), so that a long run can be read while it
+# goes on.
 utl::teeStringBegin
-detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/5_route.drc.rpt -verbose 1
+detailed_route -droute_end_iter $route(end_iteration) -output_drc $build/reports/5_route.drc.rpt \
+  -drc_report_iter_step 1 -verbose 1
 set log [utl::teeStringEnd]
 save_stage 5_route
 
