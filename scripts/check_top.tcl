@@ -130,15 +130,22 @@ foreach {ring target} {1 0.25 2 0.75} {
 result ring_fences [expr {[llength $faults] == 0}] "[join $positions {, }] of the width[faults $faults]"
 
 # PIN SIDES
-# Channel c's codeword and record pins over tile c on the outer edge; the ring's pins on the
-# west and east edges and every other pin on the west edge, all within the spine.
+# Channel c's codeword and record pins, and the scan pins of tile c's chains 4c to 4c + 3,
+# over tile c on the outer edge; the ring's pins on the west and east edges and every other pin
+# on the west edge, all within the spine.
 set faults {}
 set counts [dict create north 0 south 0 west 0 east 0]
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   set name [$bterm getName]
   set box [$bterm getBBox]
-  if {[regexp {^(?:cw|rec)(\d)_} $name -> channel]} {
+  set channel -1
+  if {[regexp {^scan_(?:in|out)\[(\d+)\]$} $name -> chain] && $chain < 32} {
+    set channel [expr {$chain / 4}]
+  } else {
+    regexp {^(?:cw|rec)(\d)_} $name -> channel
+  }
+  if {$channel >= 0} {
     set tile [box_of $channel]
     set edge [expr {$channel < 4 ? "north" : "south"}]
     set on_edge [expr {$channel < 4 ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]

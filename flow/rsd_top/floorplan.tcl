@@ -207,11 +207,15 @@ puts "floorplan: $bands bands over the SRAMs kept clear of signals on M5 and M6"
 
 # PINS, NORTH AND SOUTH
 # Each codeword and record port stands straight over the tile pin that it feeds, on the
-# block edge behind the strip.
+# block edge behind the strip. Each tile chain's scan ports stand on the same edge, level with
+# the tile's scan pins on its spine edge, so that the wire between them crosses the tile on M7:
+# from the west edge, the east tiles' scan outputs missed their budget of half a period by up
+# to 213 ps at SS in func mode (run top-cts-3, review W7).
 set spans [strap_spans M5]
 set pin_size [list 0.024 $floorplan(pin_length)]
 set moved 0
 set placed 0
+set scan_placed 0
 foreach channel [lsort -integer [dict keys $tiles]] {
   # free_track keeps a track for one pin, and a south pin may share it with a north pin.
   if {$channel == 4} { array unset ::pin_tracks M5,* }
@@ -232,21 +236,35 @@ foreach channel [lsort -integer [dict keys $tiles]] {
       incr placed
     }
   }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^scan_(?:in|out)\[} [[$iterm getMTerm] getName]]} continue
+    foreach bterm [$net getBTerms] {
+      if {![regexp {^scan_(?:in|out)\[(\d+)\]$} [$bterm getName] -> chain] || $chain / 4 != $channel} {
+        error "floorplan: [$bterm getName] reaches u_tile$channel"
+      }
+      set pin [$iterm getBBox]
+      set x [free_track M5 [microns [expr {([$pin xMin] + [$pin xMax]) / 2}]] $spans]
+      place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $y] -pin_size $pin_size -force_to_die_boundary
+      incr scan_placed
+    }
+  }
 }
 puts "floorplan: $placed codeword and record pins over their tile pins, $moved of them moved off a strap"
+puts "floorplan: $scan_placed scan pins of the tiles' chains over their tiles"
 
 # PINS, WEST AND EAST
-# West, from north to south: the north tiles' scan chains, AXI4-Lite with its clock, reset
-# and the top's own chains, the ring input with clock, reset and test in its middle, and the
-# south tiles' chains. Each ring output sits level with its input bit.
+# West, from north to south: AXI4-Lite with its clock, reset and the top's own chains, then
+# the ring input with clock, reset and test in its middle. Each ring output sits level with its
+# input bit.
 proc chains {first last} {
   set names {}
   for {set chain $first} {$chain <= $last} {incr chain} { lappend names "scan_in\[$chain\]" "scan_out\[$chain\]" }
   return $names
 }
 set ring [lreverse [port_bits ring_in_data*]]
-set west [concat [chains 0 15] [port_bits s_axi_*] axi_clk axi_rst_n [chains 32 39] \
-  [lrange $ring 0 287] ring_in_valid clk rst_n scan_en test_mode [lrange $ring 288 end] [chains 16 31]]
+set west [concat [port_bits s_axi_*] axi_clk axi_rst_n [chains 32 39] \
+  [lrange $ring 0 287] ring_in_valid clk rst_n scan_en test_mode [lrange $ring 288 end]]
 set pitch [expr {$spine / [llength $west]}]
 set pin_size [list $floorplan(pin_length) 0.024]
 set index 0
