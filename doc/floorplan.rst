@@ -302,23 +302,28 @@ um deep.
      - ports
      - placement
    * - north
-     - ``cw0_*`` to ``cw3_*``, ``rec0_*`` to ``rec3_*`` (1736)
-     - each at the x of the tile pin that it feeds
+     - ``cw0_*`` to ``cw3_*``, ``rec0_*`` to ``rec3_*`` (1736), scan chains
+       0 to 15 (32)
+     - each codeword and record port at the x of the tile pin that it feeds,
+       each scan port at the x of its tile's scan pin
    * - south
-     - ``cw4_*`` to ``cw7_*``, ``rec4_*`` to ``rec7_*`` (1736)
-     - each at the x of the tile pin that it feeds
+     - ``cw4_*`` to ``cw7_*``, ``rec4_*`` to ``rec7_*`` (1736), scan chains
+       16 to 31 (32)
+     - as on the north edge
    * - west
-     - from north to south: scan chains 0 to 15, ``s_axi_*``, ``axi_clk``,
-       ``axi_rst_n``, chains 32 to 39, ``ring_in_data[575:288]``,
-       ``ring_in_valid``, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,
-       ``ring_in_data[287:0]``, chains 16 to 31 (785)
-     - evenly over the spine's height, 0.102 um apart
+     - from north to south: ``s_axi_*``, ``axi_clk``, ``axi_rst_n``, chains
+       32 to 39, ``ring_in_data[575:288]``, ``ring_in_valid``, ``clk``,
+       ``rst_n``, ``scan_en``, ``test_mode``, ``ring_in_data[287:0]`` (721)
+     - evenly over the spine's height, 0.112 um apart
    * - east
      - ``ring_out_*`` (577)
      - each level with its ``ring_in_*`` bit
 
-The north tiles' scan chains sit at the north end of the west edge and the
-south tiles' at its south end, nearest the tiles' spine pins.
+A tile's scan pins are on its spine edge, near the middle. The ports of its
+four chains stand on the block's outer edge straight over them, so that each
+connection crosses the tile on M7, about 65 um. From the west edge the east
+tiles' scan outputs had 470 um to run and missed the half-period budget of
+func mode by up to 213 ps at SS (run ``top-cts-3``, review W7).
 
 Power grid and taps
 -------------------

@@ -58,8 +58,9 @@ The block has 40 chains: ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]`` are
 tile c's four chains, ``scan_in[38:32]`` the top's seven chains on ``clk`` and
 ``scan_in[39]`` its chain on ``axi_clk``. ``scan_en`` is also the test enable
 of every clock gate. ``test_mode`` must be high during scan test, which keeps
-every SRAM disabled. The chains are not stitched yet, so the scan outputs
-are tied low in the current netlist.
+every SRAM disabled. The ports of tile c's chains are on the block's outer
+edge over tile c (north for c = 0 to 3, south for 4 to 7); the top's chains
+are on the west edge.
 
 Power
 -----

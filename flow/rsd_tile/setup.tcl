@@ -38,13 +38,23 @@ set place(max_fanout) 20
 set place(buffer_inputs) 1
 
 # CLOCK TREE AND REPAIR
-# Hold is repaired at FF and setup at SS in one session.
 set cts(corners) {SS FF}
 set cts(slew_margin) 20
 set cts(cap_margin) 20
 set cts(hold_margin) 15
 set cts(setup_margin) 10
 set cts(max_utilization) 0.65
+# At FF the top's tree leads a tile's clock pin by less than the tile's own latency, so a
+# codeword, which may change 0 ps after the top's mean clock, missed hold at every tile by
+# 87 ps, and 25,056 hold buffers at the top did not mend it (run top-cts-3, review W6). The
+# tile's repair gives its codeword inputs 100 ps more, which a trial paid with 3,276 buffers and
+# which left those inputs needing 19.0 ps of hold in the FF view, against 115.1.
+set cts(input_hold_margins) {{clk cw_* 100}}
+# Hold is repaired at FF and setup at SS, each in a session with its corner alone. With both
+# corners in one session, the margin took 5,595 buffers, the most that repair may add, and
+# still missed by 71 ps.
+set cts(repair_sessions) {{hold FF} {setup SS}}
+set cts(max_buffer_percent) 30
 
 # ROUTING
 set route(corners) {SS FF}

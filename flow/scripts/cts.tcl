@@ -39,9 +39,15 @@ if {[info exists cts(repair_sessions)]} {
       >@ stdout 2>@ stderr
     set input $output
   }
-  return
+} else {
+  set_input_hold_margins
+  repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}]
+  if {[info exists cts(input_hold_margins)]} {
+    read_built_constraints func
+    foreach name {scan_en test_mode} {
+      if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
+    }
+  }
+  repair_setup $cts(setup_margin) $cts(max_utilization)
+  finish_cts_stage
 }
-
-repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}]
-repair_setup $cts(setup_margin) $cts(max_utilization)
-finish_cts_stage

@@ -18,7 +18,14 @@ foreach name {scan_en test_mode} {
 if {$task eq "hold"} {
   set options {}
   if {[info exists cts(max_buffer_percent)]} { lappend options -max_buffer_percent $cts(max_buffer_percent) }
+  set_input_hold_margins
   repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}] {*}$options
+  if {[info exists cts(input_hold_margins)]} {
+    read_built_constraints func
+    foreach name {scan_en test_mode} {
+      if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
+    }
+  }
 } elseif {$task eq "setup"} {
   repair_setup $cts(setup_margin) $cts(max_utilization)
   free_test_inputs
