@@ -5,8 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first runs
-added rows W1 to W7. The plan and the specification carry every fix but those of W6
-and W7, which are open. The last column
+added rows W1 to W7. The plan and the specification carry every fix. The fixes of W6
+and W7 are in the flow and the floorplan, and the rows stay open until a
+top run shows them. The last column
 names the test or run that shows it. Bench runs are named by their
 ``+test=`` argument.
 
@@ -222,20 +223,27 @@ names the test or run that shows it. Bench runs are named by their
        two branches below the trunk add about 35 ps. Repair at the top took
        25,056 buffers and still missed.
      - serious
-     - Open. The tile's own hold repair gets a margin on its codeword
-       inputs, so that its views need less hold at those pins (a trial took
-       3,276 buffers in the tile), and the tiles are aimed a few tens of ps
-       earlier against the tiles' outputs, which have about 94 ps of hold
-       to spare at FF.
-     - run ``top-cts-3``
+     - Open until a top run shows it. The tile's hold repair, in a session
+       with FF alone, gives its codeword inputs 100 ps of extra margin
+       (``cts(input_hold_margins)``), so that its views need that much less
+       hold at those pins. In run ``tile-route-4`` the setup repair at SS
+       then took the buffers off again on eight inputs that also feed the
+       line pairing logic (``cw_rank``, ``cw_first``, ``cw_valid``), which
+       kept 22 to 61 ps; the top repairs those. Aiming the tiles earlier,
+       against the tiles' outputs, which have about 94 ps of hold to spare
+       at FF, is the fallback.
+     - runs ``top-cts-3``, ``tile-route-4``
    * - W7
      - In func mode the scan outputs of the east tiles reach the west edge
        over 470 um and miss the port budget of half a period by up to
        213 ps at SS, since the plan puts every scan port on the west edge.
      - moderate
-     - Open. A register at the west end on each long chain output, or
-       scan ports over their tiles.
-     - run ``top-cts-3``
+     - Open until a top run shows it. The scan ports of each tile's chains
+       stand on the block's outer edge over the tile, level with the tile's
+       scan pins, so that each connection crosses its tile on M7, about
+       65 um. The west edge keeps the top's own chains. The floorplan with
+       the ports there passes the pin side check.
+     - run ``top-cts-3``, the floorplan check of the top
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

@@ -112,10 +112,11 @@ tapcell -distance $floorplan(tap_distance) -tapcell_master $kit_tap -endcap_mast
 
 # POWER GRID
 # The M5 straps stand in the gaps of the tile's outer pins, where the tile has its own, so
-# that the straps crossing the edge strips leave every pin above a tile free. A pin is clear
-# of a pair when it keeps one M5 pitch and a wire width from it, as in free_track, and
-# pdngen's offset is the centre of the first strap. The M6 pitch puts one pair in the middle
-# of each edge strip.
+# that the straps crossing the edge strips leave every pin above a tile free. A pin's centre is
+# clear of a pair when it keeps M5's spacing to wide metal (0.072 um) and half a wire width from
+# it; at one pitch and a width, the wires from 216 pins stood 0.060 um from a strap (run
+# top-route-2). pdngen's offset is the centre of the first strap. The M6 pitch puts one pair in
+# the middle of each edge strip.
 set tile_box [[dict get $tiles 0] getBBox]
 set pin_centres {}
 foreach iterm [[dict get $tiles 0] getITerms] {
@@ -125,7 +126,7 @@ foreach iterm [[dict get $tiles 0] getITerms] {
 }
 set strap_width [expr {round(0.12 * $dbu)}]
 set pair_width [expr {round((2 * 0.12 + 0.072) * $dbu)}]
-set clearance [expr {round((0.048 + 0.024) * $dbu)}]
+set clearance [expr {round((0.072 + 0.012) * $dbu)}]
 set pitch_dbu [expr {round($strap_pitch * $dbu)}]
 set m5_offset ""
 for {set shift 0} {$shift < $pitch_dbu && $m5_offset eq ""} {incr shift [expr {round(0.012 * $dbu)}]} {
@@ -211,7 +212,11 @@ puts "floorplan: $bands bands over the SRAMs kept clear of signals on M5 and M6"
 # the tile's scan pins on its spine edge, so that the wire between them crosses the tile on M7:
 # from the west edge, the east tiles' scan outputs missed their budget of half a period by up
 # to 213 ps at SS in func mode (run top-cts-3, review W7).
-set spans [strap_spans M5]
+# free_track keeps a track's centre one pitch and a width (0.072 um) from a strap; the straps'
+# spacing to wide metal asks for 0.084. Each span is widened by the difference.
+set spans [lmap span [strap_spans M5] {
+  list [expr {[lindex $span 0] - round(0.012 * $dbu)}] [expr {[lindex $span 1] + round(0.012 * $dbu)}]
+}]
 set pin_size [list 0.024 $floorplan(pin_length)]
 set moved 0
 set placed 0
