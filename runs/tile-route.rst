@@ -200,3 +200,66 @@ the committed scripts rebuild the same tile, but make will redo its stages
 from the clock tree on, since both files are inputs of the stage.
 
 .. image:: img/rsd_tile_route.png
+
+Run tile-route-4: extra hold margin on the codeword inputs
+----------------------------------------------------------
+
+``make -j2 rsd_tile THREADS=8`` on commit fbf6ee2, in a build folder of its
+own. The top's tree had left every codeword input of every tile 87 ps short
+of hold at FF (review W6). The tree stage now repairs hold in a session with
+FF alone and setup in one with SS alone (``cts(repair_sessions)``), and the
+hold repair gives the 328 codeword inputs 100 ps of extra margin
+(``cts(input_hold_margins)``). The first try repaired with SS and FF in one
+session: 5,595 buffers, the most that repair may add, left -71 ps.
+
+From the stage logs::
+
+    cts: hold repair gives 328 inputs cw_* a margin of 100 ps
+    [INFO RSZ-0032] Inserted 6424 hold buffers.
+    cts: after hold repair at FF, worst setup -121.9 ps, worst hold 13.4 ps
+    [INFO RSZ-0059] Removed 1061 buffers.
+    4_cts: Design area 4296 um^2 59% utilization.
+    route: after repair, worst setup -0.2 ps, worst hold 9.2 ps
+    route: 0 violations, wire length 164307 um
+    final: 33195 cells besides fill and taps
+
+The setup repair at SS took 1,061 of the hold buffers off again, on the
+inputs that also feed the line pairing logic. In the tile's own timing at
+FF after the tree, ``cw_rank[5:0]``, ``cw_first`` and ``cw_valid`` keep 22
+to 61 ps of hold and one data bit 99 ps; the other 319 inputs keep 100 ps
+or more. Detailed routing took 79 minutes and nine passes (57 minutes for
+``tile-route-3``).
+
+The effect at the top, read on the top's tree database of run ``top-cts-3``
+before its hold repair, at FF alone with placement parasitics
+(``4_1_tree.odb``, 2,624 tile codeword pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile views from
+     - pins under 10 ps
+     - worst
+     - median
+   * - ``tile-route-3``
+     - 2,624
+     - -87.0 ps (``u_tile1/cw_data[165]``)
+     - -75.8 ps
+   * - ``tile-route-4``
+     - 85
+     - -78.4 ps (``u_tile1/cw_rank[1]``)
+     - +23.3 ps
+
+``signoff run signoff/rsd_tile.toml`` on this tile (not recorded) gave
+SIGNOFF FAIL, with 26 checks passing and two failing:
+
+- slack: hold at FF missed in both modes by 3.4 ps, on ``rst_n`` to
+  ``stage_valid[9]`` and six more endpoints (19.7 ps in all); the flow's
+  own report at FF gave -1.4 ps there. Setup slack at SS is +3.95 ps.
+- record: the figures differ from the recorded run ``tile-route-3``: cell
+  area 4,327.8 against 4,138 um2, power 14.55 against 13.38 mW, wire
+  length 163,220 against 144,040 um.
+
+Utilization rose from 57.7% to 60%, and SLVT to 0.8% of the cells. The ECO stage, run on this database at a 5 ps margin,
+found 15 endpoints under the margin and added one buffer, whose detailed
+route was still running when this record was written.

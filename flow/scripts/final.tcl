@@ -27,7 +27,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   if {!$signals} { lappend physical [$master getName] }
 }
-write_verilog -remove_cells [lsort -unique $physical] $build/6_final.v
+# One entry for each master: with one for each instance, the count of cells further down took
+# over an hour at the top (run top-route-2).
+set physical [lsort -unique $physical]
+write_verilog -remove_cells $physical $build/6_final.v
 
 # PARASITICS
 # The kit has one set of extraction rules, so every corner gets the same SPEF.
