@@ -127,3 +127,30 @@ routing. Area is the synthesized cell area.
      - 0 at global route; 1,652 router violations after three passes
      - not reached
      - 6,458 (own cells)
+   * - `tile-route-4 <tile-route.rst>`_
+     - rsd_tile, 100 ps extra hold margin on the codeword inputs
+     - GDS, sign-off (not recorded)
+     - 0 (worst slack +3.95 at sign-off)
+     - 0
+     - -3.4 at FF at sign-off, seven ``rst_n`` endpoints
+     - 0
+     - 0 router, 0 judged by the deck
+     - 4,328 (placed cells)
+   * - `top-route-2 <top-route-2.rst>`_
+     - rsd_top, tile of tile-route-3
+     - GDS, sign-off (not recorded), detailed route stopped after seven passes
+     - -270.9 at global route (east tiles' scan outputs)
+     - not recorded
+     - +0.1 at SS at global route
+     - 0 at global route; 335 router violations after seven passes
+     - SIGNOFF_DRC
+     - 6,458 (own cells)
+   * - `top-route-3 <top-route-3.rst>`_
+     - rsd_top, tile of tile-route-4, scan ports over the tiles
+     - TOP3_STAGE
+     - 0 after placement (func, SS)
+     - 0 after placement
+     - +22.3 at SS after placement
+     - TOP3_OVERFLOW
+     - not reached
+     - 6,458 (own cells)

@@ -23,14 +23,19 @@ and failed there.
    * - scan shift
      - ``make scan_shift-rsd_tile``, ``make scan_shift-rsd_top``
      - tile, run ``tile-route-1``: ``scan_shift rsd_tile: 4 passed, 0 failed,
-       1916 cycles, icarus``; the top on a stitched placed netlist: 40 passed
+       1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
+       with the tile's of ``tile-route-3``: ``scan_shift rsd_top: 40 passed,
+       0 failed, 3407 cycles, verilator``
      - one link of chain 2 skipped: ``FAIL chain 2: pattern comes out after
        530 cycles, the report gives 531 flops``; a floating link:
        ``FAIL chain 2: unknown value 'x' at cycle 530``; a missing netlist
        fails too
    * - flat timing
      - ``make flat_sta``
-     - not yet run on a routed top; see below
+     - run ``top-route-2`` with the tile of ``tile-route-3``: FAIL in all six
+       sessions. Setup at SS -154.6 ps (the east tiles' scan outputs, review
+       W7); hold at FF -26.9 ps in func and -29.4 ps in shift mode, at the
+       tiles' codeword inputs (review W6)
      - a missing tile netlist: ``flat_sta func SS: FAIL, missing
        build/rsd_tile/6_final.v``; the placed top without a clock tree:
        ``FAIL, negative or missing: setup, hold``
@@ -39,7 +44,11 @@ and failed there.
      - PASS at the top after placement, with eight traced chains of 1,029
        (seven on ``clk``) and 72 flops (``axi_clk``)
      - one SI pin disconnected: ``check chains: FAILED, 8 chains of 1029,
-       1029, 735, ...; 6981 of 7275 scan flops on chains, chain 34 ends at ''``
+       1029, 735, ...; 6981 of 7275 scan flops on chains, chain 34 ends at ''``;
+       the top's floorplan of run ``top-cts-3``, with the tiles' scan ports
+       still on the west edge, against the pin sides that review W7 set:
+       ``check top_pin_sides: FAILED, ... scan_in[0] not on the north edge
+       over u_tile0``
    * - clock tree targets
      - ``scripts/check_clock.tcl`` at SS and FF
      - tap spread 5.5 ps at SS and 7.1 ps at FF on a trial tree over an
@@ -75,6 +84,7 @@ and failed there.
 The scan check builds cell models from the kit's Liberty with Yosys and
 writes the clock gate's model by hand. Icarus runs the tile, so an unknown
 value shows. The top runs in Verilator, which has two states, so there an
-unknown value can only show as a mismatch. Flat timing has run only on a
-stand-in (the routed tile and a placed top without a tree), where it fails
-as it must. It has never passed, since the top is not routed yet.
+unknown value can only show as a mismatch. Flat timing first ran on a
+stand-in (the routed tile and a placed top without a tree), where it failed
+as it must. On the first routed top (run ``top-route-2``) it fails on the
+misses that reviews W6 and W7 describe; it has never passed.

@@ -224,14 +224,17 @@ foreach {side sign ring outer inner} {west -1 1 0 1 east 1 2 3 2} {
 }
 set trunk_buffers $clock_built
 
-# The trunk is routed at twice the spacing, best on M6 and M7 above the spine's signals. The
-# rule goes on before any timing, since the estimates follow it.
+# The trunk is routed at twice the width and spacing, best on M6 and M7 above the spine's
+# signals. The rule goes on before any timing, since the estimates follow it.
 # Every net of the trunk gets it: with the rule on the dummy loads' input net alone, the inner
 # columns' taps came 22 ps after the outer ones (run top-cts-2).
-# The rule keeps the default width: at twice the width, every bend and via of the trunk broke
-# the kit's rule that M2 to M7 shapes be rectangles, and 117 such markers stayed through the
-# detailed route's last passes (run top-route-2).
-create_ndr -name clock_trunk -spacing *2
+# At twice the width, the trunk's bends and vias broke the kit's rule that M2 to M7 shapes be
+# rectangles (117 markers left by the detailed route of run top-route-2). With the default
+# width the registers' aim rose from 578.8 to 622.0 ps at SS, and before repair hold at FF
+# was worst at -152.6 ps (u_regs.request_seen), against -87.0 ps (run top-route-3 against
+# top-cts-3). A trunk of more wire delay, which the corners do not scale, shrinks less at FF
+# than the small axi_clk tree does. The wide rule stays, and the markers are open.
+create_ndr -name clock_trunk -width *2 -spacing *2
 set trunk_nets {}
 foreach inst $trunk_buffers {
   lappend trunk_nets [[[$inst findITerm A] getNet] getName]

@@ -14,14 +14,24 @@ pipeline stages and the AXI4-Lite registers.
 
 ![routed tile](runs/img/rsd_tile_route.png)
 
-**Status: not signed off.** The tile is signed off: its recorded sign-off
-run passes every check (run tile-route-3). The top has its clock tree with
-the H-tree taps within 2 ps, but hold at FF misses at every tile's codeword
-inputs, by 87 ps before repair and 31 ps after 25,056 hold buffers, and the
-east tiles' scan outputs miss their func-mode port budget (run top-cts-3).
-A first routing of that database was stopped in its detailed route, with
-1,652 violations left after three passes (run top-route-1), so the top has
-no GDS yet, and its checks stand in `signoff/pending`. The RTL is frozen.
+![routed top, run top-route-2](runs/img/rsd_top_route.png)
+
+**Status: not signed off.** The top has its first layout and GDS (run
+top-route-2), made from the clock tree of run top-cts-3 with the tile of run
+tile-route-3. Its detailed route stopped after seven passes with 335
+violations, all from fixed shapes: the clock trunk's wide wires against the
+kit's rectangles-only rule, and edge pins too close to the M5 straps. Its
+sign-off run passes the function, equivalence, LVS, gate simulation, grid,
+placement, power and parasitics checks. Timing misses setup at SS (history
+paths, -33.5 ps; the east tiles' scan outputs, -259.6 ps, review W7) and
+hold at FF (-26.9 ps, the tiles' codeword inputs, review W6), and 277 pins
+exceed the slew limit. Its DRC run had not finished when this was written.
+The tile now repairs its codeword inputs with 100 ps of extra hold margin
+(run tile-route-4), which leaves 85 of the top's 2,624 codeword pins under
+10 ps of hold instead of all of them, but that tile misses hold by 3.4 ps on
+seven reset paths, so it is not signed off; tile-route-3 was. A top with that
+tile and its scan ports over the tiles met setup after placement (run
+top-route-3). Open items stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
@@ -30,6 +40,8 @@ no GDS yet, and its checks stand in `signoff/pending`. The RTL is frozen.
 | core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +18.0 ps at SS, hold +4.4 ps at FF (sign-off) | [tile-route-3](runs/tile-route.rst) |
 | core clock at SS, top placed | 889 ps, WNS no worse than -45 ps | met, worst slack +17.1 ps (placement parasitics, ideal clocks) | [top-reset-place](runs/top-reset-register.rst) |
 | core clock, top after the tree | 889 ps | setup -212.9 ps at SS on the east tiles' scan outputs (26 endpoints), hold at FF -30.6 ps within a 10 ps margin at the tiles' codeword inputs (flow, placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
+| core clock, top routed | 889 ps | setup -33.5 ps at SS (466 endpoints, spine history paths), scan outputs -259.6 ps against the half-period budget at SS; hold -26.9 ps at FF (3,037 endpoints), -7.9 ps at SS (sign-off) | [top-route-2](runs/top-route-2.rst) |
+| core clock, tile with extra codeword hold margin | 889 ps | setup +3.95 ps at SS, hold -3.4 ps at FF on seven reset paths (sign-off) | [tile-route-4](runs/tile-route.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
@@ -38,10 +50,10 @@ no GDS yet, and its checks stand in `signoff/pending`. The RTL is frozen.
 | tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 57.7% routed, 1.97:1 | [tile-route-3](runs/tile-route.rst) |
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
-| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist; top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk` | [tile-route-3](runs/tile-route.rst), [top-cts-3](runs/top-cts-2.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist; top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-3](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | clock skew at the tile's port registers | within 30 ps | port skew 23.2 ps, clock skew 52.0 ps (sign-off); at the top, four tiles' port registers 20.8 to 22.2 ps early on average against 20 at SS | [tile-route-3](runs/tile-route.rst), [top-cts-3](runs/top-cts-2.rst) |
 | H-tree tap spread | within 10 ps at SS and FF | 1.7 ps at SS, 1.5 ps at FF (placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
-| SLVT share | at most 28% | 0.3% in the tile | [tile-route-3](runs/tile-route.rst) |
+| SLVT share | at most 28% | 0.3% in the tile, 0.8% with the extra hold margin; 0.9% of the top's own cells | [tile-route-3](runs/tile-route.rst), [tile-route-4](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.067% (sign-off); top estimate 2.25% VDD, 1.88% VSS on the placement with the bump map | [tile-route-3](runs/tile-route.rst), [own-checks](runs/own-checks.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-3](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
@@ -51,7 +63,8 @@ uncertainty. The SRAM has a typical Liberty view alone, derated by 10%, so
 figures at the top that rest on it are estimates. The project's own checks
 (four-state reset simulation, scan shift, flat timing, floorplan, scan and
 clock targets) are described with their results in
-[own-checks](runs/own-checks.rst). Flat timing has not run on a routed top.
+[own-checks](runs/own-checks.rst). Flat timing across the routed top (run
+top-route-2) fails on the misses of reviews W6 and W7.
 
 ## RTL freeze
 
