@@ -143,14 +143,14 @@ routing. Area is the synthesized cell area.
      - not recorded
      - +0.1 at SS at global route
      - 0 at global route; 335 router violations after seven passes
-     - SIGNOFF_DRC
+     - not judged: the deck finished 99 of 234 windows before the run was stopped
      - 6,458 (own cells)
    * - `top-route-3 <top-route-3.rst>`_
      - rsd_top, tile of tile-route-4, scan ports over the tiles
-     - TOP3_STAGE
-     - 0 after placement (func, SS)
-     - 0 after placement
-     - +22.3 at SS after placement
-     - TOP3_OVERFLOW
+     - global route; stopped in its repair at landing time
+     - 0 after the tree (func and shift, SS and FF); -100.9 at global route before repair
+     - 0 after the tree
+     - +10.5 at SS, met at FF after the tree (11,940 hold buffers)
+     - 0 at global route
      - not reached
      - 6,458 (own cells)

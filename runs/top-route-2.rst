@@ -79,3 +79,57 @@ Fixes for the next run (commit 373d98e): the trunk's rule keeps the default
 width with twice the spacing, and the M5 straps and the edge pins keep the
 wide-metal spacing plus half a wire width (0.084 um). The strap offset moved
 from 2.400 to 2.412 um, and no pin moved.
+
+Final stage, layout and views
+-----------------------------
+
+The final stage wrote its database, netlist and parasitics, and then ran
+for over an hour in a count of cells that compared every instance against
+a list with one entry per fill and tap instance. It was stopped there, its
+written database kept, and the list now holds each master once (commit
+009d6f0). The flow's own static drop estimate at an input activity of 0.2
+read 2.05% on VSS. GDS, the hand-off views (LEF, Liberty per corner,
+netlist, SPEF, SDC) and the layout picture were then made by
+``make -j3 rsd_top``. SLVT is 0.9% of the top's own 82,191 logic cells.
+
+.. image:: img/rsd_top_route.png
+
+Sign-off
+--------
+
+``signoff run signoff/rsd_top.toml -j 5`` (not recorded) ran for 105
+minutes and was stopped before its verdict, since the DRC deck had finished
+only 99 of the top's 234 windows, three at a time. Routing, IR drop, clocks
+and the checks after them had not been judged then. The results it printed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, design, bench, coverage
+   * - pass but for a pending row that nothing failed under (rows removed)
+     - antenna, equiv, grid, placement, lvs, power, gatesim, rtl, macros,
+       parasitics, corners
+   * - open: the register map's unread inputs and constant outputs were not
+       listed, and the two clocks' fixed phase was not declared; both are
+       in ``signoff/rsd_top.toml`` now, and a run of these two checks on the
+       same build failed only on their pending rows
+     - structure, crossings
+   * - open
+     - electrical (277 pins over the 0.32 ns slew limit at SS, 526 at FF),
+       slack
+
+The slack items that failed::
+
+    fail setup/func/SS: -0.0335 ns, u_history7.use_ram to u_history7.buffer_complement[127]; 466 of 19312 endpoints miss
+    fail output_setup/func/SS: -0.25958 ns, u_tile7/scan_out[2] to scan_out[30]; 25 of 1479 endpoints miss
+    fail hold/func/SS: -0.007885 ns, cw3_data[165] to u_tile3/cw_data[165]; 57 of 19312 endpoints miss
+    fail hold/func/FF: -0.026937 ns, u_axi.request_write to u_history0.spine_flag; 3037 of 19312 endpoints miss
+
+Shift mode misses hold the same way. The own checks on this layout: the
+scan shift simulation passes all 40 chains (3,407 cycles, Verilator); flat
+timing fails in all six sessions, with setup -154.6 ps at SS on the east
+tiles' scan outputs and hold -26.9 ps at FF in func mode and -29.4 ps in
+shift mode at the tiles' codeword inputs.

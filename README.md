@@ -30,8 +30,10 @@ The tile now repairs its codeword inputs with 100 ps of extra hold margin
 (run tile-route-4), which leaves 85 of the top's 2,624 codeword pins under
 10 ps of hold instead of all of them, but that tile misses hold by 3.4 ps on
 seven reset paths, so it is not signed off; tile-route-3 was. A top with that
-tile and its scan ports over the tiles met setup after placement (run
-top-route-3). Open items stand in `signoff/pending`. The RTL is frozen.
+tile and its scan ports over the tiles meets setup and hold at SS and FF
+after its clock tree, with 11,940 hold buffers instead of 25,056 (run
+top-route-3, placement parasitics); its global route has no overflow, and
+it was not routed further in this session. Open items stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
@@ -40,6 +42,7 @@ top-route-3). Open items stand in `signoff/pending`. The RTL is frozen.
 | core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +18.0 ps at SS, hold +4.4 ps at FF (sign-off) | [tile-route-3](runs/tile-route.rst) |
 | core clock at SS, top placed | 889 ps, WNS no worse than -45 ps | met, worst slack +17.1 ps (placement parasitics, ideal clocks) | [top-reset-place](runs/top-reset-register.rst) |
 | core clock, top after the tree | 889 ps | setup -212.9 ps at SS on the east tiles' scan outputs (26 endpoints), hold at FF -30.6 ps within a 10 ps margin at the tiles' codeword inputs (flow, placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
+| core clock, top after the tree, tile with codeword hold margin | 889 ps | met in func and shift mode at SS and FF, setup and hold (flow, placement parasitics), after 11,940 hold buffers | [top-route-3](runs/top-route-3.rst) |
 | core clock, top routed | 889 ps | setup -33.5 ps at SS (466 endpoints, spine history paths), scan outputs -259.6 ps against the half-period budget at SS; hold -26.9 ps at FF (3,037 endpoints), -7.9 ps at SS (sign-off) | [top-route-2](runs/top-route-2.rst) |
 | core clock, tile with extra codeword hold margin | 889 ps | setup +3.95 ps at SS, hold -3.4 ps at FF on seven reset paths (sign-off) | [tile-route-4](runs/tile-route.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
@@ -51,8 +54,8 @@ top-route-3). Open items stand in `signoff/pending`. The RTL is frozen.
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
 | scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist; top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-3](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| clock skew at the tile's port registers | within 30 ps | port skew 23.2 ps, clock skew 52.0 ps (sign-off); at the top, four tiles' port registers 20.8 to 22.2 ps early on average against 20 at SS | [tile-route-3](runs/tile-route.rst), [top-cts-3](runs/top-cts-2.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 1.7 ps at SS, 1.5 ps at FF (placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
+| clock skew at the tile's port registers | within 30 ps | port skew 23.2 ps, clock skew 52.0 ps (sign-off); at the top, the tiles' port registers 18.7 to 27.8 ps early on average against 20 at SS, seven tiles over | [tile-route-3](runs/tile-route.rst), [top-route-3](runs/top-route-3.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 1.7 ps at SS, 1.5 ps at FF (placement parasitics) | [top-cts-3](runs/top-cts-2.rst), [top-route-3](runs/top-route-3.rst) |
 | SLVT share | at most 28% | 0.3% in the tile, 0.8% with the extra hold margin; 0.9% of the top's own cells | [tile-route-3](runs/tile-route.rst), [tile-route-4](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.067% (sign-off); top estimate 2.25% VDD, 1.88% VSS on the placement with the bump map | [tile-route-3](runs/tile-route.rst), [own-checks](runs/own-checks.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-3](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
