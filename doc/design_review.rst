@@ -231,8 +231,9 @@ names the test or run that shows it. Bench runs are named by their
        line pairing logic (``cw_rank``, ``cw_first``, ``cw_valid``), which
        kept 22 to 61 ps; the top repairs those. Aiming the tiles earlier,
        against the tiles' outputs, which have about 94 ps of hold to spare
-       at FF, is the fallback.
-     - runs ``top-cts-3``, ``tile-route-4``
+       at FF, is the fallback. In run ``top-route-3`` the top's hold
+       repair at FF then ended at its margin with 11,940 buffers.
+     - runs ``top-cts-3``, ``tile-route-4``, ``top-route-3``
    * - W7
      - In func mode the scan outputs of the east tiles reach the west edge
        over 470 um and miss the port budget of half a period by up to
@@ -241,9 +242,10 @@ names the test or run that shows it. Bench runs are named by their
      - Open until a top run shows it. The scan ports of each tile's chains
        stand on the block's outer edge over the tile, level with the tile's
        scan pins, so that each connection crosses its tile on M7, about
-       65 um. The west edge keeps the top's own chains. The floorplan with
-       the ports there passes the pin side check.
-     - run ``top-cts-3``, the floorplan check of the top
+       65 um. The west edge keeps the top's own chains. In run
+       ``top-route-3`` the scan outputs met their budget after placement
+       and after the tree.
+     - runs ``top-cts-3``, ``top-route-3``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8
