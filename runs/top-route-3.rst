@@ -110,5 +110,6 @@ The worst setup path left at SS runs from ``u_regs.request_held`` (``clk``)
 to ``u_axi.s_axi_rdata[28]`` (``axi_clk``), on the hop that the plan gives a
 whole ``clk`` period; the paths between the two clocks were also the worst
 for hold at FF before the tree stage's repair. The path's details were not
-read further. The detailed route was started and stopped unfinished when
-the session's time for landing came, so this run has no layout.
+read further. The detailed route was stopped in its first pass, at 30%
+with 3,170 violations after about 25 minutes, when the session's time for
+landing came, so this run has no layout.
