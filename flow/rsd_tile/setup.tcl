@@ -63,6 +63,14 @@ set route(corners) {SS FF}
 set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
 set route(congestion_iterations) 50
 set route(hold_margin) 20
+set route(hold_after_setup) 1
+# The delay cell for endpoints that setup repair leaves under the hold margin, placed by
+# insert_buffer, which ignores the kit's dont_use list. An endpoint gets it only with this much
+# setup slack (ps); the cell takes about 22 ps of it at SS. Global-route parasitics gave the
+# reset paths to stage_valid 26.5 to 39.7 ps, where sign-off's gave 60 to 71 ps at SS
+# (runs tile-route-6 and tile-route-4).
+set route(delay_cell) HB1xp67_ASAP7_75t_L
+set route(delay_setup_slack) 25
 set route(max_utilization) 0.70
 set route(end_iteration) 64
 

@@ -94,6 +94,8 @@ set route(max_utilization) 0.85
 # (run top-route-1). Six passes bound the run, so that it reaches a layout and a sign-off
 # verdict, with the violations that are left counted there.
 set route(end_iteration) 6
+# The clock trunk's rule keeps twice the width on M6 and M7 alone (see the route stage).
+set route(wide_layers) {M6 M7}
 
 # ECO
 # Hold is read at FF in both modes and setup at SS in func mode.

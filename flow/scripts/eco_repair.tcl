@@ -55,8 +55,11 @@ if {$task eq "hold"} {
     set ends [find_timing_paths -path_delay min -slack_max $eco(hold_margin) -group_path_count 100000 \
                 -endpoint_path_count 1 -unique_paths_to_endpoint]
     if {![llength $ends]} break
-    foreach end $ends {
-      insert_buffer -buffer_cell $eco(delay_cell) -load_pins [get_property $end endpoint] \
+    # The path ends are read first: a timing update frees them.
+    set names {}
+    foreach end $ends { lappend names [get_full_name [$end pin]] }
+    foreach name $names {
+      insert_buffer -buffer_cell $eco(delay_cell) -load_pins [get_pins $name] \
         -buffer_name eco_hold -net_name eco_hold
       incr delay_cells
     }

@@ -39,6 +39,38 @@ if {$setup < 0 || $hold < $route(hold_margin)} {
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
   repair_setup 0 $route(max_utilization)
   free_test_inputs
+  # Setup repair takes hold back where it resizes or removes the buffers that hold repair put
+  # in: on the tile, hold fell from the margin of 20 ps to 9.2 ps, and detailed routing took
+  # it to -3.4 ps at sign-off (run tile-route-4). A second repair_timing -hold put its buffers
+  # on the shared reset input and broke setup by 35.9 ps (run tile-route-5, stopped). With
+  # route(hold_after_setup), each endpoint still under the margin gets one delay cell in front
+  # of its own pin, where its setup slack allows the cell.
+  if {[info exists route(hold_after_setup)] && $route(hold_after_setup)} {
+    set ends [find_timing_paths -path_delay min -slack_max $route(hold_margin) -group_path_count 100000 \
+                -endpoint_path_count 1 -unique_paths_to_endpoint]
+    # The path ends are read first: a timing update frees them.
+    set names {}
+    foreach end $ends { lappend names [get_full_name [$end pin]] }
+    set added 0
+    set kept {}
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        lappend kept "$name (a port)"
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      if {$setup < $route(delay_setup_slack)} {
+        lappend kept [format "%s (setup %.1f ps)" $name $setup]
+        continue
+      }
+      insert_buffer -buffer_cell $route(delay_cell) -load_pins $pin -buffer_name route_hold -net_name route_hold
+      incr added
+    }
+    puts [format "route: %d delay cells in front of endpoints under the hold margin, %d left for lack of setup slack" \
+      $added [llength $kept]]
+    foreach name $kept { puts "route: no delay cell at $name" }
+  }
   detailed_placement
   check_placement
   connect_supplies
@@ -53,6 +85,24 @@ free_test_inputs
 save_stage 5_1_global_route
 
 # DETAILED ROUTE
+# The kit allows only rectangles on M2 to M7. Where a wire of twice the width met a via or a
+# pin, the router left rectangles-only markers on M2, M4 and M5, 117 of them on the top's clock
+# trunk (run top-route-2). route(wide_layers) names the layers on which a non-default rule keeps
+# its width; on the others the width goes back to the layer's own and the spacing stays. The
+# tree and global route ran with the full rule, so their estimates are of the wider wires.
+if {[info exists route(wide_layers)]} {
+  foreach ndr [[ord::get_db_block] getNonDefaultRules] {
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] ne "ROUTING" || [lsearch -exact $route(wide_layers) [$layer getName]] >= 0} continue
+      set rule [$ndr getLayerRule $layer]
+      if {$rule ne "NULL" && [$rule getWidth] != [$layer getWidth]} {
+        $rule setWidth [$layer getWidth]
+        puts "route: rule [$ndr getName] on [$layer getName] at the layer's width"
+      }
+    }
+  }
+}
+
 # Each pass writes its markers (5_route.drc.rpt-N), so that a long run can be read while it
 # goes on.
 utl::teeStringBegin
