@@ -13,6 +13,23 @@ connect_supplies
 check_supplies
 foreach net {VDD VSS} { check_power_grid -net $net }
 
+# NAMES
+# Verilog gives nets and instances one namespace. insert_buffer names a new cell and its net
+# alike (route_hold8851 in run tile-route-7, which the sign-off's netlist reader refused), so a
+# net that bears an instance's name gets the suffix _net.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new ${name}_net
+    while {[$block findNet $new] ne "NULL"} { append new _ }
+    $net rename $new
+    incr renamed
+  }
+}
+puts "final: $renamed nets renamed that bore an instance's name"
+
 # DATABASE, DEF AND NETLIST
 # These come before extraction, which drops the router's patches.
 save_stage 6_final
