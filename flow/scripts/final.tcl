@@ -17,13 +17,13 @@ foreach net {VDD VSS} { check_power_grid -net $net }
 # Verilog gives nets and instances one namespace. insert_buffer names a new cell and its net
 # alike (route_hold8851 in run tile-route-7, which the sign-off's netlist reader refused), so a
 # net that bears an instance's name gets the suffix _net.
-set block [ord::get_db_block]
+set names_block [ord::get_db_block]
 set renamed 0
-foreach net [$block getNets] {
+foreach net [$names_block getNets] {
   set name [$net getName]
-  if {[$block findInst $name] ne "NULL"} {
+  if {[$names_block findInst $name] ne "NULL"} {
     set new ${name}_net
-    while {[$block findNet $new] ne "NULL"} { append new _ }
+    while {[$names_block findNet $new] ne "NULL"} { append new _ }
     $net rename $new
     incr renamed
   }
