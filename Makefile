@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 export TERM ?= xterm
 
 help:
-	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK route-BLOCK eco-BLOCK final-BLOCK"
+	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK route-BLOCK swap-BLOCK eco-BLOCK final-BLOCK"
 	@echo "     gds-BLOCK views-BLOCK picture-BLOCK BLOCK ci signoff"
 	@echo "BLOCK: rsd_tile, rsd_top; THREADS=$(THREADS) BUILD=$(BUILD)"
 
@@ -116,9 +116,23 @@ $(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	@$(call openroad,5_eco,eco)
 
+# THRESHOLD-VOLTAGE SWAPS
+# Setup misses on the routed database are mended by swapping cells on their paths to the SLVT
+# flavour, which keeps every cell's place and every wire. The first session extracts
+# 5_route.CORNER.spef, the second swaps.
+SWAP_CORNERS := SS FF
+
+$(BUILD)/%/stamps/swap: $(BUILD)/%/5_route.odb FORCE
+	$(call stamp,$< flow/scripts/swap.tcl flow/scripts/eco_extract.tcl constraints/$*.func.sdc \
+	  constraints/$*.func.signoff.sdc $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* swap; $(SETTINGS) $* layers)
+
+$(BUILD)/%/5_swap.odb: $(BUILD)/%/stamps/swap
+	@$(call openroad,5_swap.extract,eco_extract,STAGE=5_route CORNERS="$(SWAP_CORNERS)")
+	@$(call openroad,5_swap,swap)
+
 # FILL, NETLIST AND PARASITICS
 # The session also writes 6_final.def, 6_final.v and 6_final.CORNER.spef.
-$(BUILD)/%/stamps/final: $(BUILD)/%/5_route.odb FORCE
+$(BUILD)/%/stamps/final: $(BUILD)/%/5_swap.odb FORCE
 	$(call stamp,$< flow/scripts/final.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* final; $(SETTINGS) $* layers)
 
@@ -223,6 +237,7 @@ place-%: $(BUILD)/%/3_place.odb $(BUILD)/%/reports/3_place.timing $(BUILD)/%/rep
 cts-%: $(BUILD)/%/4_cts.odb $(BUILD)/%/reports/4_cts.timing $(BUILD)/%/reports/check.4_cts.txt
 	@cat $(BUILD)/$*/reports/4_cts.timing
 route-%: $(BUILD)/%/5_route.odb ;
+swap-%: $(BUILD)/%/5_swap.odb ;
 eco-%: $(BUILD)/%/5_eco.odb ;
 final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.timing
 	@cat $(BUILD)/$*/reports/6_final.timing

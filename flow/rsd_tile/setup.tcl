@@ -74,6 +74,16 @@ set route(delay_setup_slack) 25
 set route(max_utilization) 0.70
 set route(end_iteration) 64
 
+# THRESHOLD-VOLTAGE SWAPS
+# Setup at SS on the routed database, with a margin for the difference between the flow's
+# extraction and sign-off's (-4.6 against -2.2 ps on one tile path, run tile-route-7). Each
+# swapped cell keeps 10 ps of hold at FF, since flat timing of the top reads a block's hold
+# up to 6 ps worse than the block alone.
+set swap(corners) {SS FF}
+set swap(setup_margin) 5
+set swap(hold_margin) 10
+set swap(passes) 4
+
 # ECO
 # Hold is read at FF in both modes and setup at SS in func mode.
 set eco(checks) {{hold func FF} {hold shift FF} {setup func SS}}
