@@ -147,10 +147,28 @@ routing. Area is the synthesized cell area.
      - 6,458 (own cells)
    * - `top-route-3 <top-route-3.rst>`_
      - rsd_top, tile of tile-route-4, scan ports over the tiles
-     - global route; stopped in its repair at landing time
+     - global route; detailed route stopped in its first pass at landing time
      - 0 after the tree (func and shift, SS and FF); -100.9 at global route before repair
      - 0 after the tree
      - +10.5 at SS, met at FF after the tree (11,940 hold buffers)
      - 0 at global route
      - not reached
+     - 6,458 (own cells)
+   * - `tile-route-8 <tile-route.rst>`_
+     - rsd_tile, delay cells after setup repair, swap stage (routed as tile-route-7)
+     - GDS, sign-off (recorded)
+     - 0 (worst slack +7.6 at sign-off)
+     - 0
+     - +2.3 at FF at sign-off
+     - 0
+     - 0 router, 0 judged by the deck
+     - 4,329 (placed cells)
+   * - `top-route-4 <top-route-4.rst>`_
+     - rsd_top, tile of tile-route-4, trunk wide on M6 and M7 alone
+     - detailed route; database lost before the final stage
+     - -76.3 at global route after repair (clk to axi_clk read data)
+     - not recorded
+     - +0.3 at SS at global route
+     - 0 at global route
+     - 0 router violations after seven passes; not judged by the deck
      - 6,458 (own cells)

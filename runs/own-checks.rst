@@ -22,8 +22,8 @@ and failed there.
        samples, first at 15 ns: x``
    * - scan shift
      - ``make scan_shift-rsd_tile``, ``make scan_shift-rsd_top``
-     - tile, run ``tile-route-1``: ``scan_shift rsd_tile: 4 passed, 0 failed,
-       1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
+     - tile, runs ``tile-route-1`` and ``tile-route-8``: ``scan_shift
+       rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
        with the tile's of ``tile-route-3``: ``scan_shift rsd_top: 40 passed,
        0 failed, 3407 cycles, verilator``
      - one link of chain 2 skipped: ``FAIL chain 2: pattern comes out after

@@ -263,3 +263,109 @@ SIGNOFF FAIL, with 26 checks passing and two failing:
 Utilization rose from 57.7% to 60%, and SLVT to 0.8% of the cells. The ECO stage, run on this database at a 5 ps margin,
 found 15 endpoints under the margin and added one buffer, whose detailed
 route was still running when this record was written.
+
+Runs tile-route-5 to tile-route-8: hold after setup repair, and VT swaps
+------------------------------------------------------------------------
+
+Each run was ``make rsd_tile THREADS=8`` in a build folder of its own that
+held the synthesis, placement and tree of ``tile-route-4``, with the stamps
+of those stages; make started again from the routing stage each time.
+
+In ``tile-route-4`` the repair after global routing ended at 9.2 ps of hold
+against its margin of 20 ps, since setup repair at SS had taken hold back,
+and sign-off read -3.4 ps at FF on ``rst_n`` to ``stage_valid[9]``.
+Sign-off's own parasitics gave the reset paths to ``stage_valid[2]`` to
+``stage_valid[14]`` 60 to 71 ps of setup at SS, and 2.4 ps or less of hold
+at FF (a timing session of its own on the sign-off run's database and SPEF).
+
+- ``tile-route-5``: a second ``repair_timing -hold`` after setup repair. It
+  put its buffers on the shared ``rst_n`` input and broke setup::
+
+      route: after repair, worst setup -35.9 ps, worst hold 19.9 ps
+
+  The worst path then ran from ``rst_n`` through two new buffers to
+  ``u_input.line_second``. The run was stopped before its detailed route.
+- ``tile-route-6``: one delay cell (``HB1xp67``) in front of each endpoint
+  still under the margin, where its setup slack is at least 40 ps
+  (``route(hold_after_setup)``, ``route(delay_setup_slack)``). Global-route
+  parasitics gave the reset paths only 26.5 to 39.7 ps of setup, so 12 of 16
+  endpoints got no cell, and hold stayed at 9.3 ps. Stopped.
+- ``tile-route-7``: the same with 25 ps; the cell takes about 22 ps of setup
+  at SS::
+
+      route: 15 delay cells in front of endpoints under the hold margin, 1 left for lack of setup slack
+      route: no delay cell at u_input.drop_pulse$_DFF_P_/D (setup 20.1 ps)
+      route: after repair, worst setup -0.2 ps, worst hold 14.1 ps
+      route: 0 violations, wire length 164336 um
+      6_final func FF: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0, ... worst hold 4.2 ps
+      6_final func SS: wns max -4.6, tns max -4.6, wns min 0.0, tns min 0.0, ...
+
+  The detailed route took 82 minutes and nine passes (7,470, 1,566, 1,206,
+  44, 10, 9, 8, 8, 0 violations), beside the top's route on 8 more threads.
+  insert_buffer gives a cell and its net the same name, which sign-off's
+  netlist reader refused (``Cannot add cell `\route_hold8851' because a
+  signal with the same name was already created``); the final stage now
+  renames such nets (15 here). Sign-off (the run was stopped after its
+  timing checks, to build the next run) then read hold as met in every
+  mode and corner, and one setup miss::
+
+      PASS  electrical   13 of 13 items passed
+      OPEN  slack        29 of 30 items passed
+              fail setup/func/SS: -0.002231 ns (at least 0), cw_data[267] to u_input.u_input_bank.q[267]$_DFF_P_/D; 1 of 4291 endpoints miss
+
+  Lock, placement, size, structure, design, equiv, crossings, lvs,
+  parasitics and corners passed as well. The path is a codeword input with
+  fourteen hold buffers, the extra margin of review W6.
+- ``tile-route-8``: the routed database of ``tile-route-7`` through a new
+  stage, ``5_swap`` (``flow/scripts/swap.tcl``). It extracts the routed
+  database, and along each path with under 5 ps of setup at SS it swaps LVT
+  cells to their SLVT twins, which have the same layout and pins, until the
+  endpoint has its margin. A swap stands only where the cell's output pins
+  keep 10 ps of hold over both corners. No cell moves and no wire changes::
+
+      swap: pass 1, 8 endpoints under 5 ps of setup, 10 cells swapped
+      swap: 10 cells to SLVT, 0 refused for hold; worst setup -4.6 to 5.3 ps, worst hold 1.0 to 1.0 ps
+
+
+  ``signoff run signoff/rsd_tile.toml -j 6 --record`` on commit cb6e441
+  (folder ``build/signoff/tile-route-8``), after a first run whose timing
+  checks had passed failed only on the pending rows of the old misses::
+
+      PASS  slack        30 of 30 items passed
+      PASS  drc          3 of 3 items passed
+      PASS  ir           2 of 2 items passed
+      N/A   record       17 figures were written to runs/signoff.csv, not compared
+      SIGNOFF PASS rsd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``tile-route-3``
+     - ``tile-route-8``
+   * - setup slack at SS, hold slack at FF
+     - +18.0 ps, +4.4 ps
+     - +7.6 ps, +2.3 ps
+   * - cells placed, cell area
+     - 30,639, 4,138 um2
+     - 33,210, 4,328.7 um2
+   * - utilization, wire length
+     - 57.7%, 144,040 um
+     - 60.3%, 163,246 um
+   * - power, static drop
+     - 13.4 mW, 0.067%
+     - 14.6 mW, 0.076%
+   * - clock skew, port skew, latency at SS
+     - 52.0, 23.2, 278 ps
+     - 51.6, 23.0, 279 ps
+   * - SLVT share of the logic cells
+     - 0.3%
+     - 0.8% (265 of 33,190)
+
+The scan shift simulation passes on this netlist (``scan_shift rsd_tile: 4
+passed, 0 failed, 1916 cycles, icarus``). The hold slack of +2.3 ps at FF is
+less than the 4 to 6 ps by which flat timing can read a block's hold worse
+than the block alone, so flat timing of a top built with this tile decides
+it; no such top exists yet. The tile's timing views differ from those of
+``tile-route-4``, on which the top's runs ``top-route-3`` and
+``top-route-4`` were built, while its LEF is the same file.
