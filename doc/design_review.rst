@@ -5,9 +5,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first runs
-added rows W1 to W7. The plan and the specification carry every fix. The fixes of W6
-and W7 are in the flow and the floorplan, and the rows stay open until a
-top run shows them. The last column
+added rows W1 to W9. The plan and the specification carry every fix but
+those of W8 and W9, which are open. The fixes of W6 and W7 are in the flow
+and the floorplan, and the rows stay open until a top run shows them. The last column
 names the test or run that shows it. Bench runs are named by their
 ``+test=`` argument.
 
@@ -246,6 +246,31 @@ names the test or run that shows it. Bench runs are named by their
        ``top-route-3`` the scan outputs met their budget after placement
        and after the tree.
      - runs ``top-cts-3``, ``top-route-3``
+   * - W8
+     - The clock trunk's rule of twice the width gives wires whose width is
+       an even multiple of the layer's minimum, which the kit's deck forbids
+       on M4 to M7 (``M4.W.3`` to ``M7.W.3``), and bends on M4 and M5
+       (``AUX.3``): 100 markers at the top. At twice the width the router
+       also left 117 rectangles-only markers on M2, M4 and M5.
+     - moderate
+     - Open. Run ``top-route-4`` kept the width on M6 and M7 alone, and its
+       detailed route ended without a violation; that still breaks
+       ``M6.W.3`` and ``M7.W.3``. The rule needs three times the width on
+       M6 and M7, or the layers' own width with the double spacing, whose
+       later aim at the top (run ``top-route-3``) the tree must then absorb.
+     - sign-off of run ``top-route-2``; run ``top-route-4``
+   * - W9
+     - A row whose VDD rail lies on a macro's edge meets no M5 strap along
+       the macro, since the straps stop short of it, and is fed only from
+       the channels at its ends: the top drops 13.8% on VDD against 2.5%,
+       in four such rows under and over the tiles and in the spine.
+     - serious
+     - Open. Either no cells in the rows whose rail lies on a macro's edge
+       (a halo of one row above and below each macro), or M5 straps carried
+       to the macro's edge. Judged by sign-off's drop analysis, since the
+       flow's estimate at placement comes before the tree's hold buffers
+       fill those rows.
+     - sign-off of run ``top-route-2``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

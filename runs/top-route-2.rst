@@ -133,3 +133,47 @@ scan shift simulation passes all 40 chains (3,407 cycles, Verilator); flat
 timing fails in all six sessions, with setup -154.6 ps at SS on the east
 tiles' scan outputs and hold -26.9 ps at FF in func mode and -29.4 ps in
 shift mode at the tiles' codeword inputs.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/rsd_top.toml -j 8`` (not recorded) on commit a6cc71f,
+in a folder of its own, on the same build: the first run of the top's
+sign-off that reached every check. The DRC deck took 2 h for its 234
+windows. The checks that were still running when this record was written (routing, and the timing audits behind clocks, sdc, constrained and exceptions) are named below as not yet judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, design, structure, crossings, equiv, bench, rtl,
+       gatesim, coverage, mutants, grid, lvs, power, parasitics, corners,
+       macros, placement
+   * - open (on the pending list)
+     - electrical: 277 pins over the 0.32 ns slew limit at SS, 526 at FF;
+       slack: as in the first run, setup -33.5 ps at SS on history paths,
+       scan outputs -259.6 ps, hold -26.9 ps at FF and -7.9 ps at SS
+   * - fail, not on the pending list
+     - ir: static drop on VDD 13.8% against 2.5%; VSS 0.94%
+   * - open: drc, 100 markers in six rules, none of them the router's
+     - ``M4.W.3`` 35, ``M5.W.3`` 7, ``M6.W.3`` 14, ``M7.W.3`` 10 (a width
+       that is an even multiple of the layer's minimum), ``M4.AUX.3`` 6 and
+       ``M5.AUX.3`` 28 (a bend on M4 or M5)
+
+Both DRC kinds lie on the clock trunk, whose rule doubles the width: the
+deck forbids a width of twice the minimum on M4 to M7, so the width rule
+that run ``top-route-4`` kept on M6 and M7 still breaks ``M6.W.3`` and
+``M7.W.3``; three times the minimum, or the layer's own width, does not.
+The 216 M5 spacing markers that the router reported at the edge pins are
+not among the deck's markers.
+
+The drop is worst at ``hold33375`` (64.989, 2.16), 87.2 mV, and 4,675 cell
+pins are over 2.5%, all in the four rows whose VDD rail lies on a macro's
+edge: y = 2.16 um (the south tiles' lower edge), 82.08 um (in the spine),
+145.8 um (the north tiles' lower edge) and 208.98 um (their upper edge).
+The M5 straps of the south strip end at y = 1.643 um, so the rail at the
+tile's edge meets no strap along the tile's 122 um and is fed only from the
+channels at its ends. The flow's estimate at placement (2.25%) did not see
+it, since the hold buffers in those rows came with the tree.

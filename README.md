@@ -16,49 +16,44 @@ pipeline stages and the AXI4-Lite registers.
 
 ![routed top, run top-route-2](runs/img/rsd_top_route.png)
 
-**Status: not signed off.** The top has its first layout and GDS (run
-top-route-2), made from the clock tree of run top-cts-3 with the tile of run
-tile-route-3. Its detailed route stopped after seven passes with 335
-violations, all from fixed shapes: the clock trunk's wide wires against the
-kit's rectangles-only rule, and edge pins too close to the M5 straps. Its
-sign-off run passes the function, equivalence, LVS, gate simulation, grid,
-placement, power and parasitics checks. Timing misses setup at SS (history
-paths, -33.5 ps; the east tiles' scan outputs, -259.6 ps, review W7) and
-hold at FF (-26.9 ps, the tiles' codeword inputs, review W6), and 277 pins
-exceed the slew limit. Its DRC run had not finished when this was written.
-The tile now repairs its codeword inputs with 100 ps of extra hold margin
-(run tile-route-4), which leaves 85 of the top's 2,624 codeword pins under
-10 ps of hold instead of all of them, but that tile misses hold by 3.4 ps on
-seven reset paths, so it is not signed off; tile-route-3 was. A top with that
-tile and its scan ports over the tiles meets setup and hold at SS and FF
-after its clock tree, with 11,940 hold buffers instead of 25,056 (run
-top-route-3, placement parasitics); its global route has no overflow, and
-it was not routed further in this session. Open items stand in `signoff/pending`. The RTL is frozen.
+**Status: the tile is signed off; the top is not.** The tile that the
+committed flow builds passes every sign-off check (run tile-route-8, recorded
+in `runs/signoff.csv`): the routing stage now puts one delay cell in front of
+each endpoint that setup repair leaves under the hold margin, and a new
+stage swaps LVT cells to SLVT on the paths that still miss setup on the
+routed database. The top's one sign-off verdict comes from its first layout
+(run top-route-2, with the tile of run tile-route-3): its full sign-off run passes 18 checks and fails on timing (setup, hold, scan outputs), slew, static drop on VDD (13.8% against 2.5%, review W9) and DRC (100 markers on the clock trunk's double-width wires, review W8); routing and the clock and constraint audits had not ended when this was written. A
+later route of the top (run top-route-4), with the scan ports over the tiles
+(review W7), the tile's codeword hold margin (review W6), the M5 strap
+clearance and the trunk's wide rule on M6 and M7 alone, ended its detailed
+route without a violation, but its database was lost before the final
+stage, so it has no GDS. The next top is built from synthesis with the
+signed-off tile. Open items stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +18.0 ps at SS, hold +4.4 ps at FF (sign-off) | [tile-route-3](runs/tile-route.rst) |
+| core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +7.6 ps at SS, hold +2.3 ps at FF (sign-off, recorded) | [tile-route-8](runs/tile-route.rst) |
 | core clock at SS, top placed | 889 ps, WNS no worse than -45 ps | met, worst slack +17.1 ps (placement parasitics, ideal clocks) | [top-reset-place](runs/top-reset-register.rst) |
 | core clock, top after the tree | 889 ps | setup -212.9 ps at SS on the east tiles' scan outputs (26 endpoints), hold at FF -30.6 ps within a 10 ps margin at the tiles' codeword inputs (flow, placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
 | core clock, top after the tree, tile with codeword hold margin | 889 ps | met in func and shift mode at SS and FF, setup and hold (flow, placement parasitics), after 11,940 hold buffers | [top-route-3](runs/top-route-3.rst) |
 | core clock, top routed | 889 ps | setup -33.5 ps at SS (466 endpoints, spine history paths), scan outputs -259.6 ps against the half-period budget at SS; hold -26.9 ps at FF (3,037 endpoints), -7.9 ps at SS (sign-off) | [top-route-2](runs/top-route-2.rst) |
-| core clock, tile with extra codeword hold margin | 889 ps | setup +3.95 ps at SS, hold -3.4 ps at FF on seven reset paths (sign-off) | [tile-route-4](runs/tile-route.rst) |
+| top detailed route | no violations | 0 after seven passes with the trunk's wide rule on M6 and M7 alone (database lost before the final stage); 335 in top-route-2 | [top-route-4](runs/top-route-4.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
-| tile cells | about 28,000 | 26,515 synthesized (CANDIDATES = 2), 30,639 placed after the tree and repair | [tile-route-3](runs/tile-route.rst) |
+| tile cells | about 28,000 | 26,515 synthesized (CANDIDATES = 2), 33,210 placed after the tree and repair | [tile-route-8](runs/tile-route.rst) |
 | top cells of its own | about 16,000; sign-off bar 48,000 | 45,528 synthesized, 42,940 without buffers and ties | [top-reset-place](runs/top-reset-register.rst) |
-| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 57.7% routed, 1.97:1 | [tile-route-3](runs/tile-route.rst) |
+| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 60.3% routed, 1.97:1 | [tile-route-8](runs/tile-route.rst) |
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
-| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist; top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-3](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| clock skew at the tile's port registers | within 30 ps | port skew 23.2 ps, clock skew 52.0 ps (sign-off); at the top, the tiles' port registers 18.7 to 27.8 ps early on average against 20 at SS, seven tiles over | [tile-route-3](runs/tile-route.rst), [top-route-3](runs/top-route-3.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-8); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
+| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, the tiles' port registers 18.7 to 27.8 ps early on average against 20 at SS, seven tiles over | [tile-route-8](runs/tile-route.rst), [top-route-3](runs/top-route-3.rst) |
 | H-tree tap spread | within 10 ps at SS and FF | 1.7 ps at SS, 1.5 ps at FF (placement parasitics) | [top-cts-3](runs/top-cts-2.rst), [top-route-3](runs/top-route-3.rst) |
-| SLVT share | at most 28% | 0.3% in the tile, 0.8% with the extra hold margin; 0.9% of the top's own cells | [tile-route-3](runs/tile-route.rst), [tile-route-4](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.067% (sign-off); top estimate 2.25% VDD, 1.88% VSS on the placement with the bump map | [tile-route-3](runs/tile-route.rst), [own-checks](runs/own-checks.rst) |
-| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-3](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
+| SLVT share | at most 28% | 0.8% in the tile (265 of 33,190 logic cells); 0.9% of the top's own cells | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 13.8% VDD, 0.94% VSS (sign-off), in the rows whose VDD rail lies on a macro's edge, which the M5 straps do not reach | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
+| RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
 Bench figures come from `signoff run signoff/rsd_top.toml --only
 design,bench,mutants,coverage`. Timing includes 5% OCV and 27 ps of setup
@@ -93,7 +88,8 @@ the project's sign-off. The project does not contain or wrap any check that
 | `make ci` | the test command: `signoff` lock, design, bench, mutants and coverage, synthesis, floorplan and global placement of the tile with its stop checks, `signoff --early` on both levels, the floorplan checks and the four-state reset simulation |
 | `make rsd_tile` | tile from RTL to GDS, with timing reports, timing views per corner and the SLVT share |
 | `make rsd_top` | top from RTL to GDS and its hand-off views (needs the tile's views) |
-| `make eco-BLOCK` | the ECO stage on the routed database: hold at FF and setup at SS, one corner a session; not yet in the chain to `final` |
+| `make swap-BLOCK` | the swap stage between routing and `final`: on the extracted routed database, LVT cells on paths under 5 ps of setup at SS become SLVT where they keep 10 ps of hold; no cell moves and no wire changes |
+| `make eco-BLOCK` | the ECO stage on the routed database: hold at FF and setup at SS, one corner a session; not in the chain to `final`, since its detailed route on a routed database routes every net again |
 | `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta` |
 | `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks |
 
