@@ -250,7 +250,8 @@ names the test or run that shows it. Bench runs are named by their
      - The clock trunk's rule of twice the width gives wires whose width is
        an even multiple of the layer's minimum, which the kit's deck forbids
        on M4 to M7 (``M4.W.3`` to ``M7.W.3``), and bends on M4 and M5
-       (``AUX.3``): 100 markers at the top. At twice the width the router
+       (``AUX.3``): 100 markers at the top, along the spine's middle where
+       the trunk runs and at the ``clk`` pin. At twice the width the router
        also left 117 rectangles-only markers on M2, M4 and M5.
      - moderate
      - Open. Run ``top-route-4`` kept the width on M6 and M7 alone, and its

@@ -140,7 +140,9 @@ Full sign-off run
 ``signoff run signoff/rsd_top.toml -j 8`` (not recorded) on commit a6cc71f,
 in a folder of its own, on the same build: the first run of the top's
 sign-off that reached every check. The DRC deck took 2 h for its 234
-windows. The checks that were still running when this record was written (routing, and the timing audits behind clocks, sdc, constrained and exceptions) are named below as not yet judged.
+windows. The run took 2 h 30 min and ended::
+
+    SIGNOFF FAIL rsd_top (not signed off): 22 passed; failed: ir, levels; open: routing, drc, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +152,7 @@ windows. The checks that were still running when this record was written (routin
    * - pass
      - lock, size, design, structure, crossings, equiv, bench, rtl,
        gatesim, coverage, mutants, grid, lvs, power, parasitics, corners,
-       macros, placement
+       macros, placement, sdc, constrained, exceptions, goals
    * - open (on the pending list)
      - electrical: 277 pins over the 0.32 ns slew limit at SS, 526 at FF;
        slack: as in the first run, setup -33.5 ps at SS on history paths,
@@ -161,11 +163,22 @@ windows. The checks that were still running when this record was written (routin
      - ``M4.W.3`` 35, ``M5.W.3`` 7, ``M6.W.3`` 14, ``M7.W.3`` 10 (a width
        that is an even multiple of the layer's minimum), ``M4.AUX.3`` 6 and
        ``M5.AUX.3`` 28 (a bend on M4 or M5)
+   * - open, further
+     - routing: the router's 335 markers, and 16 shorts of the M2 VDD rail
+       at y = 82.085 um with the SRAMs' obstructions; clocks: clock slew at
+       TT 63.9 ps against 60 on 9 of 7,275 register clock pins; record: no
+       row for the top
+   * - fail, further
+     - levels: the tile's GDS in this build (from ``tile-route-3``) has no
+       passing report of its own under ``build/signoff``
 
-Both DRC kinds lie on the clock trunk, whose rule doubles the width: the
-deck forbids a width of twice the minimum on M4 to M7, so the width rule
-that run ``top-route-4`` kept on M6 and M7 still breaks ``M6.W.3`` and
-``M7.W.3``; three times the minimum, or the layer's own width, does not.
+The markers that the run printed lie along the spine's middle (y = 94 to
+105 um), where the clock trunk runs, and at the west edge near the ``clk``
+pin; the full list was not read marker by marker. The trunk's rule doubles
+the width, and the deck forbids a width of twice the minimum on M4 to M7,
+so the width rule that run ``top-route-4`` kept on M6 and M7 would still
+break ``M6.W.3`` and ``M7.W.3``; three times the minimum, or the layer's
+own width, would not.
 The 216 M5 spacing markers that the router reported at the edge pins are
 not among the deck's markers.
 

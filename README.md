@@ -22,7 +22,7 @@ in `runs/signoff.csv`): the routing stage now puts one delay cell in front of
 each endpoint that setup repair leaves under the hold margin, and a new
 stage swaps LVT cells to SLVT on the paths that still miss setup on the
 routed database. The top's one sign-off verdict comes from its first layout
-(run top-route-2, with the tile of run tile-route-3): its full sign-off run passes 18 checks and fails on timing (setup, hold, scan outputs), slew, static drop on VDD (13.8% against 2.5%, review W9) and DRC (100 markers on the clock trunk's double-width wires, review W8); routing and the clock and constraint audits had not ended when this was written. A
+(run top-route-2, with the tile of run tile-route-3): SIGNOFF FAIL, 22 checks passing, on timing (setup, hold, scan outputs), slew, clock slew, static drop on VDD (13.8% against 2.5%, review W9), DRC (100 markers on the clock trunk's double-width wires, review W8), routing (the router's 335 markers and 16 rail shorts at the SRAMs) and the tile's missing report of its own. A
 later route of the top (run top-route-4), with the scan ports over the tiles
 (review W7), the tile's codeword hold margin (review W6), the M5 strap
 clearance and the trunk's wide rule on M6 and M7 alone, ended its detailed
