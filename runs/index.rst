@@ -143,7 +143,7 @@ routing. Area is the synthesized cell area.
      - not recorded
      - +0.1 at SS at global route
      - 0 at global route; 335 router violations after seven passes
-     - not judged: the deck finished 99 of 234 windows before the run was stopped
+     - 100 deck markers in six rules (full sign-off run: SIGNOFF FAIL, 22 checks passing)
      - 6,458 (own cells)
    * - `top-route-3 <top-route-3.rst>`_
      - rsd_top, tile of tile-route-4, scan ports over the tiles
