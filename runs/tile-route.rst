@@ -328,7 +328,7 @@ at FF (a timing session of its own on the sign-off run's database and SPEF).
 
 
   ``signoff run signoff/rsd_tile.toml -j 6 --record`` on commit cb6e441
-  (folder ``build/signoff/tile-route-8``), after a first run whose timing
+  (in a folder of its own), after a first run whose timing
   checks had passed failed only on the pending rows of the old misses::
 
       PASS  slack        30 of 30 items passed
