@@ -224,17 +224,22 @@ foreach {side sign ring outer inner} {west -1 1 0 1 east 1 2 3 2} {
 }
 set trunk_buffers $clock_built
 
-# The trunk is routed at twice the width and spacing, best on M6 and M7 above the spine's
-# signals. The rule goes on before any timing, since the estimates follow it.
+# The trunk is routed wide, best on M6 and M7 above the spine's signals. The rule goes on
+# before any timing, since the estimates follow it.
 # Every net of the trunk gets it: with the rule on the dummy loads' input net alone, the inner
 # columns' taps came 22 ps after the outer ones (run top-cts-2).
-# At twice the width, the trunk's bends and vias broke the kit's rule that M2 to M7 shapes be
-# rectangles (117 markers left by the detailed route of run top-route-2). With the default
-# width the registers' aim rose from 578.8 to 622.0 ps at SS, and before repair hold at FF
-# was worst at -152.6 ps (u_regs.request_seen), against -87.0 ps (run top-route-3 against
-# top-cts-3). A trunk of more wire delay, which the corners do not scale, shrinks less at FF
-# than the small axi_clk tree does. The wide rule stays, and the markers are open.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# With the layers' own width the registers' aim rose from 578.8 to 622.0 ps at SS, and before
+# repair hold at FF was worst at -152.6 ps (u_regs.request_seen), against -87.0 ps (run
+# top-route-3 against top-cts-3): a trunk of more wire delay, which the corners do not scale,
+# shrinks less at FF than the small axi_clk tree does.
+# The kit's deck forbids widths that are an even multiple of a layer's minimum on M4 to M7
+# (M4.W.3 to M7.W.3), and the technology's width table allows 0.032, 0.16, 0.288 um and so on
+# on M6 and M7: at twice the width, sign-off's deck found 100 markers along the trunk, and
+# the router 117 rectangles-only markers at its bends and vias on M2, M4 and M5 (run
+# top-route-2). The rule now takes the table's next width, 0.16 um, on M6 and M7, spaced
+# 0.096 um (three times the minimum; the kit's table asks 0.072 um of a wide wire there), and
+# keeps the layers' own width below M6, with double spacing.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M1:M5 *2 M6:M7 0.096 M8:M9 *2}
 set trunk_nets {}
 foreach inst $trunk_buffers {
   lappend trunk_nets [[[$inst findITerm A] getNet] getName]

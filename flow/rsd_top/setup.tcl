@@ -26,7 +26,13 @@ set floorplan(strip) 2.16
 set floorplan(channel_limit) 12.0
 set floorplan(strap_pitch) 4.32
 set floorplan(m6_pitch) 8.64
-set floorplan(halo) {1.08 0}
+# Rows are cut 1.08 um beside a macro's sides and 0.81 um above and below it. With rows up to
+# a macro's upper or lower edge, a rail lay on the edge, out of reach of the M5 straps that
+# stop about 0.5 um short of the macro, and was fed only from the channels: sign-off read a
+# static drop of 13.8% on VDD in those rows, and the M2 rail on an SRAM's edge shorted with
+# its obstructions (run top-route-2, review W9). Three rows put the nearest rail under the
+# straps' ends.
+set floorplan(halo) {1.08 0.81}
 set floorplan(margin) 0.27
 set floorplan(tap_distance) 25
 set floorplan(pin_length) 0.24
@@ -57,7 +63,8 @@ set cts(tile_buffer) BUFx24_ASAP7_75t_L
 set cts(root_buffer) BUFx12_ASAP7_75t_L
 set cts(tree_buffers) {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts(cluster_size) 20
-set cts(cluster_diameter) 40
+# A leaf of 22 sinks over 40 um gave 63.9 ps of clock slew at TT against 60 (run top-route-2).
+set cts(cluster_diameter) 30
 set cts(delay_buffer) BUFx4_ASAP7_75t_L
 set cts(delay_step) 20
 set cts(trim_buffers) {
@@ -90,11 +97,14 @@ set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
 set route(hold_margin) 0
 set route(max_utilization) 0.85
+# Design repair on the global route's wires (see the route stage)
+set route(slew_margin) 20
+set route(cap_margin) 20
 # The first detailed route had not converged after four passes and two and a half hours
 # (run top-route-1). Six passes bound the run, so that it reaches a layout and a sign-off
 # verdict, with the violations that are left counted there.
 set route(end_iteration) 6
-# The clock trunk's rule keeps twice the width on M6 and M7 alone (see the route stage).
+# The clock trunk's rule is wide on M6 and M7 alone (see the tree and route stages).
 set route(wide_layers) {M6 M7}
 
 # THRESHOLD-VOLTAGE SWAPS

@@ -34,8 +34,20 @@ lassign [slacks] setup hold
 puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 # Repair runs when setup misses, or when hold has less than its margin left: on one scan input
 # of the tile, the tree's hold margin of 15 ps ended at -3.1 ps after routing (run tile-route-2).
-if {$setup < 0 || $hold < $route(hold_margin)} {
+# route(slew_margin), where set, has repair_design run first on the global route's wires: the
+# placement's estimates left 277 pins over the slew limit at sign-off, on high-fanout nets and on
+# the tiles' scan outputs, whose 34 fF top wire gave 226 ps of slew at the tile's pin (run
+# top-route-2, global route of top-route-4).
+set slew_repair [info exists route(slew_margin)]
+if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
   global_route -start_incremental
+  if {$slew_repair} {
+    repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
+      -max_utilization [expr {100 * $route(max_utilization)}]
+    estimate_parasitics -global_routing
+    lassign [slacks] setup hold
+    puts [format "route: after design repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+  }
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
   repair_setup 0 $route(max_utilization)
   free_test_inputs
