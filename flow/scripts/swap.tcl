@@ -34,7 +34,12 @@ proc hold_at {inst} {
 
 set swaps 0
 set refused 0
+# A swap that is taken back leaves stale delays behind in the incremental update: on the top's
+# routed database the session read a worst setup of -724.9 ps after its swaps, where a fresh
+# session and a full update both read -261.8 ps (run top-route-2's database). Each pass and the
+# closing figures start from a full update.
 for {set pass 1} {$pass <= $swap(passes)} {incr pass} {
+  sta::delays_invalid
   set ends [find_timing_paths -path_delay max -slack_max $swap(setup_margin) -group_path_count 100000 \
               -endpoint_path_count 1 -unique_paths_to_endpoint]
   if {![llength $ends]} break
@@ -87,6 +92,7 @@ for {set pass 1} {$pass <= $swap(passes)} {incr pass} {
   if {!$changed} break
 }
 
+sta::delays_invalid
 set setup_after [worst max]
 set hold_after [worst min]
 puts [format "swap: %d cells to SLVT, %d refused for hold; worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" \
