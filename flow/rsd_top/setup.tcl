@@ -87,15 +87,20 @@ set cts(repair_sessions) {{hold FF} {setup SS}}
 set cts(max_buffer_percent) 40
 
 # ROUTING
-# Global-route repair reads SS alone, since the top's hold is repaired in the tree stage's
-# session with FF alone.
-set route(corners) {SS}
+# Global-route repair reads SS and FF in one session. The tree stage repairs hold at FF alone,
+# since views written with several corners loaded once misled a session with both (run
+# top-cts-1); the views are now written one corner a session, and a session with SS and FF
+# reads the same FF hold as one with FF alone (201 endpoints under 0, worst -10.6 ps, on the
+# global route of run top-route-4). Those misses, at the SRAMs' write data, came after the
+# tree's repair, which reads placement estimates, and global-route repair at SS alone left
+# them. On that route 270 endpoints had under 5 ps of hold at FF.
+set route(corners) {SS FF}
 # The first detailed route left most of its violations on M2 and M3 in the spine, while global
 # route had no overflow and left M5 and M7 almost empty (run top-route-1): M2 and M3 are
 # reduced as far as the tile's.
 set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
-set route(hold_margin) 0
+set route(hold_margin) 5
 set route(max_utilization) 0.85
 # Design repair on the global route's wires (see the route stage)
 set route(slew_margin) 20
