@@ -83,7 +83,12 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
       $added [llength $kept]]
     foreach name $kept { puts "route: no delay cell at $name" }
   }
-  detailed_placement
+  # route(max_displacement), where set, widens the legaliser's reach in sites and rows.
+  if {[info exists route(max_displacement)]} {
+    detailed_placement -max_displacement $route(max_displacement)
+  } else {
+    detailed_placement
+  }
   check_placement
   connect_supplies
   global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion.rpt
