@@ -5,10 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first runs
-added rows W1 to W9. The plan and the specification carry every fix but
-those of W8 and W9, which are open. The fixes of W6 and W7 are in the flow
-and the floorplan, and the rows stay open until a top run shows them. The last column
-names the test or run that shows it. Bench runs are named by their
+added rows W1 to W9. The plan and the specification carry every fix. The
+fixes of W6 to W9 are in the flow and the floorplan, and those rows stay
+open until a top run's sign-off shows them. The last column names the test
+or run that shows it. Bench runs are named by their
 ``+test=`` argument.
 
 .. list-table::
@@ -254,24 +254,33 @@ names the test or run that shows it. Bench runs are named by their
        the trunk runs and at the ``clk`` pin. At twice the width the router
        also left 117 rectangles-only markers on M2, M4 and M5.
      - moderate
-     - Open. Run ``top-route-4`` kept the width on M6 and M7 alone, and its
-       detailed route ended without a violation; that still breaks
-       ``M6.W.3`` and ``M7.W.3``. The rule needs three times the width on
-       M6 and M7, or the layers' own width with the double spacing, whose
-       later aim at the top (run ``top-route-3``) the tree must then absorb.
-     - sign-off of run ``top-route-2``; run ``top-route-4``
+     - Fixed in the flow, open until sign-off's deck judges a layout. The
+       technology's width table allows 0.032, 0.16, 0.288 um and so on on
+       M6 and M7, so the trunk's rule now takes 0.16 um there, spaced
+       0.096 um, and the layers' own width with double spacing below M6
+       (``flow/rsd_top/clock.tcl``). Run ``top-route-4`` had kept twice
+       the width on M6 and M7 alone, and its detailed route ended without a
+       violation, but that width still breaks ``M6.W.3`` and ``M7.W.3``.
+     - sign-off of run ``top-route-2``; runs ``top-route-4``, ``top-route-5``
    * - W9
      - A row whose VDD rail lies on a macro's edge meets no M5 strap along
        the macro, since the straps stop short of it, and is fed only from
        the channels at its ends: the top drops 13.8% on VDD against 2.5%,
        in four such rows under and over the tiles and in the spine.
      - serious
-     - Open. Either no cells in the rows whose rail lies on a macro's edge
-       (a halo of one row above and below each macro), or M5 straps carried
-       to the macro's edge. Judged by sign-off's drop analysis, since the
-       flow's estimate at placement comes before the tree's hold buffers
-       fill those rows.
-     - sign-off of run ``top-route-2``
+     - Fixed in the flow, open until sign-off's drop analysis judges a
+       layout. Rows are cut 0.81 um above and below every macro
+       (``floorplan(halo)``), so that the nearest rail lies under the M5
+       straps' ends: in the floorplan of run ``top-route-5`` the straps end
+       0.02 to 0.07 um past the last rail on each side of a tile. The flow's
+       drop estimate after the tree, with the bump map and an input
+       activity of 0.2, read 3.68% on VDD at ``clkbuf_tile2`` in the row on
+       a tile's edge (y = 145.8 um) for the floorplan of run
+       ``top-route-4``, and 1.98% VDD, 2.34% VSS between two SRAMs for that
+       of run ``top-route-5``. Sign-off read 13.8% on the old floorplan,
+       where the estimate had read less, so the estimate does not close
+       the row.
+     - sign-off of run ``top-route-2``; run ``top-route-5``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

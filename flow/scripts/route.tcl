@@ -91,7 +91,16 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
   }
   check_placement
   connect_supplies
-  global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion.rpt
+  # The incremental route ends with an error where it leaves overflow: on the top, one GCell
+  # at an SRAM's corner by the west pins after design repair (GRT-0116, second try of run
+  # top-route-5). Every net is then routed again with the full congestion iterations.
+  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion.rpt} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+    puts "route: the incremental global route left overflow ($message), every net routed again"
+    global_route -congestion_iterations $route(congestion_iterations) \
+      -congestion_report_file $build/reports/5_route.congestion.rpt -verbose
+    puts "route: global route without overflow"
+  }
   estimate_parasitics -global_routing
   lassign [slacks] setup hold
   puts [format "route: after repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
