@@ -166,9 +166,18 @@ routing. Area is the synthesized cell area.
    * - `top-route-4 <top-route-4.rst>`_
      - rsd_top, tile of tile-route-4, trunk wide on M6 and M7 alone
      - detailed route; database lost before the final stage
-     - -76.3 at global route after repair (clk to axi_clk read data)
+     - -76.3 at global route after repair (a tile's scan output)
      - not recorded
      - +0.3 at SS at global route
      - 0 at global route
      - 0 router violations after seven passes; not judged by the deck
+     - 6,458 (own cells)
+   * - `top-route-5 <top-route-5.rst>`_
+     - rsd_top, tile of tile-route-8, rows off the macros' edges, trunk at 0.16 um on M6 and M7
+     - global route (third try); detailed route not ended when the session closed
+     - -127.6 at global route after repair (a tile's scan output)
+     - -8,412 at global route
+     - -14.1 at SS and FF at global route, test inputs free
+     - 0 at global route
+     - not reached
      - 6,458 (own cells)

@@ -54,7 +54,10 @@ and failed there.
      - tap spread 5.5 ps at SS and 7.1 ps at FF on a trial tree over an
        earlier top placement; the trial failed three items (two tiles' port
        registers 21 to 24 ps early on average against 20, ``axi_clk`` 29.7 ps
-       from ``u_regs``), which the balancing then addressed
+       from ``u_regs``), which the balancing then addressed; on the tree of
+       run ``top-route-5``, tap spread 2.5 ps at SS and FF, five tiles' port
+       registers 22.0 to 26.8 ps early on average at SS, and ``axi_clk``
+       24.4 ps before ``u_regs`` at FF (exit 1)
      - two buffers put in front of column 3's tap: tap spread 59.9 ps, 1,418
        registers outside 30 ps, exit 1
    * - bump map
@@ -68,7 +71,9 @@ and failed there.
        scripts/ir_estimate.tcl``
      - on the top's placement with the bump map, input activity 0.2 and the
        tile's sign-off power: 2.25% VDD and 1.88% VSS, worst between column
-       1's two SRAMs
+       1's two SRAMs; after the tree of run ``top-route-5`` (rows cut beside
+       the macros), 1.98% VDD and 2.34% VSS, and 3.68% VDD in the row on a
+       tile's edge for the floorplan of run ``top-route-4``
      - the bump map missing, or without ``sources.VSS``: exit 1
    * - ECO stage
      - ``make eco-BLOCK`` (``flow/scripts/eco.tcl``)

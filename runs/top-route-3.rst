@@ -106,10 +106,15 @@ No overflow, with usage much as in ``top-route-2``::
     route: after repair, worst setup -76.3 ps, worst hold 0.3 ps
     5_1_global_route: Design area 82789 um^2 75% utilization.
 
-The worst setup path left at SS runs from ``u_regs.request_held`` (``clk``)
-to ``u_axi.s_axi_rdata[28]`` (``axi_clk``), on the hop that the plan gives a
-whole ``clk`` period; the paths between the two clocks were also the worst
-for hold at FF before the tree stage's repair. The path's details were not
-read further. The detailed route was stopped in its first pass, at 30%
+The worst setup path left at SS is ``u_tile0/scan_out[1]`` to the port
+``scan_out[1]``, -76.3 ps in func mode against the half-period budget of
+the scan outputs: the tile's pin drives 34 fF of top wire with 226 ps of
+slew, which takes 528 ps from the tile's clock pin. The first path in the
+stage's report, from ``u_regs.request_held`` (``clk``) to
+``u_axi.s_axi_rdata[28]`` (``axi_clk``), is the worst of the ``axi_clk``
+group and meets setup by 222.2 ps. (An earlier version of this record named
+that path as the worst; the report of run ``top-route-4``'s global route,
+which gave the same figures, was read again for run ``top-route-5``.)
+The detailed route was stopped in its first pass, at 30%
 with 3,170 violations after about 25 minutes, when the session's time for
 landing came, so this run has no layout.

@@ -27,8 +27,14 @@ later route of the top (run top-route-4), with the scan ports over the tiles
 (review W7), the tile's codeword hold margin (review W6), the M5 strap
 clearance and the trunk's wide rule on M6 and M7 alone, ended its detailed
 route without a violation, but its database was lost before the final
-stage, so it has no GDS. The next top is built from synthesis with the
-signed-off tile. Open items stand in `signoff/pending`. The RTL is frozen.
+stage, so it has no GDS. The newest top (run top-route-5) was built from
+synthesis with the signed-off tile and carries the fixes of reviews W8 and
+W9 (the trunk at the width table's 0.16 um on M6 and M7; no rows within
+0.81 um above or below a macro), design repair on the global route's wires
+and hold repair at SS and FF there. It reached global route without
+overflow (setup -127.6 ps on the tiles' scan outputs, review W7; hold
+-14.1 ps), and its detailed route had not ended when the session closed.
+Open items stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
@@ -39,6 +45,7 @@ signed-off tile. Open items stand in `signoff/pending`. The RTL is frozen.
 | core clock, top after the tree | 889 ps | setup -212.9 ps at SS on the east tiles' scan outputs (26 endpoints), hold at FF -30.6 ps within a 10 ps margin at the tiles' codeword inputs (flow, placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
 | core clock, top after the tree, tile with codeword hold margin | 889 ps | met in func and shift mode at SS and FF, setup and hold (flow, placement parasitics), after 11,940 hold buffers | [top-route-3](runs/top-route-3.rst) |
 | core clock, top routed | 889 ps | setup -33.5 ps at SS (466 endpoints, spine history paths), scan outputs -259.6 ps against the half-period budget at SS; hold -26.9 ps at FF (3,037 endpoints), -7.9 ps at SS (sign-off) | [top-route-2](runs/top-route-2.rst) |
+| core clock, top at global route, tile of tile-route-8 | 889 ps | setup -127.6 ps at SS on the tiles' scan outputs against their half-period budget (review W7), hold -14.1 ps at SS and FF with the test inputs free (flow, global-route parasitics) | [top-route-5](runs/top-route-5.rst) |
 | top detailed route | no violations | 0 after seven passes with the trunk's wide rule on M6 and M7 alone (database lost before the final stage); 335 in top-route-2 | [top-route-4](runs/top-route-4.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
@@ -49,10 +56,10 @@ signed-off tile. Open items stand in `signoff/pending`. The RTL is frozen.
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
 | scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-8); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, the tiles' port registers 18.7 to 27.8 ps early on average against 20 at SS, seven tiles over | [tile-route-8](runs/tile-route.rst), [top-route-3](runs/top-route-3.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 1.7 ps at SS, 1.5 ps at FF (placement parasitics) | [top-cts-3](runs/top-cts-2.rst), [top-route-3](runs/top-route-3.rst) |
+| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, the tiles' port registers 16.8 to 26.8 ps early on average against 20 at SS, five tiles over (placement parasitics) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF (placement parasitics) | [top-route-5](runs/top-route-5.rst) |
 | SLVT share | at most 28% | 0.8% in the tile (265 of 33,190 logic cells); 0.9% of the top's own cells | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 13.8% VDD, 0.94% VSS (sign-off), in the rows whose VDD rail lies on a macro's edge, which the M5 straps do not reach | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 13.8% VDD, 0.94% VSS (sign-off), in the rows whose VDD rail lies on a macro's edge, which the M5 straps do not reach; with those rows cut, the flow's estimate after the tree reads 1.98% VDD, 2.34% VSS (3.68% VDD on the old floorplan), not yet judged by sign-off | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst), [top-route-5](runs/top-route-5.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
 Bench figures come from `signoff run signoff/rsd_top.toml --only
