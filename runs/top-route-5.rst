@@ -43,6 +43,11 @@ tile's edge had none. Beside the SRAMs the rows stop at 81.27 um and start
 again at 129.87 um. These figures were read from ``2_floorplan.odb`` by a
 short OpenROAD script, not by a committed check.
 
+.. image:: img/rsd_top_route5_place.png
+   :width: 100%
+
+Placement by kind of cell (``flow/scripts/picture.tcl`` on ``3_place``).
+
 Placement met setup and hold at SS in both modes (placement parasitics,
 ideal clocks); every floorplan and scan check passed::
 

@@ -10,7 +10,7 @@ devices. It is built in ASAP7 for a 1.125 GHz core clock as one top level,
 central spine of eight SRAMs, the history units, the fabric ring's two
 pipeline stages and the AXI4-Lite registers.
 
-![placed top level](runs/img/rsd_top_place.png)
+![placed top level, run top-route-5](runs/img/rsd_top_route5_place.png)
 
 ![routed tile](runs/img/rsd_tile_route.png)
 
