@@ -225,6 +225,41 @@ the same kind (-122.3 to -115.7 ps). The fix lies in the tile's scan-out
 timing or in the specification's half-period budget for the scan outputs
 in func mode, not in the top's routing.
 
+Clock at global route
+~~~~~~~~~~~~~~~~~~~~~
+
+The clock tree's own check, run by hand on ``5_1_global_route`` with
+``estimate_parasitics -global_routing`` in place of the placement estimate
+(a copy of ``scripts/check_clock.tcl`` changed in that line alone, not
+committed)::
+
+    check: tap column0  327.2 ps      (347.0 on placement parasitics)
+    check: tap ring1    327.3 ps
+    check: tap column1  326.6 ps
+    check: tap column2  338.1 ps
+    check: tap ring2    337.9 ps
+    check: tap column3  360.9 ps      (345.5)
+    check tap_spread: FAILED, 6 tap points within 34.3 ps, at most 10      (SS; 39.7 ps at FF)
+    check registers: FAILED, 7203 clk registers, mean 577.8 ps, from -25.2 to +38.8 ps, 964 outside 30 ps
+    check tile3: FAILED, clock pin 466.7 ps with 161.9 ps inside, 24 port registers at -22.7 ps on average (at most 20), worst 65.2 ps (at most 30)
+    check tile7: FAILED, clock pin 466.2 ps ..., worst 54.5 ps
+    check srams: FAILED, SRAM clock pins from -54.5 to +33.3 ps of the mean; u_history7.u_sram.u_ram +33.3 ps
+    check axi_clk: FAILED, 72 registers at 604.0 ps on average, +31.2 ps from u_regs (at most 20)
+    check: 8 failed on 5_1_global_route at SS
+
+The tree was balanced on the estimate of an M5 wire, and its taps met within
+2.5 ps there. On the global route's wires the H-tree is no longer
+symmetric: the taps east of the centre come 11 to 34 ps after the west
+ones, column 3's the latest, and every group below a tap moves with it.
+The wiring of the trunk was not read, so the cause is not known; the trunk
+runs along the spine's centre line, over the SRAMs' M5 and M6 power bands,
+where its wide rule on M6 meets the bands. This skew, and not the tiles'
+views, is the largest change between the tree and the global route: the
+setup misses before repair (-214.2 ps) and the hold misses at SS and FF
+follow it. The next top run should read the trunk's global-route wires,
+and balance the taps on the global route's parasitics before the detailed
+route.
+
 The detailed route began at 07:29 with 12 threads. It had not ended when
 this session's time for landing came; its passes are listed below as far
 as they ran. There is no final stage, GDS or sign-off run from this route,
