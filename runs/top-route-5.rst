@@ -251,14 +251,23 @@ The tree was balanced on the estimate of an M5 wire, and its taps met within
 2.5 ps there. On the global route's wires the H-tree is no longer
 symmetric: the taps east of the centre come 11 to 34 ps after the west
 ones, column 3's the latest, and every group below a tap moves with it.
-The wiring of the trunk was not read, so the cause is not known; the trunk
-runs along the spine's centre line, over the SRAMs' M5 and M6 power bands,
-where its wide rule on M6 meets the bands. This skew, and not the tiles'
+The trunk's global-route guides, summed by layer in um (read from
+``5_1_global_route.odb`` by a short script, not committed)::
+
+    clknet_trunk_west1   M4:7  M5:9  M6:66 M7:39       clknet_trunk_east1   M4:14 M5:12 M6:58 M7:39
+    clknet_trunk_west2a  M4:35 M5:6  M6:43 M7:35       clknet_trunk_east2a  M4:79 M5:68
+    clknet_trunk_west2b  M4:15 M5:19 M6:63 M7:42       clknet_trunk_east2b  M4:77 M5:71
+
+The global router put both east branches below the tap level, on M4 and
+M5, where the trunk's rule keeps the layers' own width, and both west
+branches mostly on M6 and M7 at 0.16 um. The east taps sit behind the
+narrow, more resistive wires. The tree was balanced on a single M5 wire
+estimate and could not see the choice. This skew, and not the tiles'
 views, is the largest change between the tree and the global route: the
 setup misses before repair (-214.2 ps) and the hold misses at SS and FF
-follow it. The next top run should read the trunk's global-route wires,
-and balance the taps on the global route's parasitics before the detailed
-route.
+follow it. The trunk needs its layers fixed before the global route
+(M6 and M7 for its runs), or the taps balanced again on the global
+route's parasitics before the detailed route.
 
 The detailed route began at 07:29 with 12 threads. It had not ended when
 this session's time for landing came; its passes are listed below as far
