@@ -4,12 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
-the plan added rows S1 to S5, and writing the specification and the first runs
-added rows W1 to W9. The plan and the specification carry every fix. The
-fixes of W6 to W9 are in the flow and the floorplan, and those rows stay
-open until a top run's sign-off shows them. The last column names the test
-or run that shows it. Bench runs are named by their
-``+test=`` argument.
+the plan added rows S1 to S5, and writing the specification and the first
+runs added rows W1 to W10. The plan and the specification carry every fix
+that has been made. The fixes of W6 to W9 are in the flow and the
+floorplan, and those rows stay open until a top run's sign-off shows them.
+W10 has no fix yet. The last column names the test or run that shows it.
+Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -281,6 +281,18 @@ or run that shows it. Bench runs are named by their
        where the estimate had read less, so the estimate does not close
        the row.
      - sign-off of run ``top-route-2``; run ``top-route-5``
+   * - W10
+     - The H-tree is balanced on the estimate of an M5 wire, but the global
+       router picks each trunk net's layers: in run ``top-route-5`` it put
+       both east branches on M4 and M5 at the layers' own width, and the
+       west ones on M6 and M7 at 0.16 um. On the global route's wires the
+       six taps spread over 34.3 ps at SS and 39.7 ps at FF, against 10,
+       and 964 registers fall outside 30 ps of the mean.
+     - serious
+     - Open. Fix the trunk's layers before the global route (M6 and M7 for
+       its runs), or balance the taps again on the global route's
+       parasitics before the detailed route.
+     - run ``top-route-5``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

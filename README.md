@@ -57,7 +57,7 @@ Open items stand in `signoff/pending`. The RTL is frozen.
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
 | scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-8); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, the tiles' port registers 16.8 to 26.8 ps early on average against 20 at SS, five tiles over (placement parasitics) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF (placement parasitics) | [top-route-5](runs/top-route-5.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics; not met on the global route's wires, 34.3 ps at SS and 39.7 ps at FF, with the east trunk branches routed on M4 and M5 (review W10) | [top-route-5](runs/top-route-5.rst) |
 | SLVT share | at most 28% | 0.8% in the tile (265 of 33,190 logic cells); 0.9% of the top's own cells | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 13.8% VDD, 0.94% VSS (sign-off), in the rows whose VDD rail lies on a macro's edge, which the M5 straps do not reach; with those rows cut, the flow's estimate after the tree reads 1.98% VDD, 2.34% VSS (3.68% VDD on the old floorplan), not yet judged by sign-off | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst), [top-route-5](runs/top-route-5.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
