@@ -269,7 +269,38 @@ follow it. The trunk needs its layers fixed before the global route
 (M6 and M7 for its runs), or the taps balanced again on the global
 route's parasitics before the detailed route.
 
+The router's choice is not stable. A global route of the tree's database
+alone (no repair, the stage's layer adjustments, 2 threads, a script run by
+hand) put ``clknet_trunk_east2b`` on M6 and M7 (M4:38 M5:9 M6:43 M7:37) and
+``clknet_trunk_east2a`` again on M4 and M5 (M4:78 M5:66), with taps at 333.3,
+329.0, 328.3, 331.3, 327.6 and 358.3 ps at SS: a spread of 30.7 ps, column
+3 behind ``east2a``. A second try that cut M4 and M5 by 90% over the whole
+spine was stopped after 20 minutes in its global route. ``global_route``
+has no layer range for single nets, so the fix needs another way: guides of
+our own for the trunk nets, or a tree whose trunk stands on the layers by
+construction.
+
+Detailed route
+~~~~~~~~~~~~~~
+
 The detailed route began at 07:29 with 12 threads. It had not ended when
 this session's time for landing came; its passes are listed below as far
 as they ran. There is no final stage, GDS or sign-off run from this route,
 so every figure above is the flow's own, with global-route parasitics.
+
+Pass 0, 40 min, peak memory 24.6 GB::
+
+    [INFO DRT-0199]   Number of violations = 15253.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    168      0    142      0     52      0     13      0
+    EOL                  0    396      0    174      0    139      0     30      0      7      0      0
+    Metal Spacing      102    314      0   1327      0    483      0     51      0     28      0      3
+    Min Area             0      0      0      0      0     98      0      0      0      0      0      0
+    Recheck              4   2676      0   1667      0    543      0     86      0     25      0      2
+    Short                0   1020     32    174     15    681     31    188     14    128      7     13
+    eolKeepOut           0   2631      0    552      0    870      0    298      0     57      0     12
+    Total wire length = 768426 um.
+
+Pass 0 of ``top-route-4`` left 14,198 and that of ``top-route-2`` 13,865.
+No rectangles-only marker is left after pass 0, where ``top-route-4`` had
+three on M6.
