@@ -289,9 +289,11 @@ Bench runs are named by their ``+test=`` argument.
        six taps spread over 34.3 ps at SS and 39.7 ps at FF, against 10,
        and 964 registers fall outside 30 ps of the mean.
      - serious
-     - Open. Fix the trunk's layers before the global route (M6 and M7 for
-       its runs), or balance the taps again on the global route's
-       parasitics before the detailed route.
+     - Open. The router's choice changes from one route to the next, and
+       ``global_route`` has no layer range for single nets: the trunk needs
+       guides of its own on M6 and M7 before the global route, or the taps
+       balanced again on the global route's parasitics before the detailed
+       route.
      - run ``top-route-5``
 
 The reviewers also worked these cases and found them sound: the decoding
