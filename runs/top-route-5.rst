@@ -228,7 +228,7 @@ in func mode, not in the top's routing.
 Clock at global route
 ~~~~~~~~~~~~~~~~~~~~~
 
-The clock tree's own check, run by hand on ``5_1_global_route`` with
+The clock tree's own check, run outside the flow on ``5_1_global_route`` with
 ``estimate_parasitics -global_routing`` in place of the placement estimate
 (a copy of ``scripts/check_clock.tcl`` changed in that line alone, not
 committed)::
@@ -270,8 +270,8 @@ follow it. The trunk needs its layers fixed before the global route
 route's parasitics before the detailed route.
 
 The router's choice is not stable. A global route of the tree's database
-alone (no repair, the stage's layer adjustments, 2 threads, a script run by
-hand) put ``clknet_trunk_east2b`` on M6 and M7 (M4:38 M5:9 M6:43 M7:37) and
+alone (no repair, the stage's layer adjustments, 2 threads, a script outside
+the flow) put ``clknet_trunk_east2b`` on M6 and M7 (M4:38 M5:9 M6:43 M7:37) and
 ``clknet_trunk_east2a`` again on M4 and M5 (M4:78 M5:66), with taps at 333.3,
 329.0, 328.3, 331.3, 327.6 and 358.3 ps at SS: a spread of 30.7 ps, column
 3 behind ``east2a``. A second try that cut M4 and M5 by 90% over the whole
