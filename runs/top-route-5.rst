@@ -75,8 +75,9 @@ Clock tree
 The aim follows the tile's new views: the tile pins aim at 461.1 ps and the
 tile holds 161.9 ps inside. Hold before repair at FF was as with the
 layers' own width in ``top-route-3``'s first try (-152.6 ps), not as with
-twice the width (-73.1 ps): the tree's estimates read M5's wire, where the
-rule now has the layer's own width. The repair took 15,021 buffers, against
+twice the width (-73.1 ps). The likely reason, not checked, is that the
+tree's estimates read an M5 wire, where the rule now keeps the layer's own
+width. The repair took 15,021 buffers, against
 11,940 in ``top-route-3``, and stopped at 2.4 ps, under its 10 ps margin.
 
 The clock tree's own check (``scripts/check_clock.tcl``, placement
@@ -102,7 +103,9 @@ Static drop estimate after the tree
 -----------------------------------
 
 ``scripts/ir_estimate.tcl`` on ``4_cts`` (bump map, input activity 0.2,
-placement parasitics), on this floorplan and on that of ``top-route-4``::
+placement parasitics), on this floorplan and on the tree of ``top-route-4``
+(read with this run's tile views; the tile's power is the setting's
+13.38 mW in both)::
 
     ir_estimate: VDD static drop 1.98% (12.49 mV) at place11710 (203.5260, 124.7400)   this run
     ir_estimate: VSS static drop 2.34% (14.74 mV) at place11639 (203.9040, 124.4700)   this run
