@@ -107,7 +107,8 @@ set route(slew_margin) 20
 set route(cap_margin) 20
 # Design repair buffers a net where its wire runs, and the scan nets cross their tiles (review
 # W7): two buffers over a tile lay beyond the legaliser's default reach of 100 rows, 27 um, and
-# the stage stopped (DPL-0036, first try of run top-route-5). Half a tile is 31.6 um.
+# the stage stopped (DPL-0036, first try of run top-route-5). Half a tile is 31.6 um. The
+# legaliser reads the two figures in um, x and y.
 set route(max_displacement) {500 250}
 # The first detailed route had not converged after four passes and two and a half hours
 # (run top-route-1). Six passes bound the run, so that it reaches a layout and a sign-off
