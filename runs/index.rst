@@ -174,10 +174,10 @@ routing. Area is the synthesized cell area.
      - 6,458 (own cells)
    * - `top-route-5 <top-route-5.rst>`_
      - rsd_top, tile of tile-route-8, rows off the macros' edges, trunk at 0.16 um on M6 and M7
-     - global route (third try); detailed route not ended when the session closed
+     - detailed route, pass 1 of at most 7 (2,145 violations) when the session closed
      - -127.6 at global route after repair (a tile's scan output)
      - -8,412 at global route
      - -14.1 at SS and FF at global route, test inputs free
      - 0 at global route
-     - not reached
+     - 15,253 after pass 0, 2,145 after pass 1; not judged by the deck
      - 6,458 (own cells)

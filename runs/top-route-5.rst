@@ -307,3 +307,19 @@ Pass 0, 40 min, peak memory 24.6 GB::
 Pass 0 of ``top-route-4`` left 14,198 and that of ``top-route-2`` 13,865.
 No rectangles-only marker is left after pass 0, where ``top-route-4`` had
 three on M6.
+
+Pass 1, 46 min, peak memory 25.8 GB::
+
+    [INFO DRT-0199]   Number of violations = 2145.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     62      0     24      0     12      0
+    EOL                  0     66      0     35      0     53      0      5      0      1
+    Metal Spacing       39     23      0    530      0     47      0      4      0      1
+    Recheck              2    226      0    144      0     17      0      0      0      0
+    Short                0     58      2     25      2     64      1      4      0      0
+    eolKeepOut           0    309      0    122      0    246      0     18      0      3
+    Total wire length = 766913 um.
+
+After pass 1, ``top-route-4`` had 1,671 and ``top-route-2`` 1,708. Nothing
+is left on M7, and 5 markers on M6. Pass 2 had begun at 09:02 when the
+record was last written.
