@@ -16,7 +16,7 @@ export TMPDIR ?= /tmp
 export TERM ?= xterm
 
 help:
-	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK route-BLOCK swap-BLOCK eco-BLOCK final-BLOCK"
+	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK global_route-BLOCK route-BLOCK swap-BLOCK eco-BLOCK final-BLOCK"
 	@echo "     gds-BLOCK views-BLOCK picture-BLOCK BLOCK ci signoff"
 	@echo "BLOCK: rsd_tile, rsd_top; THREADS=$(THREADS) BUILD=$(BUILD)"
 
@@ -95,12 +95,21 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 	@$(call openroad,4_cts,cts)
 
 # ROUTING
-$(BUILD)/%/stamps/route: $(BUILD)/%/4_cts.odb FORCE
+# Global route with its repairs, and the detailed route in a session of its own, which starts
+# from the global route's database and its guides.
+$(BUILD)/%/stamps/global_route: $(BUILD)/%/4_cts.odb FORCE
 	$(call stamp,$< flow/scripts/route.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* route; $(SETTINGS) $* layers)
 
+$(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/stamps/global_route
+	@$(call openroad,5_1_global_route,route)
+
+$(BUILD)/%/stamps/route: $(BUILD)/%/5_1_global_route.odb FORCE
+	$(call stamp,$< flow/scripts/detail_route.tcl $(FLOW_LIB) $(MACRO_FILES), \
+	  $(STAGE_TOOLS); $(SETTINGS) $* route; $(SETTINGS) $* layers)
+
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
-	@$(call openroad,5_route,route)
+	@$(call openroad,5_route,detail_route)
 
 # ECO
 # Hold and setup on the routed database, each corner in a session of its own. The sessions
@@ -236,6 +245,7 @@ place-%: $(BUILD)/%/3_place.odb $(BUILD)/%/reports/3_place.timing $(BUILD)/%/rep
 	@cat $(BUILD)/$*/reports/3_place.timing
 cts-%: $(BUILD)/%/4_cts.odb $(BUILD)/%/reports/4_cts.timing $(BUILD)/%/reports/check.4_cts.txt
 	@cat $(BUILD)/$*/reports/4_cts.timing
+global_route-%: $(BUILD)/%/5_1_global_route.odb ;
 route-%: $(BUILD)/%/5_route.odb ;
 swap-%: $(BUILD)/%/5_swap.odb ;
 eco-%: $(BUILD)/%/5_eco.odb ;
