@@ -87,8 +87,9 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	@$(call openroad,3_place,place)
 
 # CLOCK TREE
+# The tree also reads the clock latency that each hardened block's views stage writes.
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/scripts/cts.tcl flow/scripts/cts_finish.tcl flow/scripts/cts_repair.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< $(filter-out $(BUILD)/$*/%,$(wildcard $(BUILD)/*/views/*.latency)) flow/scripts/cts.tcl flow/scripts/cts_finish.tcl flow/scripts/cts_repair.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* cts; $(SETTINGS) $* layers)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts

@@ -109,38 +109,20 @@ result registers [expr {$outside == 0}] \
     $early $late $outside $window]
 
 # TILE VIEW
-# The view's setup at the spine inputs, against the setup of the flop behind them, tells how
-# much internal clock latency the view counts into its arcs.
-proc setup_values {file cell pattern} {
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp -indices "cell \\(\"?$cell\"?\\)" $text where]} { error "no cell $cell in $file" }
-  set text [string range $text [lindex $where 1] end]
-  if {[regexp -indices {\n\s*cell ?\(} $text next]} { set text [string range $text 0 [lindex $next 0]] }
-  set headers [regexp -all -indices -inline {pin ?\("?([^")]+)"?\)} $text]
-  set values {}
-  for {set index 0} {$index < [llength $headers]} {incr index 2} {
-    set name [string range $text {*}[lindex $headers [expr {$index + 1}]]]
-    if {![string match $pattern $name]} continue
-    set end [expr {$index + 2 < [llength $headers] ? [lindex $headers [expr {$index + 2}] 0] : [string length $text]}]
-    set body [string range $text [lindex $headers $index 1] $end]
-    foreach chunk [split [string map {"timing (" \x01 "timing(" \x01} $body] \x01] {
-      if {![string match "*timing_type : setup_rising;*" $chunk]} continue
-      set chunk [string range $chunk [string first rise_constraint $chunk] end]
-      set chunk [string range $chunk [string first values $chunk] end]
-      if {[regexp {values\s*\(\s*\\?\s*"\s*([-0-9.eE]+)[,"]} $chunk -> value]} { lappend values $value }
-    }
-  }
-  if {![llength $values]} { error "no setup arcs on $cell $pattern in $file" }
-  return $values
-}
+# The view counts the tile's internal clock latency into its arcs. The tile's views stage
+# writes that latency, the mean clock arrival at the tile's registers, beside each view.
 set view_file [lindex $macros(lib,$corner) 0]
-set view_setup [setup_values $view_file rsd_tile mark_*]
-set flop_setup [setup_values [lindex [kit_libs $corner LVT] end] SDFHx1_ASAP7_75t_L D]
-set tile_latency [expr {[tcl::mathfunc::min {*}$flop_setup] - [tcl::mathfunc::min {*}$view_setup]}]
-puts [format "check: the tile's view holds %.1f ps of internal latency (setup %.1f ps at mark_*, %.1f ps at SDFHx1)" \
-  $tile_latency [tcl::mathfunc::min {*}$view_setup] [tcl::mathfunc::min {*}$flop_setup]]
+set latency_file [file rootname $view_file].latency
+if {![file exists $latency_file]} { error "no latency file $latency_file beside the tile's view" }
+set handle [open $latency_file]
+set latency_lines [lsearch -all -inline -not -glob [split [read $handle] \n] {#*}]
+close $handle
+set latency_values [lindex [lsearch -all -inline -not -exact $latency_lines {}] 0]
+if {[llength $latency_values] != 4 || ![string is double -strict [lindex $latency_values 0]]} {
+  error "no latency line in $latency_file"
+}
+set tile_latency [lindex $latency_values 0]
+puts [format "check: the tile's view holds %.1f ps of internal latency at %s (%s)" $tile_latency $corner $latency_file]
 
 # TILES AGAINST THE SPINE
 # The port registers of a tile are those that take its history request and those that drive

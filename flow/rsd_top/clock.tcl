@@ -51,34 +51,25 @@ puts [format "clock: spine centre line %.3f um, centre %.3f um, branch %.3f um" 
   [clock_microns $centre_y] [clock_microns $centre_x] [clock_microns $step]]
 
 # TILE LATENCY
-# The tile's views count its internal clock latency into every arc. Their setup at the spine
-# inputs, which meet a flop straight behind the pin, against that flop's own setup gives it.
-proc clock_setup_values {file cell pattern} {
+# The tile's views count its internal clock latency into every arc, so its clock pin is aimed
+# earlier by that much. The tile's views stage writes the mean arrival at its registers beside
+# each Liberty view. The view's setup at the spine inputs against a flop's own setup, which this
+# stage read before, also counts the input path and its hold buffers: 161.9 ps at SS for the
+# tile of run tile-route-8, whose registers are clocked 294.4 ps after its port on average.
+proc clock_view_latency {lib} {
+  set file [file rootname $lib].latency
+  if {![file exists $file]} { error "clock: no latency file $file beside the view" }
   set handle [open $file]
-  set text [read $handle]
+  set lines [lsearch -all -inline -not -glob [split [read $handle] \n] {#*}]
   close $handle
-  if {![regexp -indices "cell \\(\"?$cell\"?\\)" $text where]} { error "clock: no cell $cell in $file" }
-  set text [string range $text [lindex $where 1] end]
-  if {[regexp -indices {\n\s*cell ?\(} $text next]} { set text [string range $text 0 [lindex $next 0]] }
-  set headers [regexp -all -indices -inline {pin ?\("?([^")]+)"?\)} $text]
-  set values {}
-  for {set index 0} {$index < [llength $headers]} {incr index 2} {
-    if {![string match $pattern [string range $text {*}[lindex $headers [expr {$index + 1}]]]]} continue
-    set end [expr {$index + 2 < [llength $headers] ? [lindex $headers [expr {$index + 2}] 0] : [string length $text]}]
-    foreach chunk [split [string map {"timing (" \x01 "timing(" \x01} [string range $text [lindex $headers $index 1] $end]] \x01] {
-      if {![string match "*timing_type : setup_rising;*" $chunk]} continue
-      set chunk [string range $chunk [string first rise_constraint $chunk] end]
-      if {[regexp {values\s*\(\s*\\?\s*"\s*([-0-9.eE]+)[,"]} [string range $chunk [string first values $chunk] end] -> value]} {
-        lappend values $value
-      }
-    }
+  set values [lindex [lsearch -all -inline -not -exact $lines {}] 0]
+  if {[llength $values] != 4 || ![string is double -strict [lindex $values 0]]} {
+    error "clock: no latency line in $file"
   }
-  if {![llength $values]} { error "clock: no setup arcs on $cell $pattern in $file" }
-  return [tcl::mathfunc::min {*}$values]
+  return [lindex $values 0]
 }
 set view_corner [lindex $cts(corners) 0]
-set tile_latency [expr {[clock_setup_values [lindex [kit_libs $view_corner LVT] end] SDFHx1_ASAP7_75t_L D] - \
-  [clock_setup_values [lindex $macros(lib,$view_corner) 0] rsd_tile mark_*]}]
+set tile_latency [clock_view_latency [lindex $macros(lib,$view_corner) 0]]
 puts [format "clock: the tile's views hold %.1f ps of internal latency at %s" $tile_latency $view_corner]
 
 # SLOTS

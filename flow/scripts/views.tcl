@@ -9,6 +9,29 @@ set parasitics [read_stage_timing $stage func $corner]
 
 file mkdir $build/views
 write_timing_model -library_name ${block}_$corner -cell_name $block $build/views/${block}_$corner.lib
+# The views count the block's internal clock latency into every arc, and the level above aims
+# the block's clock pin earlier by that much. The Liberty has no field for it, so it is written
+# beside the view: the mean arrival of the clock at the block's edge-triggered registers, in ps
+# from the clock port, with its spread. The top had derived it from the view's setup at the spine
+# inputs against a flop's own setup, which also counts the input path: with the tile's hold
+# buffers there that read 161.9 ps at SS, where the tile's registers are clocked 294.4 ps after
+# its port on average (run tile-route-8), so the top clocked the tiles 132.5 ps late.
+set arrivals {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { error "views: no clock arrival at [get_full_name $pin]" }
+  lappend arrivals $arrival
+}
+if {![llength $arrivals]} { error "views: no registers in $block" }
+set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set handle [open $build/views/${block}_$corner.latency w]
+puts $handle [format "# Clock latency inside %s at %s (ps from the clock port, %s): mean, earliest, latest, registers" \
+  $block $corner $parasitics]
+puts $handle [format "%.1f %.1f %.1f %d" $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+  [llength $arrivals]]
+close $handle
+puts [format "views: %s %s clock latency %.1f ps on average over %d registers" $block $corner $mean [llength $arrivals]]
+
 if {$corner eq [lindex $kit_corners 0]} {
   write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
 }
