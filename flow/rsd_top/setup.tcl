@@ -116,6 +116,12 @@ set route(max_displacement) {500 250}
 set route(end_iteration) 6
 # The clock trunk's rule is wide on M6 and M7 alone (see the tree and route stages).
 set route(wide_layers) {M6 M7}
+# On the global route's wires the H-tree's six tap points spread over 34.3 ps at SS and 39.7 ps
+# at FF, against 10 (run top-route-5, review W10): each point gets a buffer in front of its tap
+# buffers, of the size that brings it nearest to the latest point (flow/rsd_top/taps.tcl).
+set route(tap_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set route(tap_rounds) 2
 
 # THRESHOLD-VOLTAGE SWAPS
 # Setup at SS on the routed database, with a margin for the difference between the flow's

@@ -39,8 +39,18 @@ puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.
 # the tiles' scan outputs, whose 34 fF top wire gave 226 ps of slew at the tile's pin (run
 # top-route-2, global route of top-route-4).
 set slew_repair [info exists route(slew_margin)]
-if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
+set tap_balance [info exists route(tap_cells)]
+if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair || $tap_balance} {
   global_route -start_incremental
+  # route(tap_cells), where set, has the level's own script balance the clock tree's taps on
+  # the global route's wires first (flow/rsd_top/taps.tcl, review W10).
+  if {$tap_balance} {
+    source flow/$block/taps.tcl
+    balance_taps $route(tap_cells) $route(tap_rounds)
+    estimate_parasitics -global_routing
+    lassign [slacks] setup hold
+    puts [format "route: after the tap balance, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+  }
   if {$slew_repair} {
     repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
       -max_utilization [expr {100 * $route(max_utilization)}]

@@ -1,0 +1,111 @@
+# TAP BALANCE ON THE GLOBAL ROUTE (review W10)
+# The tree stage balances the H-tree on the estimate of an M5 wire, but the global router picks
+# each trunk net's layers: in run top-route-5 it put both east branches on M4 and M5 and the
+# west ones on M6 and M7, and on its wires the six tap points spread over 34.3 ps at SS. Each
+# tap point's three tap buffers therefore get one buffer in front of them, whose size is chosen
+# on the global route's parasitics so that every point's arrival comes nearest to that of the
+# latest point. route.tcl sources this file where route(tap_cells) is set, after
+# global_route -start_incremental, so that the incremental route wires the new nets.
+
+set tap_points {column0 ring1 column1 column2 ring2 column3}
+
+# The tap buffers of a point
+proc tap_pins {point} {
+  set pins {}
+  foreach kind {regs gates tiles} {
+    set pin [get_pins -quiet clkbuf_tap_${point}_$kind/A]
+    if {[llength $pin]} { lappend pins $pin }
+  }
+  if {![llength $pins]} { error "taps: no tap buffers at $point" }
+  return $pins
+}
+
+# Mean of the latest arrival (the slowest corner loaded) at a point's tap buffers, in ps
+proc tap_arrival {point} {
+  set sum 0.0
+  set pins [tap_pins $point]
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} { error "taps: no arrival at [get_full_name $pin]" }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc tap_spread {} {
+  set times [lmap point $::tap_points { tap_arrival $point }]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+
+proc tap_report {label} {
+  set text {}
+  foreach point $::tap_points { lappend text [format "%s %.1f" $point [tap_arrival $point]] }
+  puts [format "taps: %s, spread %.1f ps (%s)" $label [tap_spread] [join $text {, }]]
+}
+
+proc balance_taps {cells rounds} {
+  set block [ord::get_db_block]
+  sta::delays_invalid
+  tap_report "global route"
+  set buffers [dict create]
+  foreach point $::tap_points {
+    set pins [tap_pins $point]
+    # The new buffer stands at the mean of its loads, which the legaliser then moves to a site.
+    set xs {}
+    set ys {}
+    foreach pin $pins {
+      set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set unit [$block getDbUnitsPerMicron]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / $unit}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / $unit}]
+    # The tree stage keeps its tap buffers from repair; the new buffer goes in between.
+    set taps [get_cells -of_objects $pins]
+    unset_dont_touch $taps
+    insert_buffer -buffer_cell [lindex $cells [expr {[llength $cells] / 2}]] -load_pins $pins -location [list $x $y] \
+      -buffer_name clkbuf_tapdelay_$point -net_name clknet_tapdelay_$point
+    set_dont_touch $taps
+    # insert_buffer takes the name as a prefix: the new buffer is the tap buffers' driver.
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {![string match clkbuf_tapdelay_$point* $driver]} { error "taps: no new buffer in front of $point ($driver)" }
+    dict set buffers $point $driver
+  }
+  # Each round takes, point by point, the size that comes nearest to the latest point's
+  # arrival with its fastest size.
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set target 0.0
+    foreach point $::tap_points {
+      set inst [dict get $buffers $point]
+      set now [get_property [get_cells $inst] ref_name]
+      set fastest 1e30
+      foreach cell $cells {
+        replace_cell $inst $cell
+        set fastest [expr {min($fastest, [tap_arrival $point])}]
+      }
+      replace_cell $inst $now
+      set target [expr {max($target, $fastest)}]
+    }
+    sta::delays_invalid
+    foreach point $::tap_points {
+      set inst [dict get $buffers $point]
+      set best {}
+      foreach cell $cells {
+        replace_cell $inst $cell
+        set error [expr {abs([tap_arrival $point] - $target)}]
+        if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $cell] }
+      }
+      replace_cell $inst [lindex $best 1]
+    }
+    sta::delays_invalid
+    tap_report [format "round %d, aim %.1f ps" $round $target]
+  }
+  set_dont_touch [get_cells [dict values $buffers]]
+  foreach point $::tap_points {
+    puts [format "taps: %s behind %s" $point [get_property [get_cells [dict get $buffers $point]] ref_name]]
+  }
+}
