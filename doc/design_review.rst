@@ -5,10 +5,10 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first
-runs added rows W1 to W10. The plan and the specification carry every fix
-that has been made. The fixes of W6 to W9 are in the flow and the
+runs added rows W1 to W11. The plan and the specification carry every fix
+that has been made. The fixes of W6 to W11 are in the flow and the
 floorplan, and those rows stay open until a top run's sign-off shows them.
-W10 has no fix yet. The last column names the test or run that shows it.
+The last column names the test or run that shows it.
 Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
@@ -233,6 +233,9 @@ Bench runs are named by their ``+test=`` argument.
        against the tiles' outputs, which have about 94 ps of hold to spare
        at FF, is the fallback. In run ``top-route-3`` the top's hold
        repair at FF then ended at its margin with 11,940 buffers.
+       Row W11 names one cause: the top clocked the tiles 132.5 ps late
+       at SS. With that fixed, the top's hold repair at FF after the tree
+       still put in 14,169 buffers (15,021 before, run ``top-route-6``).
      - runs ``top-cts-3``, ``tile-route-4``, ``top-route-3``
    * - W7
      - In func mode the scan outputs of the east tiles reach the west edge
@@ -244,8 +247,10 @@ Bench runs are named by their ``+test=`` argument.
        scan pins, so that each connection crosses its tile on M7, about
        65 um. The west edge keeps the top's own chains. In run
        ``top-route-3`` the scan outputs met their budget after placement
-       and after the tree.
-     - runs ``top-cts-3``, ``top-route-3``
+       and after the tree. After the global route of run ``top-route-5``
+       the tiles' scan outputs still missed by up to 127.6 ps, with the
+       tiles clocked 132.5 ps late (row W11).
+     - runs ``top-cts-3``, ``top-route-3``, ``top-route-5``
    * - W8
      - The clock trunk's rule of twice the width gives wires whose width is
        an even multiple of the layer's minimum, which the kit's deck forbids
@@ -289,12 +294,34 @@ Bench runs are named by their ``+test=`` argument.
        six taps spread over 34.3 ps at SS and 39.7 ps at FF, against 10,
        and 964 registers fall outside 30 ps of the mean.
      - serious
-     - Open. The router's choice changes from one route to the next, and
-       ``global_route`` has no layer range for single nets: the trunk needs
-       guides of its own on M6 and M7 before the global route, or the taps
-       balanced again on the global route's parasitics before the detailed
-       route.
-     - run ``top-route-5``
+     - Fixed in the flow, open until a top run's sign-off shows it. The
+       router's choice changes from one route to the next, and
+       ``global_route`` has no layer range for single nets, so the taps
+       are balanced again on the global route's wires: after the first
+       global route each tap point gets one buffer in front of its three
+       tap buffers, sized so that its arrival comes nearest to the latest
+       point's (``flow/rsd_top/taps.tcl``), and the incremental route wires
+       the new nets.
+     - runs ``top-route-5``, ``top-route-6``
+   * - W11
+     - The top's tree aims each tile's clock pin earlier than its own
+       registers by the tile's internal latency, which it read from the
+       tile's view: the setup at the spine inputs against a flop's own
+       setup. That difference also counts the input path, and the tile's
+       hold buffers on those inputs made it 161.9 ps at SS, where the
+       tile's 2,126 registers are clocked 294.4 ps after its port on
+       average (168.4 ps at FF). The top clocked every tile 132.5 ps late
+       at SS: its outputs, the scan outputs among them, arrived late (W7),
+       and its inputs needed hold buffers at the top (W6). The tree's own
+       check read the latency the same way and did not see it.
+     - serious
+     - Fixed in the flow, open until a top run's sign-off shows it. The
+       tile's views stage writes the mean, earliest and latest clock
+       arrival at its registers beside each view
+       (``flow/scripts/views.tcl``); the top's tree and the clock check
+       read it. In run ``top-route-6`` the top's registers aim at 755.5 ps
+       at SS and the tiles' pins at 461.1 ps.
+     - runs ``top-route-5``, ``top-route-6``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

@@ -47,6 +47,15 @@ proc balance_taps {cells rounds} {
   set block [ord::get_db_block]
   sta::delays_invalid
   tap_report "global route"
+  # insert_buffer legalises each new buffer through the detailed placer, which has no grid yet
+  # in the route session: there it stopped with a floating-point exception in
+  # Opendp::pointOffMacro (run top-route-6, first try). A detailed placement of the legal
+  # design sets the grid up; its report shows that it moved nothing.
+  if {[info exists ::route(max_displacement)]} {
+    detailed_placement -max_displacement $::route(max_displacement)
+  } else {
+    detailed_placement
+  }
   set buffers [dict create]
   foreach point $::tap_points {
     set pins [tap_pins $point]
