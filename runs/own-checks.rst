@@ -57,9 +57,20 @@ and failed there.
        from ``u_regs``), which the balancing then addressed; on the tree of
        run ``top-route-5``, tap spread 2.5 ps at SS and FF, five tiles' port
        registers 22.0 to 26.8 ps early on average at SS, and ``axi_clk``
-       24.4 ps before ``u_regs`` at FF (exit 1)
+       24.4 ps before ``u_regs`` at FF (exit 1). Since commit dca17a2 the
+       check reads the tile's internal latency from the latency file that
+       the tile's views stage writes (294.4 ps at SS for the tile of run
+       ``tile-route-8``, where the view's setup had given 161.9 ps), and
+       on a global route's database it takes the routes from the saved
+       guides: on the tree of run ``top-route-6`` at SS, tap spread 2.5 ps,
+       the eight tiles 24.4 to 31.4 ps late against their port registers
+       (exit 1); on the global route of run ``top-route-5``, tap spread
+       34.3 ps and 964 registers outside 30 ps (exit 1)
      - two buffers put in front of column 3's tap: tap spread 59.9 ps, 1,418
-       registers outside 30 ps, exit 1
+       registers outside 30 ps, exit 1; a tile view without its latency
+       file (the build folder of run ``top-route-5``): ``no latency file
+       build/rsd_tile/views/rsd_tile_SS.latency beside the tile's view``,
+       exit 1
    * - bump map
      - ``scripts/bumps.py``
      - 42 VDD and 39 VSS bumps, each fed at points along the M9 straps under

@@ -10,6 +10,10 @@ set_wire_rc -clock -layer M5
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "SPEF $::env(SPEF)"
+} elseif {[grt::have_routes]} {
+  # A global route's database holds its guides, which give the routes back.
+  estimate_parasitics -global_routing
+  set parasitics "global-route parasitics"
 } else {
   estimate_parasitics -placement
   set parasitics "placement parasitics"
