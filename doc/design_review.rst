@@ -297,11 +297,14 @@ Bench runs are named by their ``+test=`` argument.
      - Fixed in the flow, open until a top run's sign-off shows it. The
        router's choice changes from one route to the next, and
        ``global_route`` has no layer range for single nets, so the taps
-       are balanced again on the global route's wires: after the first
-       global route each tap point gets one buffer in front of its three
-       tap buffers, sized so that its arrival comes nearest to the latest
-       point's (``flow/rsd_top/taps.tcl``), and the incremental route wires
-       the new nets.
+       are balanced again on the global route's wires. At the end of the
+       global-route stage each tap point gets one buffer in front of its
+       three tap buffers, of the widest size, legalised and routed in an
+       incremental route of its own; on the wires that this route leaves,
+       each buffer then takes the size that brings its point nearest to the
+       latest one, in its place (``flow/rsd_top/taps.tcl``). Balanced
+       before the repairs instead, the taps spread again by the stage's end
+       (1.2 ps, then 18.3 ps at SS, run ``top-route-6``).
      - runs ``top-route-5``, ``top-route-6``
    * - W11
      - The top's tree aims each tile's clock pin earlier than its own

@@ -272,6 +272,14 @@ follow it. The trunk needs its layers fixed before the global route
 (M6 and M7 for its runs), or the taps balanced again on the global
 route's parasitics before the detailed route.
 
+Correction, later in the same run: the tile lines of the check above
+count 161.9 ps inside the tile, which the tree and the check read from the
+view's setup at the spine inputs. The tile's registers are clocked 294.4
+ps after its pin on average at SS, so the tiles' port registers were about
+155 ps early against them, not 22.7 ps (review W11, run ``top-route-6``).
+That, and not the tap spread alone, drives the tiles' late scan outputs
+and the hold buffers at their inputs.
+
 The router's choice is not stable. A global route of the tree's database
 alone (no repair, the stage's layer adjustments, 2 threads, a script outside
 the flow) put ``clknet_trunk_east2b`` on M6 and M7 (M4:38 M5:9 M6:43 M7:37) and
@@ -321,5 +329,102 @@ Pass 1, 46 min, peak memory 25.8 GB::
     Total wire length = 766913 um.
 
 After pass 1, ``top-route-4`` had 1,671 and ``top-route-2`` 1,708. Nothing
-is left on M7, and 5 markers on M6. Pass 2 had begun at 09:02 when the
-record was last written.
+is left on M7, and 5 markers on M6. Pass 2 had begun at 09:02 when that
+session ended, and the route was lost with it.
+
+Detailed route, second session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit f878db4 put the detailed route in a stage of its own
+(``flow/scripts/detail_route.tcl``), which starts from
+``5_1_global_route.odb`` and the guides saved in it. The global route's
+database of the third try was kept, and the new stage ran from it on 12
+threads (``make route-rsd_top THREADS=12``; the stage's stamp of the
+global route was written for the split scripts, whose global-route part is
+the same commands). Violations after each pass, and the pass's time::
+
+    pass 0   15,253   40 min      (as in the first session)
+    pass 1    2,145   45 min
+    pass 2    1,560   16 min
+    pass 3       42    8 min
+    pass 4        6    1 min
+    pass 5        6    0.2 min
+    pass 6        0    4.5 min
+    [INFO DRT-0267] cpu time = 18:04:24, elapsed time = 01:55:33, memory = 18449.24 (MB), peak = 23381.76 (MB)
+    route: 0 violations, wire length 768426 um
+
+Swap stage
+~~~~~~~~~~
+
+On the extracted routed database (SS and FF) the swap stage took 825 cells
+to SLVT in four passes::
+
+    swap: pass 1, 997 endpoints under 5 ps of setup, 708 cells swapped
+    swap: pass 4, 179 endpoints under 5 ps of setup, 23 cells swapped
+    swap: 825 cells to SLVT, 0 refused for hold; worst setup -101.2 to -101.2 ps, worst hold -0.7 to -0.7 ps
+
+Final stage and GDS
+~~~~~~~~~~~~~~~~~~~
+
+``make rsd_top THREADS=12`` in a worktree at commit f878db4 (the split
+route stage, before the tree's latency change, so that the tree's stamp
+stayed as it was)::
+
+    final: VDD static drop 1.86% at input activity 0.2
+    final: VSS static drop 2.03% at input activity 0.2
+    final: 74659 cells besides fill and taps
+    6_final: Design area 83325 um^2 75% utilization.
+    6_final func FF: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+    6_final func SS: wns max -101.2, tns max -1646.1, wns min 0.0, tns min 0.0
+    6_final shift FF: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+    6_final shift SS: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+    stream: 159 cells, 1 allowed empty, 0 errors
+    gds: build/rsd_top/6_final.gds, 201279622 bytes
+
+The 49 failing endpoints at SS are the tiles' scan outputs (30, down to
+-101.2 ps), one history output port (-36.6 ps) and 18 paths inside
+``u_history4`` (-24.5 ps).
+
+.. image:: img/rsd_top_route5.png
+   :width: 100%
+
+The routed top from its GDS (``flow/scripts/routed_picture.py``).
+
+Sign-off
+~~~~~~~~
+
+``signoff run signoff/rsd_top.toml -j 4`` from 12:12, with the tile's
+passing sign-off folder (run ``tile-route-8``) under ``build/signoff/rsd_tile``.
+The lines below are the command's own, as far as the run had gone when
+this record was written (``SIGNOFF_RESULTS_PLACEHOLDER``)::
+
+SIGNOFF_LINES_PLACEHOLDER
+
+The static drop that review W9 was about is now 0.97% on VDD and 1.08% on
+VSS (the ir check's own report, ``ir/VDD.log`` and ``ir/VSS.log``), against
+13.8% and 0.94% in ``top-route-2``; the check fails only because the
+pending row for it no longer has anything to hold. Hold meets at every
+corner in both modes. Setup misses at SS by 24.5 ps on 19 endpoints inside
+``u_history4``, and the tiles' scan outputs miss their half-period budget
+by up to 85.3 ps (27 endpoints). 81 pins are over the 0.32 ns slew limit at
+SS (277 in ``top-route-2``), among them the ring stage's scan-enable pins.
+
+Own checks
+~~~~~~~~~~
+
+``make -k flat_sta scan_shift-rsd_top`` on this build::
+
+    flat_sta func SS: setup WNS -139.8 ps, TNS -21634.6 ps
+    flat_sta func SS: worst setup -139.8 ps, cw2_rank[5] to u_tile2/u_input.line_second$_DFF_P_/D
+    flat_sta func SS: hold WNS 8.9 ps, TNS 0.0 ps
+    flat_sta func TT: PASS (setup 9.3 ps, hold 7.4 ps)
+    flat_sta func FF: setup WNS 67.2 ps; hold WNS -8.0 ps, TNS -8.7 ps
+    flat_sta func FF: worst hold -8.0 ps, u_history1.mark_valid$_DFF_P_/QN to u_tile1/u_candidates.u_mark_bank.q[5]$_DFF_P_/D
+    flat_sta shift SS: PASS; shift TT: PASS; shift FF: hold WNS -8.0 ps (the same path)
+    scan_shift rsd_top: 40 passed, 0 failed, 3407 cycles, verilator
+
+Flat timing puts the worst setup on the codeword inputs: the path from the
+top's port runs through 11 of the top's hold buffers and 5 of the tile's
+(about 360 ps at SS) before the tile's logic. The top's hold repair put
+those buffers in because the tree clocked the tiles 132.5 ps late (review
+W11, found in this run's reports and fixed for run ``top-route-6``).

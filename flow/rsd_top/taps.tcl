@@ -4,8 +4,11 @@
 # west ones on M6 and M7, and on its wires the six tap points spread over 34.3 ps at SS. Each
 # tap point's three tap buffers therefore get one buffer in front of them, whose size is chosen
 # on the global route's parasitics so that every point's arrival comes nearest to that of the
-# latest point. route.tcl sources this file where route(tap_cells) is set, after
-# global_route -start_incremental, so that the incremental route wires the new nets.
+# latest point. route.tcl sources this file where route(tap_cells) is set, after the repairs
+# and the last legalisation: it inserts the buffers in an incremental route of their own and
+# sizes them on the wires that it leaves. Balanced before the repairs, the points spread
+# again by the stage's end (1.2 ps, then 18.3 ps at SS, run top-route-6): the legaliser moved
+# the ring points' buffers 25 um, and the incremental route put a trunk net on other layers.
 
 set tap_points {column0 ring1 column1 column2 ring2 column3}
 
@@ -43,23 +46,24 @@ proc tap_report {label} {
   puts [format "taps: %s, spread %.1f ps (%s)" $label [tap_spread] [join $text {, }]]
 }
 
-proc balance_taps {cells rounds} {
+# A buffer in front of each point's tap buffers, of the widest size in cells, so that any
+# other size later fits its place.
+proc tap_insert {cells} {
   set block [ord::get_db_block]
-  sta::delays_invalid
-  tap_report "global route"
-  # insert_buffer legalises each new buffer through the detailed placer, which has no grid yet
-  # in the route session: there it stopped with a floating-point exception in
-  # Opendp::pointOffMacro (run top-route-6, first try). A detailed placement of the legal
+  # insert_buffer legalises each new buffer through the detailed placer, whose grid a route
+  # session that has not yet legalised lacks: there it stopped with a floating-point exception
+  # in Opendp::pointOffMacro (run top-route-6, first try). A detailed placement of the legal
   # design sets the grid up; its report shows that it moved nothing.
   if {[info exists ::route(max_displacement)]} {
     detailed_placement -max_displacement $::route(max_displacement)
   } else {
     detailed_placement
   }
+  set widest [lindex $cells end]
   set buffers [dict create]
   foreach point $::tap_points {
     set pins [tap_pins $point]
-    # The new buffer stands at the mean of its loads, which the legaliser then moves to a site.
+    # The new buffer is asked for at the mean of its loads.
     set xs {}
     set ys {}
     foreach pin $pins {
@@ -73,7 +77,7 @@ proc balance_taps {cells rounds} {
     # The tree stage keeps its tap buffers from repair; the new buffer goes in between.
     set taps [get_cells -of_objects $pins]
     unset_dont_touch $taps
-    insert_buffer -buffer_cell [lindex $cells [expr {[llength $cells] / 2}]] -load_pins $pins -location [list $x $y] \
+    insert_buffer -buffer_cell $widest -load_pins $pins -location [list $x $y] \
       -buffer_name clkbuf_tapdelay_$point -net_name clknet_tapdelay_$point
     set_dont_touch $taps
     # insert_buffer takes the name as a prefix: the new buffer is the tap buffers' driver.
@@ -84,8 +88,24 @@ proc balance_taps {cells rounds} {
     if {![string match clkbuf_tapdelay_$point* $driver]} { error "taps: no new buffer in front of $point ($driver)" }
     dict set buffers $point $driver
   }
-  # Each round takes, point by point, the size that comes nearest to the latest point's
-  # arrival with its fastest size.
+  # insert_buffer leaves each new buffer where it was asked for, on its loads (check_placement
+  # found 7 overlaps, a session outside the flow on run top-route-5's global route): the
+  # legaliser gives them sites before the route, and the sizes are chosen there.
+  if {[info exists ::route(max_displacement)]} {
+    detailed_placement -max_displacement $::route(max_displacement)
+  } else {
+    detailed_placement
+  }
+  check_placement
+  return $buffers
+}
+
+# Each round takes, point by point, the size that comes nearest to the latest point's arrival
+# with its fastest size. A size change keeps the buffer's origin, and every size is at most as
+# wide as the inserted one, so nothing is moved or routed again.
+proc tap_size {buffers cells rounds} {
+  sta::delays_invalid
+  tap_report "before sizing"
   for {set round 1} {$round <= $rounds} {incr round} {
     set target 0.0
     foreach point $::tap_points {
@@ -99,7 +119,6 @@ proc balance_taps {cells rounds} {
       replace_cell $inst $now
       set target [expr {max($target, $fastest)}]
     }
-    sta::delays_invalid
     foreach point $::tap_points {
       set inst [dict get $buffers $point]
       set best {}
@@ -115,6 +134,9 @@ proc balance_taps {cells rounds} {
   }
   set_dont_touch [get_cells [dict values $buffers]]
   foreach point $::tap_points {
-    puts [format "taps: %s behind %s" $point [get_property [get_cells [dict get $buffers $point]] ref_name]]
+    set inst [dict get $buffers $point]
+    set box [[[ord::get_db_block] findInst $inst] getBBox]
+    puts [format "taps: %s behind %s at %.2f %.2f um" $point [get_property [get_cells $inst] ref_name] \
+      [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
   }
 }

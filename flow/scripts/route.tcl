@@ -39,18 +39,8 @@ puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.
 # the tiles' scan outputs, whose 34 fF top wire gave 226 ps of slew at the tile's pin (run
 # top-route-2, global route of top-route-4).
 set slew_repair [info exists route(slew_margin)]
-set tap_balance [info exists route(tap_cells)]
-if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair || $tap_balance} {
+if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
   global_route -start_incremental
-  # route(tap_cells), where set, has the level's own script balance the clock tree's taps on
-  # the global route's wires first (flow/rsd_top/taps.tcl, review W10).
-  if {$tap_balance} {
-    source flow/$block/taps.tcl
-    balance_taps $route(tap_cells) $route(tap_rounds)
-    estimate_parasitics -global_routing
-    lassign [slacks] setup hold
-    puts [format "route: after the tap balance, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-  }
   if {$slew_repair} {
     repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
       -max_utilization [expr {100 * $route(max_utilization)}]
@@ -114,6 +104,25 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair || $tap_balance} {
   estimate_parasitics -global_routing
   lassign [slacks] setup hold
   puts [format "route: after repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+}
+# route(tap_cells), where set, has the level's own script balance the clock tree's taps on the
+# global route's wires, last of all (flow/rsd_top/taps.tcl, review W10).
+if {[info exists route(tap_cells)]} {
+  source flow/$block/taps.tcl
+  tap_report "global route"
+  global_route -start_incremental
+  set tap_buffers [tap_insert $route(tap_cells)]
+  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion.rpt} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+    puts "route: the incremental global route left overflow ($message), every net routed again"
+    global_route -congestion_iterations $route(congestion_iterations) \
+      -congestion_report_file $build/reports/5_route.congestion.rpt -verbose
+    puts "route: global route without overflow"
+  }
+  estimate_parasitics -global_routing
+  tap_size $tap_buffers $route(tap_cells) $route(tap_rounds)
+  lassign [slacks] setup hold
+  puts [format "route: after the tap balance, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 }
 hold_test_inputs
 report_stage 5_1_global_route

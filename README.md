@@ -18,22 +18,23 @@ pipeline stages and the AXI4-Lite registers.
 
 **Status: the tile is signed off; the top is not.** The tile that the
 committed flow builds passes every sign-off check (run tile-route-8, recorded
-in `runs/signoff.csv`): the routing stage now puts one delay cell in front of
-each endpoint that setup repair leaves under the hold margin, and a new
-stage swaps LVT cells to SLVT on the paths that still miss setup on the
-routed database. The top's one sign-off verdict comes from its first layout
-(run top-route-2, with the tile of run tile-route-3): SIGNOFF FAIL, 22 checks passing, on timing (setup, hold, scan outputs), slew, clock slew, static drop on VDD (13.8% against 2.5%, review W9), DRC (100 markers on the clock trunk's double-width wires, review W8), routing (the router's 335 markers and 16 rail shorts at the SRAMs) and the tile's missing report of its own. A
-later route of the top (run top-route-4), with the scan ports over the tiles
-(review W7), the tile's codeword hold margin (review W6), the M5 strap
-clearance and the trunk's wide rule on M6 and M7 alone, ended its detailed
-route without a violation, but its database was lost before the final
-stage, so it has no GDS. The newest top (run top-route-5) was built from
-synthesis with the signed-off tile and carries the fixes of reviews W8 and
-W9 (the trunk at the width table's 0.16 um on M6 and M7; no rows within
-0.81 um above or below a macro), design repair on the global route's wires
-and hold repair at SS and FF there. It reached global route without
-overflow (setup -127.6 ps on the tiles' scan outputs, review W7; hold
--14.1 ps), and its detailed route had not ended when the session closed.
+in `runs/signoff.csv`). The top's newest layout is that of run top-route-5:
+its detailed route, restarted from its saved global route in a stage of its
+own, ended without a violation, and it has a GDS. Its sign-off run (see
+[top-route-5](runs/top-route-5.rst) for the checks that had ended when this
+was written) reads the static drop at 0.97% on VDD and 1.08% on VSS (review
+W9 fixed; 13.8% in run top-route-2), hold met at every corner in both modes,
+setup -24.5 ps at SS on 19 endpoints in `u_history4`, the tiles' scan
+outputs 85.3 ps late against their half-period budget (review W7) and 81
+pins over the slew limit at SS (277 before). Its reports also showed why
+the tiles' outputs come late and their inputs need hold buffers at the top
+(review W11): the top's tree read the tile's internal clock latency as
+161.9 ps from the view's setup, where the tile's registers are clocked 294.4
+ps after its pin at SS, and so clocked every tile 132.5 ps late. Run
+top-route-6 carries that fix (the tile's views stage writes the latency)
+and a balance of the H-tree's taps on the global route's wires (review
+W10); at global route it has setup -48.8 ps and hold +5.1 ps, against
+-127.6 ps and -14.1 ps in top-route-5. Its detailed route has not run.
 Open items stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
@@ -46,7 +47,9 @@ Open items stand in `signoff/pending`. The RTL is frozen.
 | core clock, top after the tree, tile with codeword hold margin | 889 ps | met in func and shift mode at SS and FF, setup and hold (flow, placement parasitics), after 11,940 hold buffers | [top-route-3](runs/top-route-3.rst) |
 | core clock, top routed | 889 ps | setup -33.5 ps at SS (466 endpoints, spine history paths), scan outputs -259.6 ps against the half-period budget at SS; hold -26.9 ps at FF (3,037 endpoints), -7.9 ps at SS (sign-off) | [top-route-2](runs/top-route-2.rst) |
 | core clock, top at global route, tile of tile-route-8 | 889 ps | setup -127.6 ps at SS on the tiles' scan outputs against their half-period budget (review W7), hold -14.1 ps at SS and FF with the test inputs free (flow, global-route parasitics) | [top-route-5](runs/top-route-5.rst) |
-| top detailed route | no violations | 0 after seven passes with the trunk's wide rule on M6 and M7 alone (database lost before the final stage); 335 in top-route-2 | [top-route-4](runs/top-route-4.rst) |
+| core clock, top routed, tile of tile-route-8 | 889 ps | setup -24.5 ps at SS (19 endpoints in `u_history4`), the tiles' scan outputs -85.3 ps against their half-period budget at SS (27 endpoints, review W7); hold met at SS, TT and FF in both modes (sign-off) | [top-route-5](runs/top-route-5.rst) |
+| core clock, top at global route, tiles aimed by their measured latency | 889 ps | setup -48.8 ps at SS (`axi_clk` writes into the history buffer), hold +5.1 ps at SS and FF (flow, global-route parasitics) | [top-route-6](runs/top-route-6.rst) |
+| top detailed route | no violations | 0 after seven passes in 1 h 56 min on 12 threads, from the saved global route (top-route-5); 0 in top-route-4 (database lost); 335 in top-route-2 | [top-route-5](runs/top-route-5.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
@@ -55,11 +58,11 @@ Open items stand in `signoff/pending`. The RTL is frozen.
 | tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 60.3% routed, 1.97:1 | [tile-route-8](runs/tile-route.rst) |
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
-| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-8); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, the tiles' port registers 16.8 to 26.8 ps early on average against 20 at SS, five tiles over (placement parasitics) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics; not met on the global route's wires, 34.3 ps at SS and 39.7 ps at FF, with the east trunk branches routed on M4 and M5 (review W10) | [top-route-5](runs/top-route-5.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-8); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
+| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics; on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced and 18.3 ps at SS, 22.0 ps at FF at the stage's end in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst) |
 | SLVT share | at most 28% | 0.8% in the tile (265 of 33,190 logic cells); 0.9% of the top's own cells | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 13.8% VDD, 0.94% VSS (sign-off), in the rows whose VDD rail lies on a macro's edge, which the M5 straps do not reach; with those rows cut, the flow's estimate after the tree reads 1.98% VDD, 2.34% VSS (3.68% VDD on the old floorplan), not yet judged by sign-off | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst), [top-route-5](runs/top-route-5.rst) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 0.97% VDD, 1.08% VSS (sign-off), with the rows cut 0.81 um from every macro (review W9; 13.8% VDD in top-route-2) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
 Bench figures come from `signoff run signoff/rsd_top.toml --only
@@ -68,8 +71,11 @@ uncertainty. The SRAM has a typical Liberty view alone, derated by 10%, so
 figures at the top that rest on it are estimates. The project's own checks
 (four-state reset simulation, scan shift, flat timing, floorplan, scan and
 clock targets) are described with their results in
-[own-checks](runs/own-checks.rst). Flat timing across the routed top (run
-top-route-2) fails on the misses of reviews W6 and W7.
+[own-checks](runs/own-checks.rst). Flat timing across the routed top of run
+top-route-5 fails setup at SS by 139.8 ps on the codeword inputs, behind the
+hold buffers that the late tiles called for (review W11), and hold at FF by
+8.0 ps at one tile's mark input; it passes at TT and in shift mode at SS
+and TT.
 
 ## RTL freeze
 
