@@ -174,10 +174,19 @@ routing. Area is the synthesized cell area.
      - 6,458 (own cells)
    * - `top-route-5 <top-route-5.rst>`_
      - rsd_top, tile of tile-route-8, rows off the macros' edges, trunk at 0.16 um on M6 and M7
-     - detailed route, pass 1 of at most 7 (2,145 violations) when the session closed
-     - -127.6 at global route after repair (a tile's scan output)
-     - -8,412 at global route
-     - -14.1 at SS and FF at global route, test inputs free
+     - GDS and sign-off run; detailed route restarted from the saved global route
+     - -24.5 at sign-off (``u_history4``); the tiles' scan outputs -85.3 against their budget
+     - -1,646 at SS in the final stage's report
+     - met at every corner (sign-off)
      - 0 at global route
-     - 15,253 after pass 0, 2,145 after pass 1; not judged by the deck
+     - 0 router violations after seven passes; DRC deck: see the record
+     - 6,458 (own cells)
+   * - `top-route-6 <top-route-6.rst>`_
+     - rsd_top, as top-route-5, tiles aimed by their measured latency, taps balanced at global route
+     - global route (the detailed route not started)
+     - -48.8 at global route after repair (second try)
+     - -2,307 at global route (second try)
+     - +5.1 at SS and FF at global route, test inputs free
+     - 0 at global route
+     - n/a
      - 6,458 (own cells)
