@@ -304,7 +304,9 @@ Bench runs are named by their ``+test=`` argument.
        each buffer then takes the size that brings its point nearest to the
        latest one, in its place (``flow/rsd_top/taps.tcl``). Balanced
        before the repairs instead, the taps spread again by the stage's end
-       (1.2 ps, then 18.3 ps at SS, run ``top-route-6``).
+       (1.2 ps, then 18.3 ps at SS, run ``top-route-6``). Balanced at the
+       end, the stage reads 3.2 ps and the clock check on the saved guides
+       33.2 ps at SS; the cause of the difference is not yet found.
      - runs ``top-route-5``, ``top-route-6``
    * - W11
      - The top's tree aims each tile's clock pin earlier than its own

@@ -184,7 +184,7 @@ routing. Area is the synthesized cell area.
    * - `top-route-6 <top-route-6.rst>`_
      - rsd_top, as top-route-5, tiles aimed by their measured latency, taps balanced at global route
      - global route (the detailed route not started)
-     - -48.8 at global route after repair (second try)
+     - -61.0 at global route after the tap balance (third try)
      - -2,307 at global route (second try)
      - +5.1 at SS and FF at global route, test inputs free
      - 0 at global route

@@ -395,10 +395,29 @@ Sign-off
 
 ``signoff run signoff/rsd_top.toml -j 4`` from 12:12, with the tile's
 passing sign-off folder (run ``tile-route-8``) under ``build/signoff/rsd_tile``.
-The lines below are the command's own, as far as the run had gone when
-this record was written (``SIGNOFF_RESULTS_PLACEHOLDER``)::
+The run did not reach its verdict: the machine that held the build was shut
+down at the end of the session, about two hours after the start, while
+``drc`` (started at 13:29), ``routing``, ``clocks``, ``sdc``, ``levels`` and
+``record`` were still running or waiting, and its output folder was lost
+with it. What the run had printed by then, read from its progress output
+during the run (the command's lines themselves were not kept):
 
-SIGNOFF_LINES_PLACEHOLDER
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - checks
+   * - PASS
+     - lock, size, design, structure, crossings, equiv, placement, bench,
+       lvs, grid, rtl, coverage, parasitics, corners, macros, gatesim
+   * - N/A
+     - antenna
+   * - FAIL
+     - ir (only the pending row, which no longer held a miss)
+   * - OPEN (pending row)
+     - slack, electrical
+   * - not ended
+     - drc, routing, clocks, sdc, levels, record
 
 The static drop that review W9 was about is now 0.97% on VDD and 1.08% on
 VSS (the ir check's own report, ``ir/VDD.log`` and ``ir/VSS.log``), against

@@ -199,8 +199,33 @@ the stage: the taps spread over 18.3 ps at SS and 22.0 ps at FF (34.3 and
 
 So the sizes have to be chosen after the last legalisation and the last
 route, on slots that keep their place, and the trunk nets left as routed.
-That is the next change to the stage; it has not been made or run.
 
-The detailed route of this run was not started: at about two hours it
-could not end before this session had to land, and its database is the
-stage's input whenever it runs (``make route-rsd_top THREADS=12``).
+Global route, third try: balance at the end of the stage
+--------------------------------------------------------
+
+Commit d834d92 moved the balance to the end of the stage: the tap buffers
+go in at their widest size (BUFx24) ahead of a detailed placement and a
+placement check in an incremental route of their own, and only then are
+they sized in place, on the wires that stay. The second try's database,
+log and report were kept outside the build. The stage's own lines, as
+read from its log during the run (the log was lost with the machine at the
+end of the session)::
+
+    route: after repair, worst setup -40.4 ps, worst hold 4.1 ps
+    taps: before sizing, spread 36.0 ps
+    taps: after sizing, spread 3.2 ps
+    route: after the tap balance, worst setup -61.0 ps, worst hold 5.1 ps
+
+The worst setup path after the balance is again ``axi_clk`` into
+``u_history3.buffer_complement``. The clock check on the saved database,
+with the global route's parasitics from its saved guides, did not agree
+with the stage's own figure: 33.2 ps of tap spread at SS and 32.3 ps at
+FF, and 154 registers more than 30 ps from the mean at SS. The stage sizes
+on the routes it holds in its session, the check estimates from the
+guides that the database keeps; where the two part was not found before
+the session ended. Possible causes, none of them checked: guides left
+stale or doubled by the incremental routes, or a different wire model for
+the guides. Until that is settled, the stage's 3.2 ps stands for nothing.
+
+The detailed route of this run was not started, and its build folder was
+lost with the machine at the end of the session.

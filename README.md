@@ -33,8 +33,11 @@ the tiles' outputs come late and their inputs need hold buffers at the top
 ps after its pin at SS, and so clocked every tile 132.5 ps late. Run
 top-route-6 carries that fix (the tile's views stage writes the latency)
 and a balance of the H-tree's taps on the global route's wires (review
-W10); at global route it has setup -48.8 ps and hold +5.1 ps, against
--127.6 ps and -14.1 ps in top-route-5. Its detailed route has not run.
+W10); at global route, balanced at the stage's end (third try), it has
+setup -61.0 ps and hold +5.1 ps, against -127.6 ps and -14.1 ps in
+top-route-5, and the stage reads a tap spread of 3.2 ps where the clock
+check on the saved guides reads 33.2 ps at SS (not yet explained). Its
+detailed route has not run, and its build was lost with the machine.
 Open items stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
@@ -48,7 +51,7 @@ Open items stand in `signoff/pending`. The RTL is frozen.
 | core clock, top routed | 889 ps | setup -33.5 ps at SS (466 endpoints, spine history paths), scan outputs -259.6 ps against the half-period budget at SS; hold -26.9 ps at FF (3,037 endpoints), -7.9 ps at SS (sign-off) | [top-route-2](runs/top-route-2.rst) |
 | core clock, top at global route, tile of tile-route-8 | 889 ps | setup -127.6 ps at SS on the tiles' scan outputs against their half-period budget (review W7), hold -14.1 ps at SS and FF with the test inputs free (flow, global-route parasitics) | [top-route-5](runs/top-route-5.rst) |
 | core clock, top routed, tile of tile-route-8 | 889 ps | setup -24.5 ps at SS (19 endpoints in `u_history4`), the tiles' scan outputs -85.3 ps against their half-period budget at SS (27 endpoints, review W7); hold met at SS, TT and FF in both modes (sign-off) | [top-route-5](runs/top-route-5.rst) |
-| core clock, top at global route, tiles aimed by their measured latency | 889 ps | setup -48.8 ps at SS (`axi_clk` writes into the history buffer), hold +5.1 ps at SS and FF (flow, global-route parasitics) | [top-route-6](runs/top-route-6.rst) |
+| core clock, top at global route, tiles aimed by their measured latency | 889 ps | setup -61.0 ps at SS (`axi_clk` writes into the history buffer), hold +5.1 ps at SS and FF (flow, global-route parasitics, third try) | [top-route-6](runs/top-route-6.rst) |
 | top detailed route | no violations | 0 after seven passes in 1 h 56 min on 12 threads, from the saved global route (top-route-5); 0 in top-route-4 (database lost); 335 in top-route-2 | [top-route-5](runs/top-route-5.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
@@ -60,7 +63,7 @@ Open items stand in `signoff/pending`. The RTL is frozen.
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
 | scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-8); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
 | clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics; on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced and 18.3 ps at SS, 22.0 ps at FF at the stage's end in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics; on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst) |
 | SLVT share | at most 28% | 0.8% in the tile (265 of 33,190 logic cells); 0.9% of the top's own cells | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 0.97% VDD, 1.08% VSS (sign-off), with the rows cut 0.81 um from every macro (review W9; 13.8% VDD in top-route-2) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
