@@ -2,9 +2,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SECONDARY:
-.PHONY: FORCE ci help rsd_tile rsd_top signoff
+.PHONY: FORCE ci help rsd_tile rsd_top signoff signoff-rsd_tile signoff-rsd_top
 
-THREADS ?= 8
+# Each level's runs repeat exactly only at a fixed thread count, which its stamps hold. Give
+# THREADS_rsd_tile or THREADS_rsd_top to change one.
+THREADS_rsd_tile ?= 8
+THREADS_rsd_top ?= 12
+threads = $(THREADS_$*)
 BUILD ?= build
 CORNERS := SS TT FF
 
@@ -18,16 +22,20 @@ export TERM ?= xterm
 help:
 	@echo "make synth-BLOCK floorplan-BLOCK global_place-BLOCK place-BLOCK cts-BLOCK global_route-BLOCK route-BLOCK swap-BLOCK eco-BLOCK final-BLOCK"
 	@echo "     gds-BLOCK views-BLOCK picture-BLOCK BLOCK ci signoff"
-	@echo "BLOCK: rsd_tile, rsd_top; THREADS=$(THREADS) BUILD=$(BUILD)"
+	@echo "BLOCK: rsd_tile, rsd_top; THREADS_rsd_tile=$(THREADS_rsd_tile) THREADS_rsd_top=$(THREADS_rsd_top) BUILD=$(BUILD)"
 
 # STAMPS
 # A stage reruns when the md5 of its inputs changes, never on dates alone: each stamp is
 # rewritten only when its content differs.
 SETTINGS = tclsh flow/lib/settings.tcl
 FLOW_LIB = $(sort $(wildcard flow/lib/*.tcl))
-STAGE_TOOLS = echo "openroad $$(openroad -version) threads $(THREADS)"; md5sum /opt/signoff/sdc.tcl
-# Views of the hardened blocks and macros that a level reads, from its setup
+STAGE_TOOLS = echo "openroad $$(openroad -version) threads $(threads)"; md5sum /opt/signoff/sdc.tcl
+# Views of the hardened blocks and macros that a level reads, from its setup. From synthesis to
+# placement a level reads its blocks' early views, written from their placed databases
+# (VIEWS=early in its setup), so that it can be placed while they are routed; from the tree on
+# it reads their final views.
 MACRO_FILES = $$($(SETTINGS) $* macro_files)
+EARLY_MACRO_FILES = $$(VIEWS=early $(SETTINGS) $* macro_files)
 
 define stamp
 	@mkdir -p $(dir $@)
@@ -36,55 +44,57 @@ define stamp
 endef
 
 # $(call openroad,LOG,SCRIPT,ENVIRONMENT) runs one session and prints its summary lines.
-openroad = mkdir -p $(BUILD)/$*/logs; echo "$(1): $*"; \
-  BLOCK=$* BUILD_DIR=$(BUILD)/$* THREADS=$(THREADS) $(3) \
-  openroad -no_init -no_splash -threads $(THREADS) -exit flow/scripts/$(2).tcl \
+# Each session's wall time goes to logs/times.txt.
+openroad = mkdir -p $(BUILD)/$*/logs; echo "$(1): $*"; start=$$(date +%s); \
+  BLOCK=$* BUILD_DIR=$(BUILD)/$* THREADS=$(threads) $(3) \
+  openroad -no_init -no_splash -threads $(threads) -exit flow/scripts/$(2).tcl \
   > $(BUILD)/$*/logs/$(1).log 2>&1 || { tail -25 $(BUILD)/$*/logs/$(1).log; exit 1; }; \
+  echo "$(1) $$(date -u +%FT%TZ) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$*/logs/times.txt; \
   grep -h "^[0-9a-z_.]*: " $(BUILD)/$*/logs/$(1).log || true
 
 # SYNTHESIS
 $(BUILD)/%/stamps/synth: FORCE
-	$(call stamp,$$($(SETTINGS) $* rtl) $(MACRO_FILES) flow/scripts/synth.tcl flow/lib/kit.tcl flow/lib/settings.tcl \
+	$(call stamp,$$($(SETTINGS) $* rtl) $(EARLY_MACRO_FILES) flow/scripts/synth.tcl flow/lib/kit.tcl flow/lib/settings.tcl \
 	  flow/lib/scan_flops.v,yosys -V; $(SETTINGS) $* synth)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/stamps/synth
 	@mkdir -p $(BUILD)/$*/logs
 	@echo "synth: $*"
-	@BLOCK=$* BUILD_DIR=$(BUILD)/$* yosys -q -c flow/scripts/synth.tcl -l $(BUILD)/$*/logs/1_synth.log \
+	@BLOCK=$* BUILD_DIR=$(BUILD)/$* VIEWS=early yosys -q -c flow/scripts/synth.tcl -l $(BUILD)/$*/logs/1_synth.log \
 	  > /dev/null 2>&1 || { grep -m5 -i "error" $(BUILD)/$*/logs/1_synth.log; exit 1; }
 	@cat $(BUILD)/$*/reports/synth_cells.txt
 
 # CONSTRAINTS
 $(BUILD)/%/stamps/constraints: $(BUILD)/%/1_synth.v FORCE
-	$(call stamp,$< flow/scripts/constraints.tcl constraints/$*.func.sdc constraints/$*.shift.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< flow/scripts/constraints.tcl constraints/$*.func.sdc constraints/$*.shift.sdc $(FLOW_LIB) $(EARLY_MACRO_FILES), \
 	  $(STAGE_TOOLS))
 
 $(BUILD)/%/reports/constraints.txt: $(BUILD)/%/stamps/constraints
-	@for mode in func shift; do $(call openroad,constraints.$$mode,constraints,MODE=$$mode); done
+	@for mode in func shift; do $(call openroad,constraints.$$mode,constraints,MODE=$$mode VIEWS=early); done
 	@grep -h "^constraints\|^check_setup" $(BUILD)/$*/logs/constraints.*.log > $@
 
 # FLOORPLAN
 $(BUILD)/%/stamps/floorplan: $(BUILD)/%/1_synth.v FORCE
-	$(call stamp,$< flow/scripts/floorplan.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< flow/scripts/floorplan.tcl flow/$*/floorplan.tcl constraints/$*.func.sdc $(FLOW_LIB) $(EARLY_MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* floorplan; $(SETTINGS) $* layers)
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/stamps/floorplan
-	@$(call openroad,2_floorplan,floorplan)
+	@$(call openroad,2_floorplan,floorplan,VIEWS=early)
 
 # PLACEMENT
 $(BUILD)/%/stamps/global_place: $(BUILD)/%/2_floorplan.odb FORCE
-	$(call stamp,$< flow/scripts/global_place.tcl flow/$*/eco.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< flow/scripts/global_place.tcl flow/$*/eco.tcl constraints/$*.func.sdc $(FLOW_LIB) $(EARLY_MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* global_place; $(SETTINGS) $* layers)
 
 $(BUILD)/%/3_1_global_place.odb: $(BUILD)/%/stamps/global_place
-	@$(call openroad,3_1_global_place,global_place)
+	@$(call openroad,3_1_global_place,global_place,VIEWS=early)
 
 $(BUILD)/%/stamps/place: $(BUILD)/%/3_1_global_place.odb FORCE
-	$(call stamp,$< flow/scripts/place.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< flow/scripts/place.tcl constraints/$*.func.sdc $(FLOW_LIB) $(EARLY_MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* scan; $(SETTINGS) $* place; $(SETTINGS) $* layers)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
-	@$(call openroad,3_place,place)
+	@$(call openroad,3_place,place,VIEWS=early)
 
 # CLOCK TREE
 # The tree also reads the clock latency that each hardened block's views stage writes.
@@ -162,17 +172,22 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/stamps/gds
 # One session for each mode and corner, as sign-off reads them. In func mode scan_en and
 # test_mode are held at 0.
 TIMING_CORNERS_3_place := SS
+# Stages that a level builds with its blocks' early views
+VIEWS_2_floorplan := early
+VIEWS_3_1_global_place := early
+VIEWS_3_place := early
 TIMING_CORNERS_4_cts := SS FF
 TIMING_CORNERS_6_final := SS FF
 
 define timing_rules
 $$(BUILD)/%/stamps/timing_$(1): $$(BUILD)/%/$(1).odb FORCE
 	$$(call stamp,$$< $$(wildcard $$(BUILD)/$$*/$(1).*.spef) flow/scripts/timing.tcl flow/scripts/paths.py \
-	  constraints/$$*.func.sdc constraints/$$*.shift.sdc $$(FLOW_LIB) $$(MACRO_FILES),$$(STAGE_TOOLS); $$(SETTINGS) $$* layers)
+	  constraints/$$*.func.sdc constraints/$$*.shift.sdc $$(FLOW_LIB) $$($(if $(VIEWS_$(1)),EARLY_MACRO_FILES,MACRO_FILES)), \
+	  $$(STAGE_TOOLS); $$(SETTINGS) $$* layers)
 
 $$(BUILD)/%/reports/$(1).timing: $$(BUILD)/%/stamps/timing_$(1)
 	@for corner in $(TIMING_CORNERS_$(1)); do for mode in func shift; do \
-	  $$(call openroad,$(1).$$$$mode.$$$$corner,timing,STAGE=$(1) MODE=$$$$mode CORNER=$$$$corner); done; done
+	  $$(call openroad,$(1).$$$$mode.$$$$corner,timing,STAGE=$(1) MODE=$$$$mode CORNER=$$$$corner VIEWS=$(VIEWS_$(1))); done; done
 	@grep -h "^$(1)" $$(BUILD)/$$*/logs/$(1).*.*.log > $$@
 endef
 $(eval $(call timing_rules,3_place))
@@ -192,6 +207,9 @@ $(BUILD)/%/stamps/views: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
 
 $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	@for corner in $(CORNERS); do $(call openroad,views.$$corner,views,STAGE=$(VIEW_STAGE) CORNER=$$corner); done
+	@if [ -f $(BUILD)/$*/views/early/$*.lef ] && ! cmp -s $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/early/$*.lef; then \
+	  echo "views: the abstract of $* from $(VIEW_STAGE) differs from that of its placed database, which the level"; \
+	  echo "views: above was placed with; remove $(BUILD)/$*/views/early and build the level above again"; exit 1; fi
 	@if [ -n "$(filter $*,$(HANDOFF_BLOCKS))" ]; then \
 	  cp $(BUILD)/$*/6_final.gds $(BUILD)/$*/views/$*.gds; \
 	  cp $(BUILD)/$*/6_final.v $(BUILD)/$*/views/$*.v; \
@@ -203,13 +221,28 @@ $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 
 $(foreach block,$(HANDOFF_BLOCKS),$(eval $(BUILD)/$(block)/views/done: $(BUILD)/$(block)/6_final.gds))
 
+# Early views of a placed block, which the level above reads from synthesis to placement
+$(BUILD)/%/stamps/views_early: $(BUILD)/%/3_place.odb FORCE
+	$(call stamp,$< flow/scripts/views.tcl constraints/$*.func.sdc $(FLOW_LIB),$(STAGE_TOOLS); $(SETTINGS) $* layers)
+
+$(BUILD)/%/views/early/done: $(BUILD)/%/stamps/views_early
+	@for corner in $(CORNERS); do \
+	  $(call openroad,views_early.$$corner,views,STAGE=3_place CORNER=$$corner VIEWS_DIR=$(BUILD)/$*/views/early); done
+	@touch $@
+
+# The top is placed with the tile's early views, clocked and routed with its final ones, and
+# its GDS holds the tile's.
+$(BUILD)/rsd_top/stamps/synth: $(BUILD)/rsd_tile/views/early/done
+$(BUILD)/rsd_top/stamps/cts: $(BUILD)/rsd_tile/views/done
+$(BUILD)/rsd_top/stamps/gds: $(BUILD)/rsd_tile/6_final.gds
+
 # LAYOUT PICTURES
 # Placement by kind of cell, and the routed layout from the GDS.
 $(BUILD)/%/stamps/picture: $(BUILD)/%/3_place.odb FORCE
 	$(call stamp,$< flow/scripts/picture.tcl flow/scripts/picture.py,klayout -v)
 
 $(BUILD)/%/reports/3_place.png: $(BUILD)/%/stamps/picture
-	@BLOCK=$* BUILD_DIR=$(BUILD)/$* STAGE=3_place openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
+	@BLOCK=$* BUILD_DIR=$(BUILD)/$* STAGE=3_place VIEWS=early openroad -no_init -no_splash -exit flow/scripts/picture.tcl \
 	  > $(BUILD)/$*/logs/picture.log 2>&1 || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 	@grep "^picture" $(BUILD)/$*/logs/picture.log
 
@@ -229,7 +262,7 @@ $$(BUILD)/%/stamps/check_$(1): $$(BUILD)/%/$(1).odb FORCE
 	  $$(SETTINGS) $$* floorplan; $$(SETTINGS) $$* place; $$(SETTINGS) $$* layers)
 
 $$(BUILD)/%/reports/check.$(1).txt: $$(BUILD)/%/stamps/check_$(1)
-	@BLOCK=$$* BUILD_DIR=$$(BUILD)/$$* STAGE=$(1) openroad -no_init -no_splash -exit scripts/check_block.tcl \
+	@BLOCK=$$* BUILD_DIR=$$(BUILD)/$$* STAGE=$(1) VIEWS=$(VIEWS_$(1)) openroad -no_init -no_splash -exit scripts/check_block.tcl \
 	  > $$@.log 2>&1 || { grep -v "^\[INFO" $$@.log | tail -20; exit 1; }
 	@grep "^check" $$@.log | tee $$@
 endef
@@ -254,6 +287,7 @@ final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.timing
 	@cat $(BUILD)/$*/reports/6_final.timing
 gds-%: $(BUILD)/%/6_final.gds ;
 views-%: $(BUILD)/%/views/done ;
+views_early-%: $(BUILD)/%/views/early/done ;
 picture-%: $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_final.png ;
 slvt-%: $(BUILD)/%/6_final.odb
 	@python3 scripts/vt_share.py $<
@@ -261,7 +295,8 @@ slvt-%: $(BUILD)/%/6_final.odb
 rsd_tile: $(BUILD)/rsd_tile/reports/constraints.txt place-rsd_tile cts-rsd_tile final-rsd_tile gds-rsd_tile \
   views-rsd_tile slvt-rsd_tile
 
-# The top reads the tile's views as they are: make views-rsd_tile first.
+# The top builds the tile as far as it needs it: to placement for its own placement, to the
+# final views for its tree, to the GDS for its own.
 rsd_top: place-rsd_top cts-rsd_top final-rsd_top gds-rsd_top views-rsd_top picture-rsd_top
 
 # CONTINUOUS INTEGRATION
@@ -297,12 +332,19 @@ ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-
 	@echo "ci: every check passed"
 
 # SIGN-OFF
-# Every level is rebuilt to its GDS and judged, the tile first, and then the project's own
-# checks run. A failing verdict does not stop the rest: each miss is the next work.
-signoff: rsd_tile
-	@$(MAKE) --no-print-directory rsd_top
-	-signoff run signoff/rsd_tile.toml -j $(THREADS)
-	-signoff run signoff/rsd_top.toml -j $(THREADS)
+# Every level is rebuilt to its GDS and judged, and then the project's own checks run. Two
+# jobs at a time: the top is placed while the tile is routed, and the tile is judged while the
+# top is routed; the top's verdict reads the tile's. A failing verdict does not stop the rest:
+# each miss is the next work.
+SIGNOFF_JOBS_rsd_tile ?= 3
+SIGNOFF_JOBS_rsd_top ?= 8
+signoff-rsd_tile: rsd_tile
+	-signoff run signoff/rsd_tile.toml -j $(SIGNOFF_JOBS_rsd_tile)
+signoff-rsd_top: rsd_top signoff-rsd_tile
+	-signoff run signoff/rsd_top.toml -j $(SIGNOFF_JOBS_rsd_top)
+
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-rsd_tile signoff-rsd_top
 	$(MAKE) --no-print-directory -k checks
 
 clean-%:

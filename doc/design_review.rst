@@ -235,7 +235,12 @@ Bench runs are named by their ``+test=`` argument.
        repair at FF then ended at its margin with 11,940 buffers.
        Row W11 names one cause: the top clocked the tiles 132.5 ps late
        at SS. With that fixed, the top's hold repair at FF after the tree
-       still put in 14,169 buffers (15,021 before, run ``top-route-6``).
+       still put in 14,169 buffers (15,021 before, run ``top-route-6``),
+       and the codeword inputs missed setup at the top's ports by 9.9 ps
+       with the tile's margin in the view. From run ``tile-route-9`` the
+       tile's repair gives the codeword inputs no extra margin: at FF the
+       tree now leads the tile's pin by about 150 ps, more than the 115.1 ps
+       of hold that the FF view asks at those pins without it.
      - runs ``top-cts-3``, ``tile-route-4``, ``top-route-3``
    * - W7
      - In func mode the scan outputs of the east tiles reach the west edge

@@ -44,15 +44,18 @@ set cts(cap_margin) 20
 set cts(hold_margin) 15
 set cts(setup_margin) 10
 set cts(max_utilization) 0.65
-# At FF the top's tree leads a tile's clock pin by less than the tile's own latency, so a
-# codeword, which may change 0 ps after the top's mean clock, missed hold at every tile by
-# 87 ps, and 25,056 hold buffers at the top did not mend it (run top-cts-3, review W6). The
-# tile's repair gives its codeword inputs 100 ps more, which a trial paid with 3,276 buffers and
-# which left those inputs needing 19.0 ps of hold in the FF view, against 115.1.
-set cts(input_hold_margins) {{clk cw_* 100}}
+# The codeword inputs had been given 100 ps of extra hold margin here (cts(input_hold_margins),
+# review W6: 3,276 buffers), since the top's tree clocked every tile late. It did so because it
+# read the tile's internal latency from the view's setup, 161.9 ps at SS, where the tile's
+# registers are clocked 294.4 ps after its pin (review W11). With the tiles aimed by their
+# measured latency, the FF view's 115.1 ps of hold at a codeword input without the margin,
+# counted from the tile's pin, ends before the top's registers launch, since the top's tree
+# leads the pin by about 150 ps at FF (run top-route-6); so the margin is gone, and the top's
+# own hold repair covers what remains. It cost the codeword inputs 9.9 ps of setup at
+# the top's ports, and 139.8 ps in flat timing together with the top's buffers (run top-route-5).
 # Hold is repaired at FF and setup at SS, each in a session with its corner alone. With both
-# corners in one session, the margin took 5,595 buffers, the most that repair may add, and
-# still missed by 71 ps.
+# corners in one session, the codeword inputs' margin took 5,595 buffers, the most that repair
+# may add, and still missed by 71 ps.
 set cts(repair_sessions) {{hold FF} {setup SS}}
 set cts(max_buffer_percent) 30
 

@@ -9,10 +9,16 @@ set synth(clock_period) 889
 
 # MACROS
 # The tile is read as its own timing views, the SRAM as the kit's. The SRAM has a typical
-# view alone, which every corner reads and the SDC derates.
-set macros(lef) [list build/rsd_tile/views/rsd_tile.lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef]
+# view alone, which every corner reads and the SDC derates. From synthesis to placement
+# (VIEWS=early) the top reads the views of the placed tile, so that it is placed while the tile
+# is routed; from the tree on, those of the routed tile. The abstract comes from the placed
+# tile at every stage: its outline, pins and supply grid are fixed by then, and the views stage
+# of the routed tile stops if its abstract differs.
+set tile_views build/rsd_tile/views
+if {[info exists ::env(VIEWS)] && $::env(VIEWS) eq "early"} { set tile_views build/rsd_tile/views/early }
+set macros(lef) [list build/rsd_tile/views/early/rsd_tile.lef $::env(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef]
 foreach corner {SS TT FF} {
-  set macros(lib,$corner) [list build/rsd_tile/views/rsd_tile_$corner.lib \
+  set macros(lib,$corner) [list $tile_views/rsd_tile_$corner.lib \
     $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib]
 }
 

@@ -7,8 +7,11 @@ open_stage $stage [list $corner]
 set ::timing_views 1
 set parasitics [read_stage_timing $stage func $corner]
 
-file mkdir $build/views
-write_timing_model -library_name ${block}_$corner -cell_name $block $build/views/${block}_$corner.lib
+# VIEWS_DIR: the folder of the views, build/BLOCK/views unless given (the early views of a
+# placed block go to views/early).
+set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
+file mkdir $views
+write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
 # The views count the block's internal clock latency into every arc, and the level above aims
 # the block's clock pin earlier by that much. The Liberty has no field for it, so it is written
 # beside the view: the mean arrival of the clock at the block's edge-triggered registers, in ps
@@ -24,7 +27,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 }
 if {![llength $arrivals]} { error "views: no registers in $block" }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
-set handle [open $build/views/${block}_$corner.latency w]
+set handle [open $views/${block}_$corner.latency w]
 puts $handle [format "# Clock latency inside %s at %s (ps from the clock port, %s): mean, earliest, latest, registers" \
   $block $corner $parasitics]
 puts $handle [format "%.1f %.1f %.1f %d" $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
@@ -33,6 +36,6 @@ close $handle
 puts [format "views: %s %s clock latency %.1f ps on average over %d registers" $block $corner $mean [llength $arrivals]]
 
 if {$corner eq [lindex $kit_corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $build/views/$block.lef
+  write_abstract_lef -bloat_occupied_layers $views/$block.lef
 }
 puts "views: $block $corner from $stage, $parasitics"

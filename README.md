@@ -103,23 +103,25 @@ the project's sign-off. The project does not contain or wrap any check that
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, mutants and coverage, synthesis, floorplan and global placement of the tile with its stop checks, `signoff --early` on both levels, the floorplan checks and the four-state reset simulation |
 | `make rsd_tile` | tile from RTL to GDS, with timing reports, timing views per corner and the SLVT share |
-| `make rsd_top` | top from RTL to GDS and its hand-off views (needs the tile's views) |
+| `make rsd_top` | top from RTL to GDS and its hand-off views; it builds the tile as far as it needs it: to placement and the tile's early views (`make views_early-rsd_tile`) for its own synthesis to placement, to the final views for its tree, to the GDS for its own |
 | `make global_route-BLOCK`, `make route-BLOCK` | global route with its repairs (and, at the top, the balance of the H-tree's taps), then the detailed route in a session of its own from the saved global route |
 | `make swap-BLOCK` | the swap stage between routing and `final`: on the extracted routed database, LVT cells on paths under 5 ps of setup at SS become SLVT where they keep 10 ps of hold; no cell moves and no wire changes |
 | `make eco-BLOCK` | the ECO stage on the routed database: hold at FF and setup at SS, one corner a session; not in the chain to `final`, since its detailed route on a routed database routes every net again |
 | `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta` |
-| `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks |
+| `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks; two jobs at a time, so that the top is placed while the tile is routed and the tile is judged while the top is routed |
 
 `build/` holds every result and is never committed. Make it a link to a cache
 folder on a large disk before the first run.
 
-`make signoff` has not yet been run from a clean checkout to its end (about
-1.5 h for the tile, 4.5 h for the top and 3 h of sign-off). The signed-off
-tile of run tile-route-8 was built before two flow changes that the tile
-goes through: the swap stage's full timing update before each pass, and the
-split of the route stage (run top-route-5). `make rsd_tile` from this commit
-therefore reruns the tile's route and later stages, whose result has not
-been signed off.
+Each level's runs repeat exactly only at a fixed thread count, which its
+stamps hold: 8 for the tile and 12 for the top (`THREADS_rsd_tile`,
+`THREADS_rsd_top`). Each session's wall time goes to
+`build/BLOCK/logs/times.txt`.
+
+`make signoff` has not yet been run from a clean checkout to its end. From
+the stage times of earlier runs it takes about 1.5 h for the tile, 4.5 h for
+the top and 3 h for the top's sign-off, so it does not fit one working
+session: the top's tree, routes and sign-off alone take longer than the tile.
 
 ## Contents
 
