@@ -179,16 +179,22 @@ foreach stage_name {u_ring_stage1 u_ring_stage2} {
 }
 
 # SRAMS
+# Each SRAM's clock is aimed cts(sram_lead) ps before the registers' mean at SS, for the hold
+# that its inputs ask (flow/rsd_top/clock.tcl). At FF the lead shrinks with the tree's delays,
+# so at every corner the pin may lie from the mean back to the lead and the window before it,
+# and never after the mean.
+set sram_lead [expr {[info exists cts(sram_lead)] ? $cts(sram_lead) : 0}]
 set faults {}
 foreach inst [$design getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set offset [expr {[arrival [$inst getName]/clk] - $clk_mean}]
-  if {abs($offset) > $window} { lappend faults [format "%s %+.1f ps" [$inst getName] $offset] }
+  if {$offset > 0 || $offset < -($sram_lead + $window)} { lappend faults [format "%s %+.1f ps" [$inst getName] $offset] }
   lappend offsets $offset
 }
 result srams [expr {![llength $faults] && [info exists offsets]}] \
-  [format "SRAM clock pins from %+.1f to %+.1f ps of the mean%s" [tcl::mathfunc::min {*}$offsets] \
-    [tcl::mathfunc::max {*}$offsets] [expr {[llength $faults] ? "; [join $faults {, }]" : ""}]]
+  [format "SRAM clock pins from %+.1f to %+.1f ps of the mean, allowed from %+.1f to 0%s" \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {-($sram_lead + $window)}] \
+    [expr {[llength $faults] ? "; [join $faults {, }]" : ""}]]
 
 # AXI CLOCK
 set regs_times {}

@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Reset simulation of the RTL, scan shift through the final netlists and flat timing across
 # the hierarchy. Each result file holds the check's own lines and is kept only when it passes.
-.PHONY: checks reset_x scan_shift flat_sta
+.PHONY: checks reset_x scan_shift flat_sta check_clock
 
 CHECKS ?= $(BUILD)/checks
 SCAN_SHIFT_JOBS ?= 4
@@ -55,9 +55,25 @@ $(CHECKS)/flat_sta/%.txt: $(CHECKS)/stamps/flat_sta
 	@grep "^flat_sta" $@.log > $@
 	@grep -v ": worst " $@
 
+# CLOCK TREE TARGETS
+# The H-tree's tap spread, the tiles against their port registers, the SRAMs and axi_clk, on
+# the final top with its extracted parasitics, at SS and FF.
+$(CHECKS)/stamps/check_clock: FORCE
+	$(call stamp,$(wildcard $(BUILD)/rsd_top/6_final.odb $(BUILD)/rsd_top/6_final.SS.spef $(BUILD)/rsd_top/6_final.FF.spef \
+	  $(BUILD)/rsd_tile/views/*.latency) scripts/check_clock.tcl flow/rsd_top/setup.tcl $(FLOW_LIB),openroad -version)
+
+$(CHECKS)/check_clock.%.txt: $(CHECKS)/stamps/check_clock
+	@echo "check_clock: rsd_top $*"
+	@BLOCK=rsd_top BUILD_DIR=$(BUILD)/rsd_top STAGE=6_final CORNER=$* SPEF=$(BUILD)/rsd_top/6_final.$*.spef \
+	  openroad -no_init -no_splash -exit scripts/check_clock.tcl > $@.log 2>&1 || { grep "^check" $@.log || tail -5 $@.log; exit 1; }
+	@grep "^check" $@.log > $@
+	@mv $@.log $@.done.log
+	@cat $@
+
 # TARGETS
+check_clock: $(CHECKS)/check_clock.SS.txt $(CHECKS)/check_clock.FF.txt
 reset_x: $(CHECKS)/reset_x.txt
 scan_shift: $(CHECKS)/scan_shift.rsd_tile.txt $(CHECKS)/scan_shift.rsd_top.txt
 scan_shift-%: $(CHECKS)/scan_shift.%.txt ;
 flat_sta: $(addprefix $(CHECKS)/flat_sta/,$(addsuffix .txt,$(FLAT_STA_RUNS)))
-checks: reset_x scan_shift flat_sta
+checks: reset_x scan_shift flat_sta check_clock

@@ -297,36 +297,25 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list 
 set_propagated_clock [all_clocks]
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM's clock pin joins the leaf net of its column's register tree whose driver is nearest.
-proc clock_leaf_nets {net} {
-  set leaves {}
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    set output [[$iterm getInst] findITerm Y]
-    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-      incr flops
-    } elseif {[string match BUF* [$master getName]] && [$output getNet] ne "NULL"} {
-      lappend leaves {*}[clock_leaf_nets [$output getNet]]
-    }
-  }
-  if {$flops} { lappend leaves $net }
-  return $leaves
-}
+# Every input of the SRAM asks 50 ps of hold at every corner, and a register clocked with it
+# gives about 20 ps at FF: on the register leaves, 1,968 write data, address and control pins
+# missed hold at FF by 46 ps on average after the tree (a session outside the flow on the tree
+# of run top-route-7), which took most of the top's 14,169 hold buffers in run top-route-6.
+# Their setup slack at SS was 494 ps or more. So each SRAM hangs on its column's register tap
+# through a buffer of its own beside its clock pin, and the balance below aims it
+# cts(sram_lead) ps before the registers: the write, address and control paths give that much
+# of their setup to hold, and the read data, registered a cycle later, gains it.
+set sram_groups [dict create]
 foreach iterm $sram_pins {
+  set inst [$iterm getInst]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  foreach leaf [clock_leaf_nets [$design findNet clknet_tap_column[clock_column $x]_regs]] {
-    lassign [[[$leaf getFirstOutput] getInst] getLocation] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    if {$nearest eq "" || $distance < [lindex $nearest 0]} { set nearest [list $distance $leaf] }
-  }
-  $iterm connect [lindex $nearest 1]
-  puts [format "clock: %s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[lindex $nearest 1] getName] [clock_microns [lindex $nearest 0]]]
+  set label [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_sram\.u_ram$} [$inst getName] {}] _]
+  set tap [$design findNet clknet_tap_column[clock_column $x]_regs]
+  $iterm connect [clock_buffer sram_$label $cts(sram_buffer) $x $y $tap]
+  dict set sram_groups sram_$label [$inst getName]
+  puts [format "clock: %s behind clkbuf_sram_%s on %s" [$inst getName] $label [$tap getName]]
 }
 
 # FENCES
@@ -590,6 +579,11 @@ dict for {point tap} $tap_points {
     }
   }
 }
+# Each SRAM is delayed at its own buffer, and aimed cts(sram_lead) ps before the registers.
+dict for {name sram} $sram_groups {
+  dict set groups $name [list [get_pins $sram/clk] [get_pins clkbuf_$name/A] \
+    [clock_location [$design findInst clkbuf_$name]] [expr {-$cts(sram_lead)}]]
+}
 clock_balance_leaves $trees
 
 # The aim lies a little above the latest group, so that every group gets a buffer to trim,
@@ -618,6 +612,7 @@ clock_balance $axi_group $axi_aim
 clock_report $axi_group $axi_aim
 
 # TRUNK
-# The trunk keeps its cells: repair would otherwise resize them on one branch alone.
-set_dont_touch [get_cells {clkbuf_trunk_* clkbuf_tap_* clkbuf_tile*}]
+# The trunk keeps its cells: repair would otherwise resize them on one branch alone. The tiles'
+# and SRAMs' own buffers keep theirs, which their aims were met with.
+set_dont_touch [get_cells {clkbuf_trunk_* clkbuf_tap_* clkbuf_tile* clkbuf_sram_*}]
 set_propagated_clock [all_clocks]

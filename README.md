@@ -107,7 +107,7 @@ the project's sign-off. The project does not contain or wrap any check that
 | `make global_route-BLOCK`, `make route-BLOCK` | global route with its repairs (and, at the top, the balance of the H-tree's taps), then the detailed route in a session of its own from the saved global route |
 | `make swap-BLOCK` | the swap stage between routing and `final`: on the extracted routed database, LVT cells on paths under 5 ps of setup at SS become SLVT where they keep 10 ps of hold; no cell moves and no wire changes |
 | `make eco-BLOCK` | the ECO stage on the routed database: hold at FF and setup at SS, one corner a session; not in the chain to `final`, since its detailed route on a routed database routes every net again |
-| `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta` |
+| `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta`, `check_clock` (tap spread, tiles against their port registers, SRAMs and `axi_clk` on the final top at SS and FF) |
 | `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks; two jobs at a time, so that the top is placed while the tile is routed and the tile is judged while the top is routed |
 
 `build/` holds every result and is never committed. Make it a link to a cache
