@@ -35,7 +35,38 @@ puts $handle [format "%.1f %.1f %.1f %d" $mean [tcl::mathfunc::min {*}$arrivals]
 close $handle
 puts [format "views: %s %s clock latency %.1f ps on average over %d registers" $block $corner $mean [llength $arrivals]]
 
+# The abstract's obstructions cover the block's whole outline on every layer that it
+# occupies. write_abstract_lef bloats them to the box of the shapes on each layer, which grows
+# once the block is routed (1.35 to 120.744 um wide when placed, 1.255 to 120.803 um when
+# routed, run tile-route-9), while the level above is placed with the placed block's abstract:
+# on the outline, the two abstracts are the same, and the level above never routes inside a
+# block.
 if {$corner eq [lindex $kit_corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $views/$block.lef
+  write_abstract_lef -bloat_occupied_layers $views/$block.lef.tmp
+  set die [[ord::get_db_block] getDieArea]
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($unit)}] [expr {[$die yMin] / double($unit)}] \
+    [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
+  set handle [open $views/$block.lef.tmp]
+  set lines [split [read $handle] \n]
+  close $handle
+  set inside 0
+  set count 0
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} { set inside 1 }
+    if {$inside && [regexp {^\s*END\s*$} $line]} { set inside 0 }
+    if {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr count
+    }
+    lappend output $line
+  }
+  if {!$count} { error "views: no obstruction in the abstract of $block" }
+  set handle [open $views/$block.lef w]
+  puts -nonewline $handle [join $output \n]
+  close $handle
+  file delete $views/$block.lef.tmp
+  puts "views: $block abstract, $count obstructions on the outline $outline"
 }
 puts "views: $block $corner from $stage, $parasitics"
