@@ -86,8 +86,15 @@ proc read_built_constraints {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# The platform estimates clock wires at 51.4 ohm/um, where M5, on which the clock trees are
+# built and judged, has 19.3 (set_wire_rc -clock -layer M5 in each level's clock.tcl). The
+# repairs and reports after the tree had read the platform's figure: on the top's tree of run
+# top-route-7 that made the trunk 40 to 50 ps a stage at FF, where M5 gives 26 to 31, and put
+# a tile's codeword input at -64 ps of hold where M5 gives +0.4 ps, so that the tree stage's
+# hold repair found 6,686 endpoints to mend. Every estimate now takes M5 for the clock.
 proc set_parasitics {} {
   source $::kit_dir/setRC.tcl
+  set_wire_rc -clock -layer M5
   set_routing_layers -signal $::layers(signal) -clock $::layers(clock)
 }
 

@@ -296,7 +296,7 @@ clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list 
 # Clock nets get wire parasitics only once their clock is propagated.
 set_propagated_clock [all_clocks]
 
-# SRAMS ON THE REGISTER TREE
+# SRAMS ON THE COLUMN TAPS
 # Every input of the SRAM asks 50 ps of hold at every corner, and a register clocked with it
 # gives about 20 ps at FF: on the register leaves, 1,968 write data, address and control pins
 # missed hold at FF by 46 ps on average after the tree (a session outside the flow on the tree
@@ -304,7 +304,10 @@ set_propagated_clock [all_clocks]
 # Their setup slack at SS was 494 ps or more. So each SRAM hangs on its column's register tap
 # through a buffer of its own beside its clock pin, and the balance below aims it
 # cts(sram_lead) ps before the registers: the write, address and control paths give that much
-# of their setup to hold, and the read data, registered a cycle later, gains it.
+# of their setup to hold, and the read data, registered a cycle later, gains it. The buffer
+# hangs on the tap's tile net, which is delayed at each tile's own buffer: on the register net
+# it came behind the delay buffers that the registers need, and no SRAM came earlier than
+# 652 ps at SS, 8 to 28 ps after its aim (first try of run top-route-7).
 set sram_groups [dict create]
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
@@ -312,7 +315,7 @@ foreach iterm $sram_pins {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set label [regsub -all {[^A-Za-z0-9]+} [regsub {\.u_sram\.u_ram$} [$inst getName] {}] _]
-  set tap [$design findNet clknet_tap_column[clock_column $x]_regs]
+  set tap [$design findNet clknet_tap_column[clock_column $x]_tiles]
   $iterm connect [clock_buffer sram_$label $cts(sram_buffer) $x $y $tap]
   dict set sram_groups sram_$label [$inst getName]
   puts [format "clock: %s behind clkbuf_sram_%s on %s" [$inst getName] $label [$tap getName]]
