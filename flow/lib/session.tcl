@@ -89,9 +89,10 @@ proc read_built_constraints {mode} {
 # The platform estimates clock wires at 51.4 ohm/um, where M5, on which the clock trees are
 # built and judged, has 19.3 (set_wire_rc -clock -layer M5 in each level's clock.tcl). The
 # repairs and reports after the tree had read the platform's figure: on the top's tree of run
-# top-route-7 that made the trunk 40 to 50 ps a stage at FF, where M5 gives 26 to 31, and put
-# a tile's codeword input at -64 ps of hold where M5 gives +0.4 ps, so that the tree stage's
-# hold repair found 6,686 endpoints to mend. Every estimate now takes M5 for the clock.
+# top-route-7 (first try, at FF before repair) that made the trunk 40 to 50 ps a stage, where
+# M5 gives 26 to 35, put a tile's codeword input at -14.5 ps of hold where M5 gives +0.4 ps,
+# and left 6,686 endpoints under the 10 ps hold margin (worst -150.1 ps), where M5 leaves
+# 4,029 (worst -51.4 ps). Every estimate now takes M5 for the clock.
 proc set_parasitics {} {
   source $::kit_dir/setRC.tcl
   set_wire_rc -clock -layer M5
