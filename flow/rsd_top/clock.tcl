@@ -299,9 +299,9 @@ set_propagated_clock [all_clocks]
 # SRAMS ON THE COLUMN TAPS
 # Every input of the SRAM asks 50 ps of hold at every corner, and a register clocked with it
 # gives about 20 ps at FF: on the register leaves, 1,968 write data, address and control pins
-# missed hold at FF by 46 ps on average after the tree (a session outside the flow on the tree
-# of run top-route-7), which took most of the top's 14,169 hold buffers in run top-route-6.
-# Their setup slack at SS was 494 ps or more. So each SRAM hangs on its column's register tap
+# missed hold at FF by 46 ps on average after the tree (a session outside the flow on a trial
+# tree of run top-route-7, with the platform's clock wire estimate, see set_parasitics), where
+# run top-route-6 had put 14,169 hold buffers. Their setup slack at SS was 494 ps or more. So each SRAM hangs on its column's register tap
 # through a buffer of its own beside its clock pin, and the balance below aims it
 # cts(sram_lead) ps before the registers: the write, address and control paths give that much
 # of their setup to hold, and the read data, registered a cycle later, gains it. The buffer

@@ -76,8 +76,8 @@ set cts(delay_buffer) BUFx4_ASAP7_75t_L
 # asks 50 ps of hold (see flow/rsd_top/clock.tcl), and at FF the tree's delays are about 0.6
 # of those at SS. Aimed 80 ps ahead, the SRAMs came 49 to 82 ps ahead of the registers' mean at
 # SS, and 1,124 of their 2,040 inputs still had under 10 ps of hold at FF, worst -15.9 ps (a
-# session outside the flow on the placement of run top-route-7, before any repair); 110 ps
-# adds about 18 ps at FF.
+# session outside the flow on the placement of run top-route-7, before any repair, with the
+# platform's clock wire estimate); 110 ps adds about 18 ps at FF.
 set cts(sram_buffer) BUFx8_ASAP7_75t_L
 set cts(sram_lead) 110
 set cts(delay_step) 20
