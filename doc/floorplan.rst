@@ -122,7 +122,7 @@ the tile's registers, which the top's clock tree aligns with its own.
 - An outer-edge pin sees the top's budget plus the top's port buffer and the
   wire from it to the tile. A ``BUFx2_ASAP7_75t_L`` at SS takes 30 to 42 ps
   (5% derate included) for 3 to 6 fF, and the wire crosses only the top's
-  margin. We allow 45 ps.
+  margin. The budget allows 45 ps.
 - A spine-edge pin is registered in the tile and in the spine, so each side
   gets half the period.
 - ``rst_n`` reaches the tiles from the top's reset register at the west end,
@@ -411,7 +411,7 @@ that they drive are therefore not timed there.
 Most failing paths start at ``rst_n``, ``scan_en`` or ``test_mode``. Each of
 them arrives 444.5 ps into the cycle and must cross the block from the west
 edge to the far tiles, the far SRAMs, the far history units and the
-registers. We measured about 0.6 ps per um of buffered wire from these pins
+registers. The placed top gives about 0.6 ps per um of buffered wire from these pins
 at SS. The slack at the tiles' ``scan_en`` pins falls from +121 ps at tile 0,
 110 um from the pin, to -131 ps at tile 7, 500 um away, and crosses zero at
 about 310 um. The 200 ps that the tile's budget allows for this distribution
@@ -430,9 +430,48 @@ channel between tiles 1 and 2, and every other setting the same, the flow
 placed the top with every path met (worst +15 ps at SS after repair). The
 farthest tile pin is then about 350 um from these pins.
 
-We kept the pins on the west edge. ``rst_n`` now goes through one register
+The pins stay on the west edge. ``rst_n`` now goes through one register
 at the west end before it fans out (specification, Resets), and the flow
 holds ``scan_en`` and ``test_mode`` at 0 in func mode for setup, as sign-off
 does. The next placement met every path at SS with a worst slack of
 +17.1 ps, and the history update stage ended at +17.7 ps (run
 ``top-reset-place``).
+
+Clock tree
+----------
+
+``flow/rsd_top/clock.tcl`` builds the top's ``clk`` tree by query from the
+floorplan; the tree builder makes only the leaf trees below its taps.
+
+- ``clk`` runs from its west pin along the spine's centre line, unloaded,
+  with a repeater every branch length, to the spine's centre. From there an
+  H-tree of equal branches and equal buffers reaches six tap points: the
+  four columns and the two ring fences. Its nets take a wide rule on M6 and
+  M7 (0.16 um, the width table's step above the minimum) and double spacing
+  below.
+- Each tap point has three buffers: one for the leaf tree of its registers,
+  one for its clock gates and one for the column's two tiles, each of which
+  has a buffer of its own by its pin. A ring point's third buffer is a
+  dummy load, so that all six see the same load.
+- The tiles' views count the tile's internal clock latency into every arc,
+  so each tile's pin is aimed earlier than the registers by the mean clock
+  arrival at the tile's registers, which the tile's views stage writes
+  beside each view (293.4 ps at SS in run ``tile-route-9``).
+- Every SRAM input asks 50 ps of hold. Each SRAM hangs on its column's tile
+  net through a buffer of its own and is aimed ``cts(sram_lead)`` = 110 ps
+  before the registers at SS: its write, address and control paths had at
+  least 494 ps of setup slack on a trial tree, and its read data, registered
+  a cycle later, gains the lead.
+- Groups (each tap's registers, each clock gate's registers, each tile and
+  each SRAM) are balanced by delay buffers in front of them, to an aim a
+  little above the latest group; leaves within a tree first.
+- ``axi_clk`` has a root buffer by its pin and a leaf tree at the west end,
+  delayed to meet the mean of the ``clk`` registers in ``u_regs``.
+- After the global route, each tap point gets one more buffer, sized on the
+  global route's wires so that the six points meet (review W10).
+
+``scripts/check_clock.tcl`` (``make check_clock``) holds the result to the
+targets: tap spread within 10 ps at SS and FF, the registers within 30 ps of
+their mean, each tile's port registers within 20 ps of the tile's on
+average, the SRAMs from their lead back to the mean, and ``axi_clk``
+within 20 ps of ``u_regs``.

@@ -369,3 +369,48 @@ than the block alone, so flat timing of a top built with this tile decides
 it; no such top exists yet. The tile's timing views differ from those of
 ``tile-route-4``, on which the top's runs ``top-route-3`` and
 ``top-route-4`` were built, while its LEF is the same file.
+
+Codeword inputs without the extra hold margin
+---------------------------------------------
+
+Run ``tile-route-9``: ``make rsd_tile THREADS=8`` on a new machine, from an
+empty build folder, with the tile's flow as at commit 7597af2: the tree
+stage's hold repair no longer gives the codeword inputs 100 ps of extra
+margin (``cts(input_hold_margins)`` removed, review W6), since the top's
+tree no longer clocks the tiles late (review W11). The whole tile took
+1 h 24 min, the detailed route 59 min of it::
+
+    synth: 26515 cells, 3754.6 um2, 2126 scan flops, 39 clock gates
+    4_cts: Design area 4109 um^2 57% utilization.
+    route: after repair, worst setup 5.5 ps, worst hold 16.2 ps
+    route: 0 violations, wire length 145863 um
+    swap: 0 cells to SLVT, 0 refused for hold; worst setup 20.2 to 20.2 ps, worst hold 2.1 to 2.1 ps
+    final: VDD static drop 0.69% at input activity 0.2
+    final: 30743 cells besides fill and taps
+    6_final: Design area 4172 um^2 58% utilization.
+    views: rsd_tile SS clock latency 293.4 ps on average over 2126 registers
+    views: rsd_tile FF clock latency 167.9 ps on average over 2126 registers
+    vt_share: ok, SLVT 0.3% of 30723 logic cells (at most 28%); LVT 30640, SLVT 83
+
+Against ``tile-route-8`` the tile lost 157 um2 of cell area (58% against
+60.3% of the core) and 17,383 um of wire. The scan shift
+simulation passes (``scan_shift rsd_tile: 4 passed, 0 failed, 1916 cycles,
+icarus``).
+
+``signoff run signoff/rsd_tile.toml -j 3`` was stopped after 56 minutes,
+when the flow's clock wire estimate changed (see ``tile-route-10``). By then
+every check that had ended had passed, among them drc, slack, electrical,
+clocks, ir and gatesim; the rest (levels, record and faults, if the
+configuration names them) had not printed::
+
+    PASS  slack        30 of 30 items passed, 2265 s
+    PASS  drc          3 of 3 items passed, 3153 s
+
+Sign-off's own reports give setup +20.2 ps at SS and hold +3.4 ps at FF
+(``timing/func/SS/setup.rpt``, ``timing/func/FF/hold.rpt``).
+
+The top's first tree on these views (run ``top-route-7``) showed that the
+flow's repairs and reports after the tree estimated clock wires at the
+platform's 51.4 ohm/um, while the trees are built on M5 (19.3 ohm/um). The
+fix (``set_parasitics`` in ``flow/lib/session.tcl``) reaches every stage
+of both levels, so the tile is built again as ``tile-route-10``.

@@ -288,7 +288,7 @@ the flow) put ``clknet_trunk_east2b`` on M6 and M7 (M4:38 M5:9 M6:43 M7:37) and
 3 behind ``east2a``. A second try that cut M4 and M5 by 90% over the whole
 spine was stopped after 20 minutes in its global route. ``global_route``
 has no layer range for single nets, so the fix needs another way: guides of
-our own for the trunk nets, or a tree whose trunk stands on the layers by
+the project's own for the trunk nets, or a tree whose trunk stands on the layers by
 construction.
 
 Detailed route
