@@ -114,19 +114,25 @@ result registers [expr {$outside == 0}] \
 
 # TILE VIEW
 # The view counts the tile's internal clock latency into its arcs. The tile's views stage
-# writes that latency, the mean clock arrival at the tile's registers, beside each view.
+# writes that latency beside each view: the mean late arrival at the tile's registers on the
+# first line, the mean early arrival on the second. The top's arrivals here are the midpoint
+# of early and late, so the tile's latency is read the same way. With the late figure alone
+# the tiles read about 20 ps later against their port registers than they are (293.4 ps late,
+# 253.5 ps early at SS for the tile of run tile-route-9).
 set view_file [lindex $macros(lib,$corner) 0]
 set latency_file [file rootname $view_file].latency
 if {![file exists $latency_file]} { error "no latency file $latency_file beside the tile's view" }
 set handle [open $latency_file]
 set latency_lines [lsearch -all -inline -not -glob [split [read $handle] \n] {#*}]
 close $handle
-set latency_values [lindex [lsearch -all -inline -not -exact $latency_lines {}] 0]
-if {[llength $latency_values] != 4 || ![string is double -strict [lindex $latency_values 0]]} {
-  error "no latency line in $latency_file"
+set latency_lines [lsearch -all -inline -not -exact $latency_lines {}]
+if {[llength $latency_lines] != 2} { error "$latency_file: expected a late and an early latency line" }
+foreach line $latency_lines {
+  if {[llength $line] != 4 || ![string is double -strict [lindex $line 0]]} { error "no latency line in $latency_file" }
 }
-set tile_latency [lindex $latency_values 0]
-puts [format "check: the tile's view holds %.1f ps of internal latency at %s (%s)" $tile_latency $corner $latency_file]
+set tile_latency [expr {([lindex $latency_lines 0 0] + [lindex $latency_lines 1 0]) / 2.0}]
+puts [format "check: the tile's view holds %.1f ps of internal latency at %s, midway between %.1f and %.1f (%s)" \
+  $tile_latency $corner [lindex $latency_lines 1 0] [lindex $latency_lines 0 0] $latency_file]
 
 # TILES AGAINST THE SPINE
 # The port registers of a tile are those that take its history request and those that drive
@@ -185,13 +191,15 @@ foreach stage_name {u_ring_stage1 u_ring_stage2} {
 # and never after the mean.
 set sram_lead [expr {[info exists cts(sram_lead)] ? $cts(sram_lead) : 0}]
 set faults {}
+# The tiles' loop above leaves its own offsets, which the SRAMs' range once took in.
+set offsets {}
 foreach inst [$design getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
   set offset [expr {[arrival [$inst getName]/clk] - $clk_mean}]
   if {$offset > 0 || $offset < -($sram_lead + $window)} { lappend faults [format "%s %+.1f ps" [$inst getName] $offset] }
   lappend offsets $offset
 }
-result srams [expr {![llength $faults] && [info exists offsets]}] \
+result srams [expr {![llength $faults] && [llength $offsets]}] \
   [format "SRAM clock pins from %+.1f to %+.1f ps of the mean, allowed from %+.1f to 0%s" \
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [expr {-($sram_lead + $window)}] \
     [expr {[llength $faults] ? "; [join $faults {, }]" : ""}]]

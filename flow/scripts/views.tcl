@@ -20,18 +20,31 @@ write_timing_model -library_name ${block}_$corner -cell_name $block $views/${blo
 # buffers there that read 161.9 ps at SS, where the tile's registers are clocked 294.4 ps after
 # its port on average (run tile-route-8), so the top clocked the tiles 132.5 ps late.
 set arrivals {}
+set early_arrivals {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
   set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} { error "views: no clock arrival at [get_full_name $pin]" }
+  set early [get_property $pin arrival_min_rise]
+  foreach value [list $arrival $early] {
+    if {$value eq "" || $value eq "INF" || $value eq "-INF"} { error "views: no clock arrival at [get_full_name $pin]" }
+  }
   lappend arrivals $arrival
+  lappend early_arrivals $early
 }
 if {![llength $arrivals]} { error "views: no registers in $block" }
 set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+set early_mean [expr {[tcl::mathop::+ {*}$early_arrivals] / double([llength $early_arrivals])}]
+# The first line holds the late arrivals (5% derate up), by which the level above aims the
+# block's clock pin, as its tree balances late arrivals. The second holds the mean early
+# arrival (5% down), so that a check that reads the midpoint of early and late at the level
+# above can read the block's the same way.
 set handle [open $views/${block}_$corner.latency w]
 puts $handle [format "# Clock latency inside %s at %s (ps from the clock port, %s): mean, earliest, latest, registers" \
   $block $corner $parasitics]
 puts $handle [format "%.1f %.1f %.1f %d" $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   [llength $arrivals]]
+puts $handle "# The same for the early arrivals"
+puts $handle [format "%.1f %.1f %.1f %d" $early_mean [tcl::mathfunc::min {*}$early_arrivals] \
+  [tcl::mathfunc::max {*}$early_arrivals] [llength $early_arrivals]]
 close $handle
 puts [format "views: %s %s clock latency %.1f ps on average over %d registers" $block $corner $mean [llength $arrivals]]
 
