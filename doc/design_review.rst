@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first
-runs added rows W1 to W11. The plan and the specification carry every fix
-that has been made. The fixes of W6 to W11 are in the flow and the
+runs added rows W1 to W13. The plan and the specification carry every fix
+that has been made. The fixes of W6 to W13 are in the flow and the
 floorplan, and those rows stay open until a top run's sign-off shows them.
 The last column names the test or run that shows it.
 Bench runs are named by their ``+test=`` argument.
@@ -238,9 +238,11 @@ Bench runs are named by their ``+test=`` argument.
        still put in 14,169 buffers (15,021 before, run ``top-route-6``),
        and the codeword inputs missed setup at the top's ports by 9.9 ps
        with the tile's margin in the view. From run ``tile-route-9`` the
-       tile's repair gives the codeword inputs no extra margin: at FF the
-       tree now leads the tile's pin by about 150 ps, more than the 115.1 ps
-       of hold that the FF view asks at those pins without it.
+       tile's repair gives the codeword inputs no extra margin. On the
+       top's first tree over that tile (run ``top-route-7``, M5 clock
+       wires, row W12) a codeword input had +0.4 ps of hold at FF before
+       any repair, and the worst -4.3 ps: the top's own hold repair at its
+       10 ps margin mends them with about one buffer each.
      - runs ``top-cts-3``, ``tile-route-4``, ``top-route-3``
    * - W7
      - In func mode the scan outputs of the east tiles reach the west edge
@@ -332,6 +334,33 @@ Bench runs are named by their ``+test=`` argument.
        read it. In run ``top-route-6`` the top's registers aim at 755.5 ps
        at SS and the tiles' pins at 461.1 ps.
      - runs ``top-route-5``, ``top-route-6``
+   * - W12
+     - The clock trees are built and checked with clock wires estimated on
+       M5 (19.3 ohm/um), but every repair and report after the tree read
+       the platform's clock wire (51.4 ohm/um). On the top's tree at FF
+       that made the trunk 40 to 50 ps a stage where M5 gives 26 to 35, and
+       left 6,686 endpoints under the 10 ps hold margin (worst -150.1 ps)
+       where M5 leaves 4,029 (worst -51.4 ps): the tree stage's hold repair
+       mended misses that the tree did not have.
+     - serious
+     - Fixed in the flow: ``set_parasitics`` takes M5 for clock wires in
+       every session of both levels. Open until a top run's sign-off shows
+       it.
+     - run ``top-route-7``
+   * - W13
+     - Every input of the SRAM asks 50 ps of hold at every corner. Clocked
+       with the registers that drive them, the SRAMs' 1,968 write data
+       inputs missed the hold margin at FF by 46 ps on average after the
+       tree, and took most of the top's hold buffers (14,169 in run
+       ``top-route-6``), while their setup slack at SS was 494 ps or more.
+     - moderate
+     - Fixed in the flow: each SRAM hangs on its column's tap through a
+       buffer of its own and is aimed ``cts(sram_lead)`` = 110 ps before the
+       registers at SS. The read data, registered a cycle later, gains the
+       lead. The clock check holds each SRAM between its lead (with the
+       30 ps window) and the registers' mean. Open until a top run's
+       sign-off shows it.
+     - run ``top-route-7``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

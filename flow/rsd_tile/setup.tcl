@@ -48,10 +48,9 @@ set cts(max_utilization) 0.65
 # review W6: 3,276 buffers), since the top's tree clocked every tile late. It did so because it
 # read the tile's internal latency from the view's setup, 161.9 ps at SS, where the tile's
 # registers are clocked 294.4 ps after its pin (review W11). With the tiles aimed by their
-# measured latency, the FF view's 115.1 ps of hold at a codeword input without the margin,
-# counted from the tile's pin, ends before the top's registers launch, since the top's tree
-# leads the pin by about 150 ps at FF (run top-route-6); so the margin is gone, and the top's
-# own hold repair covers what remains. It cost the codeword inputs 9.9 ps of setup at
+# measured latency, the margin is gone: on the top's first tree over a tile without it, a
+# codeword input had +0.4 ps of hold at FF before any repair, the worst -4.3 ps (run
+# top-route-7, M5 clock wires), which the top's own hold repair covers. It cost the codeword inputs 9.9 ps of setup at
 # the top's ports, and 139.8 ps in flat timing together with the top's buffers (run top-route-5).
 # Hold is repaired at FF and setup at SS, each in a session with its corner alone. With both
 # corners in one session, the codeword inputs' margin took 5,595 buffers, the most that repair
