@@ -50,7 +50,8 @@ and failed there.
        ``check top_pin_sides: FAILED, ... scan_in[0] not on the north edge
        over u_tile0``
    * - clock tree targets
-     - ``scripts/check_clock.tcl`` at SS and FF
+     - ``scripts/check_clock.tcl`` at SS and FF; ``make check_clock`` runs
+       it on the final top with its extracted parasitics
      - tap spread 5.5 ps at SS and 7.1 ps at FF on a trial tree over an
        earlier top placement; the trial failed three items (two tiles' port
        registers 21 to 24 ps early on average against 20, ``axi_clk`` 29.7 ps
@@ -70,7 +71,17 @@ and failed there.
        registers outside 30 ps, exit 1; a tile view without its latency
        file (the build folder of run ``top-route-5``): ``no latency file
        build/rsd_tile/views/rsd_tile_SS.latency beside the tile's view``,
-       exit 1
+       exit 1. The SRAM item (each SRAM between its lead and the registers'
+       mean) on a trial tree of run ``top-route-7`` with the SRAMs still on
+       the register leaves: ``check srams: FAILED, ... u_history6.u_sram.u_ram
+       +10.2 ps``, exit 1 (that line's range also took in the last tile's
+       port-register offsets, a fault of the check that is now mended).
+       With the tile's latency read at the midpoint of early and late, as
+       the top's arrivals are, the first tree of run ``top-route-7`` at SS
+       gave the tiles' port registers 4.0 to 18.1 ps before the tiles'
+       registers on average (tile 5's worst register 31.1 ps, over 30;
+       exit 1), where the late figure alone gave 24.7 to 37.0 ps on the
+       trial tree.
    * - bump map
      - ``scripts/bumps.py``
      - 42 VDD and 39 VSS bumps, each fed at points along the M9 straps under
