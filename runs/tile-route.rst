@@ -414,3 +414,27 @@ flow's repairs and reports after the tree estimated clock wires at the
 platform's 51.4 ohm/um, while the trees are built on M5 (19.3 ohm/um). The
 fix (``set_parasitics`` in ``flow/lib/session.tcl``) reaches every stage
 of both levels, so the tile is built again as ``tile-route-10``.
+
+Clock wires estimated on M5
+---------------------------
+
+Run ``tile-route-10``: the tile again, built by ``make -j2 rsd_top`` (8
+threads for the tile) with ``set_parasitics`` taking M5 for clock wires in
+every session (review W12, commits 2acad40 and a4d30f4). The top's
+placement ran beside the tile's tree and routes, so the detailed route
+shared the machine with it and with a CI run and took 73 min::
+
+    4_cts: Design area 4091 um^2 57% utilization.
+    route: global route parasitics, worst setup -15.4 ps, worst hold 11.3 ps
+    route: after repair, worst setup 2.8 ps, worst hold 19.3 ps
+    route: 0 violations, wire length 145736 um
+    swap: 0 cells to SLVT, 0 refused for hold; worst setup 18.3 to 18.3 ps, worst hold 7.1 to 7.1 ps
+    final: 30627 cells besides fill and taps
+    6_final: Design area 4163 um^2 58% utilization.
+    views: rsd_tile SS clock latency 293.7 ps on average over 2126 registers
+    views: rsd_tile FF clock latency 168.1 ps on average over 2126 registers
+    vt_share: ok, SLVT 0.3% of 30607 logic cells (at most 28%); LVT 30510, SLVT 97
+
+Against ``tile-route-9`` the tree stage's repair left 18 um2 less, and the
+flow's own hold at FF after the swap stage rose from +2.1 to +7.1 ps. The
+latency file now also holds the mean early arrival (253.8 ps at SS).
