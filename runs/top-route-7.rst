@@ -100,3 +100,72 @@ with the test inputs free for hold:
 2acad40 and a4d30f4). That reaches every stage of both levels, so the tile was
 built again (``tile-route-10``) and the top placed again; the first try was
 stopped in its hold repair.
+
+Second try: the tree
+--------------------
+
+``make -j2 rsd_top`` from 16:45 with the fixes above: the top placed again
+(the synthesis kept its stamp) beside the tile of run ``tile-route-10``,
+whose views ended at 18:16. The tree stage took 34 minutes (2,029 s), of
+which the hold repair about 10::
+
+    clock: groups aim at 766.8 ps
+    clock: tile0                                 1 sinks, mean  483.6 ps ( +0.0 to  +0.0), aim  473.1 ps
+    clock: tile7                                 1 sinks, mean  474.1 ps ( +0.0 to  +0.0), aim  473.1 ps
+    clock: sram_u_history7                       1 sinks, mean  653.6 ps ( +0.0 to  +0.0), aim  656.8 ps
+    clock: sram_u_history5                       1 sinks, mean  657.8 ps ( +0.0 to  +0.0), aim  656.8 ps
+    clock: axi_clk                              72 sinks, mean  752.7 ps ( -3.9 to  +2.8), aim  763.9 ps
+    [INFO RSZ-0046] Found 4657 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7130 hold buffers.
+    cts: after hold repair at FF, worst setup -1214.8 ps, worst hold 10.0 ps
+    [INFO RSZ-0094] Found 1871 endpoints with setup violations.
+    4_cts: Design area 82462 um^2 74% utilization.
+
+The SRAMs now meet their aim within 3.2 ps. The stage's reports (placement
+parasitics, M5 clock wires, test inputs held)::
+
+    4_cts func FF: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+    4_cts func SS: wns max -4.8, tns max -4.8, wns min 0.0, tns min 0.0
+    4_cts shift FF: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+    4_cts shift SS: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+
+       -4.8     5    5   168.0   138.0   488.5  scan_in[38] -> u_history3.buffer_complement[54]$_DFF_P_/SI
+
+.. list-table::
+   :header-rows: 1
+
+   * - after the tree
+     - ``top-route-6``
+     - ``top-route-7``
+   * - hold buffers
+     - 14,169
+     - 7,130
+   * - setup at SS, worst and total
+     - -34.9 ps, -4,808.0 ps
+     - -4.8 ps, -4.8 ps
+   * - hold at FF, worst (test inputs held)
+     - -33.7 ps
+     - met
+   * - cell area
+     - 83,171 um2
+     - 82,462 um2
+
+The tiles' scan outputs (review W7) and the codeword inputs (review W6) no
+longer appear among the failing paths. The clock check on ``4_cts``
+(placement parasitics, M5 clock wires)::
+
+    check tap_spread: ok, 6 tap points within 2.5 ps, at most 10                                  (SS and FF)
+    check registers: ok, 7203 clk registers, mean 718.5 ps, from -24.0 to +13.6 ps, 0 outside 30 ps   (SS)
+    check: the tile's view holds 273.8 ps of internal latency at SS, midway between 253.8 and 293.7
+    check tile2: ok, clock pin 455.4 ps with 273.8 ps inside, 24 port registers at -19.6 ps on average (at most 20), worst 29.1 ps (at most 30)
+    check srams: ok, SRAM clock pins from -102.4 to -98.8 ps of the mean, allowed from -140.0 to 0
+    check axi_clk: ok, 72 registers at 710.2 ps on average, -7.9 ps from u_regs (at most 20)
+    check: all passed on 4_cts at SS
+    check srams: ok, SRAM clock pins from -59.3 to -55.9 ps of the mean, allowed from -140.0 to 0   (FF)
+    check axi_clk: FAILED, 72 registers at 413.6 ps on average, -31.0 ps from u_regs (at most 20)
+    check: 1 failed on 4_cts at FF
+
+Every tile is within 20 ps of its port registers on average at SS (3.4 to
+19.6 ps) and FF (0.0 to 12.3 ps). ``axi_clk`` misses at FF: its tree is
+mostly delay buffers, which shrink at FF, while the ``clk`` registers sit
+behind the trunk's long wires, which do not.
