@@ -16,35 +16,29 @@ pipeline stages and the AXI4-Lite registers.
 
 ![routed top, run top-route-2](runs/img/rsd_top_route.png)
 
-**Status: the tile is signed off; the top is not.** The tile that the
-committed flow builds passes every sign-off check (run tile-route-8, recorded
-in `runs/signoff.csv`). The top's newest layout is that of run top-route-5:
-its detailed route, restarted from its saved global route in a stage of its
-own, ended without a violation, and it has a GDS. Its sign-off run (see
-[top-route-5](runs/top-route-5.rst) for the checks that had ended when this
-was written) reads the static drop at 0.97% on VDD and 1.08% on VSS (review
-W9 fixed; 13.8% in run top-route-2), hold met at every corner in both modes,
-setup -24.5 ps at SS on 19 endpoints in `u_history4`, the tiles' scan
-outputs 85.3 ps late against their half-period budget (review W7) and 81
-pins over the slew limit at SS (277 before). Its reports also showed why
-the tiles' outputs come late and their inputs need hold buffers at the top
-(review W11): the top's tree read the tile's internal clock latency as
-161.9 ps from the view's setup, where the tile's registers are clocked 294.4
-ps after its pin at SS, and so clocked every tile 132.5 ps late. Run
-top-route-6 carries that fix (the tile's views stage writes the latency)
-and a balance of the H-tree's taps on the global route's wires (review
-W10); at global route, balanced at the stage's end (third try), it has
-setup -61.0 ps and hold +5.1 ps, against -127.6 ps and -14.1 ps in
-top-route-5, and the stage reads a tap spread of 3.2 ps where the clock
-check on the saved guides reads 33.2 ps at SS (not yet explained). Its
-detailed route has not run, and its build was lost with the machine.
-Open items stand in `signoff/pending`. The RTL is frozen.
+**Status: neither level is signed off with the committed flow.** The flow
+changed twice for reasons found in its runs: the tile's codeword inputs lost
+their extra hold margin (review W6, needless since W11), and every timing
+estimate after the clock tree now takes M5 for clock wires, as the trees are
+built (review W12). The tile that the committed flow builds (run
+tile-route-10) passes every sign-off check but `record`, whose cell area,
+power and wire length moved with those changes by design (-4.4%, -8% and
+-11% against the recorded run tile-route-8); setup +18.3 ps at SS and hold
++7.7 ps at FF. The top was built again from an empty folder (run
+top-route-7), with its SRAMs clocked 110 ps ahead of the registers for
+their 50 ps input hold (review W13): after the tree it has setup -4.8 ps
+at SS on one scan input and meets hold at FF with 7,130 hold buffers,
+where top-route-6 needed 14,169 and missed setup by 34.9 ps. Its detailed
+route, GDS and sign-off have not run with this flow. The newest top with a
+GDS and a sign-off run is that of run top-route-5 (an older flow); see
+[top-route-5](runs/top-route-5.rst) for its checks. Open items stand in
+`signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +7.6 ps at SS, hold +2.3 ps at FF (sign-off, recorded) | [tile-route-8](runs/tile-route.rst) |
+| core clock at SS 0.63 V 100 C, tile | 889 ps | met after routing, worst setup slack +18.3 ps at SS, hold +7.7 ps at FF (sign-off, every check passed but `record`) | [tile-route-10](runs/tile-route.rst) |
 | core clock at SS, top placed | 889 ps, WNS no worse than -45 ps | met, worst slack +17.1 ps (placement parasitics, ideal clocks) | [top-reset-place](runs/top-reset-register.rst) |
 | core clock, top after the tree | 889 ps | setup -212.9 ps at SS on the east tiles' scan outputs (26 endpoints), hold at FF -30.6 ps within a 10 ps margin at the tiles' codeword inputs (flow, placement parasitics) | [top-cts-3](runs/top-cts-2.rst) |
 | core clock, top after the tree, tile with codeword hold margin | 889 ps | met in func and shift mode at SS and FF, setup and hold (flow, placement parasitics), after 11,940 hold buffers | [top-route-3](runs/top-route-3.rst) |
@@ -52,19 +46,20 @@ Open items stand in `signoff/pending`. The RTL is frozen.
 | core clock, top at global route, tile of tile-route-8 | 889 ps | setup -127.6 ps at SS on the tiles' scan outputs against their half-period budget (review W7), hold -14.1 ps at SS and FF with the test inputs free (flow, global-route parasitics) | [top-route-5](runs/top-route-5.rst) |
 | core clock, top routed, tile of tile-route-8 | 889 ps | setup -24.5 ps at SS (19 endpoints in `u_history4`), the tiles' scan outputs -85.3 ps against their half-period budget at SS (27 endpoints, review W7); hold met at SS, TT and FF in both modes (sign-off) | [top-route-5](runs/top-route-5.rst) |
 | core clock, top at global route, tiles aimed by their measured latency | 889 ps | setup -61.0 ps at SS (`axi_clk` writes into the history buffer), hold +5.1 ps at SS and FF (flow, global-route parasitics, third try) | [top-route-6](runs/top-route-6.rst) |
+| core clock, top after the tree, SRAMs ahead, M5 clock wires | 889 ps | setup -4.8 ps at SS (`scan_in[38]` to a history register's scan input), met otherwise; hold met at FF after 7,130 hold buffers (flow, placement parasitics, test inputs held) | [top-route-7](runs/top-route-7.rst) |
 | top detailed route | no violations | 0 after seven passes in 1 h 56 min on 12 threads, from the saved global route (top-route-5); 0 in top-route-4 (database lost); 335 in top-route-2 | [top-route-5](runs/top-route-5.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
-| tile cells | about 28,000 | 26,515 synthesized (CANDIDATES = 2), 33,210 placed after the tree and repair | [tile-route-8](runs/tile-route.rst) |
+| tile cells | about 28,000 | 26,515 synthesized (CANDIDATES = 2), 30,627 routed besides fill and taps | [tile-route-10](runs/tile-route.rst) |
 | top cells of its own | about 16,000; sign-off bar 48,000 | 45,528 synthesized, 42,940 without buffers and ties | [top-reset-place](runs/top-reset-register.rst) |
-| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 60.3% routed, 1.97:1 | [tile-route-8](runs/tile-route.rst) |
+| tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 58% routed, 1.97:1 | [tile-route-10](runs/tile-route.rst) |
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
-| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-8); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
-| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics; on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst) |
-| SLVT share | at most 28% | 0.8% in the tile (265 of 33,190 logic cells); 0.9% of the top's own cells | [tile-route-8](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-10); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-10](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
+| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off, tile-route-8); at the top after the tree of top-route-7, the tiles' port registers 3.4 to 19.6 ps before the tiles' registers on average at SS and 0.0 to 12.3 ps at FF, worst register 29.1 ps (placement parasitics, the tile's latency at the midpoint of early and late); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics, the late latency alone) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics (top-route-6, top-route-7); on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
+| SLVT share | at most 28% | 0.3% in the tile (97 of 30,607 logic cells); 0.9% of the top's own cells | [tile-route-10](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 0.97% VDD, 1.08% VSS (sign-off), with the rows cut 0.81 um from every macro (review W9; 13.8% VDD in top-route-2) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
