@@ -190,3 +190,30 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - n/a
      - 6,458 (own cells)
+   * - `tile-route-9 <tile-route.rst>`_
+     - rsd_tile, codeword inputs without the extra hold margin
+     - GDS; sign-off stopped after drc and slack had passed
+     - 0 (+20.2 at sign-off)
+     - 0
+     - +3.4 at FF (sign-off)
+     - 0
+     - 0 router violations; drc passed
+     - 3754.6
+   * - `tile-route-10 <tile-route.rst>`_
+     - rsd_tile, as tile-route-9, M5 clock wires in every estimate
+     - GDS and sign-off: every check passed but record
+     - 0 (+18.3 at sign-off)
+     - 0
+     - +7.7 at FF (sign-off)
+     - 0
+     - 0 router violations; drc passed
+     - 3754.6
+   * - `top-route-7 <top-route-7.rst>`_
+     - rsd_top, tile of tile-route-10, SRAMs 110 ps ahead, M5 clock wires
+     - global route (second try)
+     - -4.8 after the tree
+     - -4.8 after the tree
+     - met at FF after the tree, 7,130 hold buffers
+     - 0 at global route
+     - n/a
+     - 6,458 (own cells)
