@@ -113,10 +113,13 @@ stamps hold: 8 for the tile and 12 for the top (`THREADS_rsd_tile`,
 `THREADS_rsd_top`). Each session's wall time goes to
 `build/BLOCK/logs/times.txt`.
 
-`make signoff` has not yet been run from a clean checkout to its end. From
-the stage times of earlier runs it takes about 1.5 h for the tile, 4.5 h for
-the top and 3 h for the top's sign-off, so it does not fit one working
-session: the top's tree, routes and sign-off alone take longer than the tile.
+`make signoff` has not yet been run from a clean checkout to its end. Its
+path runs through the tile (1 h 24 min alone on 8 threads, run
+tile-route-9), the top's tree (34 min, run top-route-7) and global route,
+the top's detailed route (1 h 56 min on 12 threads, run top-route-5), the
+final stages and the top's sign-off, which had not ended after 2 h in run
+top-route-5; the top's synthesis to placement (about 20 min) and the tile's
+sign-off (about 50 min) run beside it.
 
 ## Contents
 
