@@ -435,6 +435,11 @@ shared the machine with it and with a CI run and took 73 min::
     views: rsd_tile FF clock latency 168.1 ps on average over 2126 registers
     vt_share: ok, SLVT 0.3% of 30607 logic cells (at most 28%); LVT 30510, SLVT 97
 
+.. image:: img/rsd_tile_route10.png
+   :width: 100%
+
+The routed tile from its GDS (``flow/scripts/routed_picture.py``).
+
 Against ``tile-route-9`` the tree stage's repair left 18 um2 less, and the
 flow's own hold at FF after the swap stage rose from +2.1 to +7.1 ps. The
 latency file now also holds the mean early arrival (253.8 ps at SS).

@@ -104,6 +104,12 @@ stopped in its hold repair.
 Second try: the tree
 --------------------
 
+.. image:: img/rsd_top_route7_place.png
+   :width: 100%
+
+The placed top of the second try (``flow/scripts/picture.tcl``): tiles grey,
+SRAMs purple, the ring fences hatched.
+
 ``make -j2 rsd_top`` from 16:45 with the fixes above: the top placed again
 (the synthesis kept its stamp) beside the tile of run ``tile-route-10``,
 whose views ended at 18:16. The tree stage took 34 minutes (2,029 s), of
