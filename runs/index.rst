@@ -201,7 +201,7 @@ routing. Area is the synthesized cell area.
      - 3754.6
    * - `tile-route-10 <tile-route.rst>`_
      - rsd_tile, as tile-route-9, M5 clock wires in every estimate
-     - GDS and sign-off: every check passed but record
+     - GDS and sign-off (recorded)
      - 0 (+18.3 at sign-off)
      - 0
      - +7.7 at FF (sign-off)

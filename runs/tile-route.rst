@@ -443,3 +443,22 @@ The routed tile from its GDS (``flow/scripts/routed_picture.py``).
 Against ``tile-route-9`` the tree stage's repair left 18 um2 less, and the
 flow's own hold at FF after the swap stage rose from +2.1 to +7.1 ps. The
 latency file now also holds the mean early arrival (253.8 ps at SS).
+
+``signoff run signoff/rsd_tile.toml -j 3`` then passed every check but
+``record``, whose figures had moved with the changes (the run recorded
+before is ``tile-route-8``)::
+
+    FAIL  record       16 of 19 items passed, 0 s
+            fail cell_area_um2: 4137.2, recorded as 4328.7 (within 86.6)
+            fail power_mw: 13.391, recorded as 14.557 (within 0.291)
+            fail wire_length_um: 1.4462e+05, recorded as 1.6325e+05 (within 3.26e+03)
+
+and ``signoff run signoff/rsd_tile.toml -j 5 --record`` wrote the new
+figures::
+
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rsd_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +18.3 ps at SS, hold +7.7 ps at FF, 13.39 mW, 144,620 um of wire
+(sign-off's figures). The scan shift simulation passes on this netlist
+(``scan_shift rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``).
