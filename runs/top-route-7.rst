@@ -175,3 +175,63 @@ Every tile is within 20 ps of its port registers on average at SS (3.4 to
 19.6 ps) and FF (0.0 to 12.3 ps). ``axi_clk`` misses at FF: its tree is
 mostly delay buffers, which shrink at FF, while the ``clk`` registers sit
 behind the trunk's long wires, which do not.
+
+Second try: global route
+------------------------
+
+The global route had no overflow. Its stage (about 50 minutes, most of it
+in the setup repair at SS)::
+
+    route: global route parasitics, worst setup -102.0 ps, worst hold -8.1 ps
+    route: after design repair, worst setup -101.4 ps, worst hold -8.3 ps
+    [INFO RSZ-0032] Inserted 273 hold buffers.
+    [INFO RSZ-0094] Found 1818 endpoints with setup violations.
+    route: after repair, worst setup -161.8 ps, worst hold -0.1 ps
+    taps: global route, spread 18.8 ps (column0 362.7, ring1 354.4, column1 356.0, column2 368.0, ring2 363.5, column3 349.2)
+    taps: before sizing, spread 17.7 ps (column0 382.6, ring1 388.4, column1 386.0, column2 391.1, ring2 400.3, column3 386.4)
+    taps: round 2, aim 363.6 ps, spread 3.4 ps (column0 363.1, ring1 364.0, column1 362.0, column2 365.4, ring2 363.6, column3 363.9)
+    route: after the tap balance, worst setup -161.8 ps, worst hold 1.2 ps
+    5_1_global_route: Design area 82539 um^2 74% utilization.
+
+The worst paths on the saved database at SS (global-route parasitics, test
+inputs held; a session outside the flow)::
+
+    u_axi.read_address[9]$_DFFE_PP_/D   -161.84     (from s_axi_araddr[9])
+    u_axi.read_address[13]$_DFFE_PP_/D   -74.64
+    u_axi.read_address[4]$_DFFE_PP_/D    -26.73
+    scan_out[36] (output)                -15.92     (clk group)
+    u_history5.buffer_complement[80]$_DFF_P_/D  -15.30
+
+The three AXI address inputs are new. On ``s_axi_araddr[9]`` a BUFx2 that
+the hold repair put in (``hold24863``) takes 451 ps: it drives a long wire,
+and no design repair follows the hold repair in that stage. The ``clk``
+paths miss by up to 15.9 ps, against -61.0 ps in ``top-route-6``.
+
+The clock check on the saved database (global-route parasitics from its
+guides) passes at both corners::
+
+    check tap_spread: ok, 6 tap points within 7.9 ps, at most 10          (SS)
+    check tap_spread: ok, 6 tap points within 6.8 ps, at most 10          (FF)
+    check registers: ok, 7203 clk registers, mean 734.1 ps, from -22.8 to +16.6 ps, 0 outside 30 ps   (SS)
+    check tile2: ok, clock pin 469.1 ps with 273.8 ps inside, 24 port registers at -13.3 ps on average (at most 20), worst 24.5 ps (at most 30)
+    check srams: ok, SRAM clock pins from -108.4 to -99.7 ps of the mean, allowed from -140.0 to 0
+    check axi_clk: ok, 72 registers at 722.6 ps on average, -13.0 ps from u_regs (at most 20)
+    check: all passed on 5_1_global_route at SS
+    check axi_clk: ok, 72 registers at 420.7 ps on average, -14.1 ps from u_regs (at most 20)
+    check: all passed on 5_1_global_route at FF
+
+The taps read 3.4 ps in the stage and 7.9 ps from the saved guides, where
+``top-route-6`` read 3.2 and 33.2 ps; the cause of that difference was not
+found, and it has not come back here. The detailed route started at 19:45;
+it had not ended when this record was written, and the session ended
+before it could.
+
+Open after this run
+-------------------
+
+- Detailed route, final stages, GDS and sign-off of the top with this flow.
+- The hold repair at global route can leave a BUFx2 on a long wire (the
+  AXI address inputs, -161.8 ps): design repair after the hold repair, or
+  the ECO stage, would take it out.
+- ``axi_clk`` against ``u_regs`` at FF: -31.0 ps after the tree, -14.1 ps
+  on the global route (limit 20).
