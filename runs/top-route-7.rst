@@ -222,9 +222,8 @@ guides) passes at both corners::
 
 The taps read 3.4 ps in the stage and 7.9 ps from the saved guides, where
 ``top-route-6`` read 3.2 and 33.2 ps; the cause of that difference was not
-found, and it has not come back here. The detailed route started at 19:45;
-it had not ended when this record was written, and the session ended
-before it could.
+found, and it has not come back here. The detailed route started at 19:45
+and had not ended when this record was written.
 
 Open after this run
 -------------------

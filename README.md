@@ -28,8 +28,11 @@ recorded before (tile-route-8). The top was built again from an empty folder (ru
 top-route-7), with its SRAMs clocked 110 ps ahead of the registers for
 their 50 ps input hold (review W13): after the tree it has setup -4.8 ps
 at SS on one scan input and meets hold at FF with 7,130 hold buffers,
-where top-route-6 needed 14,169 and missed setup by 34.9 ps. Its detailed
-route, GDS and sign-off have not run with this flow. The newest top with a
+where top-route-6 needed 14,169 and missed setup by 34.9 ps. At global route
+the `clk` paths miss by up to 15.9 ps and three AXI address inputs by up to
+161.8 ps (a hold buffer on a long wire), and the clock check passes at SS
+and FF, with the H-tree's taps within 7.9 ps. Its detailed route, GDS and
+sign-off have not run to their end with this flow. The newest top with a
 GDS and a sign-off run is that of run top-route-5 (an older flow); see
 [top-route-5](runs/top-route-5.rst) for its checks. Open items stand in
 `signoff/pending`. The RTL is frozen.
@@ -47,6 +50,7 @@ GDS and a sign-off run is that of run top-route-5 (an older flow); see
 | core clock, top routed, tile of tile-route-8 | 889 ps | setup -24.5 ps at SS (19 endpoints in `u_history4`), the tiles' scan outputs -85.3 ps against their half-period budget at SS (27 endpoints, review W7); hold met at SS, TT and FF in both modes (sign-off) | [top-route-5](runs/top-route-5.rst) |
 | core clock, top at global route, tiles aimed by their measured latency | 889 ps | setup -61.0 ps at SS (`axi_clk` writes into the history buffer), hold +5.1 ps at SS and FF (flow, global-route parasitics, third try) | [top-route-6](runs/top-route-6.rst) |
 | core clock, top after the tree, SRAMs ahead, M5 clock wires | 889 ps | setup -4.8 ps at SS (`scan_in[38]` to a history register's scan input), met otherwise; hold met at FF after 7,130 hold buffers (flow, placement parasitics, test inputs held) | [top-route-7](runs/top-route-7.rst) |
+| core clock, top at global route, SRAMs ahead, M5 clock wires | 889 ps | setup -15.9 ps at SS on `clk` (`scan_out[36]`, `u_history5`), -161.8 ps on three AXI address inputs behind a hold buffer on a long wire; hold +1.2 ps (flow, global-route parasitics) | [top-route-7](runs/top-route-7.rst) |
 | top detailed route | no violations | 0 after seven passes in 1 h 56 min on 12 threads, from the saved global route (top-route-5); 0 in top-route-4 (database lost); 335 in top-route-2 | [top-route-5](runs/top-route-5.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
@@ -58,7 +62,7 @@ GDS and a sign-off run is that of run top-route-5 (an older flow); see
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
 | scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-10); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-10](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
 | clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off, tile-route-8); at the top after the tree of top-route-7, the tiles' port registers 3.4 to 19.6 ps before the tiles' registers on average at SS and 0.0 to 12.3 ps at FF, worst register 29.1 ps (placement parasitics, the tile's latency at the midpoint of early and late); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics, the late latency alone) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 2.5 ps at SS and at FF on placement parasitics (top-route-6, top-route-7); on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 7.9 ps at SS and 6.8 ps at FF on the global route's wires, taps balanced there (clock check on the saved guides, top-route-7); 2.5 ps at SS and at FF on placement parasitics (top-route-6, top-route-7); on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
 | SLVT share | at most 28% | 0.3% in the tile (97 of 30,607 logic cells); 0.9% of the top's own cells | [tile-route-10](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 0.97% VDD, 1.08% VSS (sign-off), with the rows cut 0.81 um from every macro (review W9; 13.8% VDD in top-route-2) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
