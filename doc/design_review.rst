@@ -313,8 +313,10 @@ Bench runs are named by their ``+test=`` argument.
        before the repairs instead, the taps spread again by the stage's end
        (1.2 ps, then 18.3 ps at SS, run ``top-route-6``). Balanced at the
        end, the stage reads 3.2 ps and the clock check on the saved guides
-       33.2 ps at SS; the cause of the difference is not yet found.
-     - runs ``top-route-5``, ``top-route-6``
+       33.2 ps at SS; the cause of the difference is not yet found. In run
+       ``top-route-7`` the stage read 3.4 ps and the check 7.9 ps at SS
+       and 6.8 ps at FF.
+     - runs ``top-route-5``, ``top-route-6``, ``top-route-7``
    * - W11
      - The top's tree aims each tile's clock pin earlier than its own
        registers by the tile's internal latency, which it read from the
