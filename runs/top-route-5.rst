@@ -295,7 +295,7 @@ Detailed route
 ~~~~~~~~~~~~~~
 
 The detailed route began at 07:29 with 12 threads. It had not ended when
-this session's time for landing came; its passes are listed below as far
+the run had to stop; its passes are listed below as far
 as they ran. There is no final stage, GDS or sign-off run from this route,
 so every figure above is the flow's own, with global-route parasitics.
 
@@ -329,11 +329,11 @@ Pass 1, 46 min, peak memory 25.8 GB::
     Total wire length = 766913 um.
 
 After pass 1, ``top-route-4`` had 1,671 and ``top-route-2`` 1,708. Nothing
-is left on M7, and 5 markers on M6. Pass 2 had begun at 09:02 when that
-session ended, and the route was lost with it.
+is left on M7, and 5 markers on M6. Pass 2 had begun at 09:02 when the
+run was stopped, and the route was lost with it.
 
-Detailed route, second session
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Detailed route, second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Commit f878db4 put the detailed route in a stage of its own
 (``flow/scripts/detail_route.tcl``), which starts from
@@ -343,7 +343,7 @@ threads (``make route-rsd_top THREADS=12``; the stage's stamp of the
 global route was written for the split scripts, whose global-route part is
 the same commands). Violations after each pass, and the pass's time::
 
-    pass 0   15,253   40 min      (as in the first session)
+    pass 0   15,253   40 min      (as in the first run)
     pass 1    2,145   45 min
     pass 2    1,560   16 min
     pass 3       42    8 min
@@ -396,7 +396,7 @@ Sign-off
 ``signoff run signoff/rsd_top.toml -j 4`` from 12:12, with the tile's
 passing sign-off folder (run ``tile-route-8``) under ``build/signoff/rsd_tile``.
 The run did not reach its verdict: the machine that held the build was shut
-down at the end of the session, about two hours after the start, while
+down about two hours after the start, while
 ``drc`` (started at 13:29), ``routing``, ``clocks``, ``sdc``, ``levels`` and
 ``record`` were still running or waiting, and its output folder was lost
 with it. What the run had printed by then, read from its progress output

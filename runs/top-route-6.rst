@@ -208,8 +208,7 @@ go in at their widest size (BUFx24) ahead of a detailed placement and a
 placement check in an incremental route of their own, and only then are
 they sized in place, on the wires that stay. The second try's database,
 log and report were kept outside the build. The stage's own lines, as
-read from its log during the run (the log was lost with the machine at the
-end of the session)::
+read from its log during the run (the log was lost with the machine)::
 
     route: after repair, worst setup -40.4 ps, worst hold 4.1 ps
     taps: before sizing, spread 36.0 ps
@@ -228,4 +227,4 @@ stale or doubled by the incremental routes, or a different wire model for
 the guides. Until that is settled, the stage's 3.2 ps stands for nothing.
 
 The detailed route of this run was not started, and its build folder was
-lost with the machine at the end of the session.
+lost with the machine.
