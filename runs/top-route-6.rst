@@ -221,8 +221,8 @@ with the global route's parasitics from its saved guides, did not agree
 with the stage's own figure: 33.2 ps of tap spread at SS and 32.3 ps at
 FF, and 154 registers more than 30 ps from the mean at SS. The stage sizes
 on the routes it holds in its session, the check estimates from the
-guides that the database keeps; where the two part was not found before
-the session ended. Possible causes, none of them checked: guides left
+guides that the database keeps; where the two part was not found in this
+run. Possible causes, none of them checked: guides left
 stale or doubled by the incremental routes, or a different wire model for
 the guides. Until that is settled, the stage's 3.2 ps stands for nothing.
 
