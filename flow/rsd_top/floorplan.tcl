@@ -110,6 +110,38 @@ lassign $floorplan(halo) halo_x halo_y
 tapcell -distance $floorplan(tap_distance) -tapcell_master $kit_tap -endcap_master $kit_tap \
   -halo_width_x $halo_x -halo_width_y $halo_y
 
+# ROWS BESIDE THE TILES
+# On the west and east edges the strip beside each tile keeps rows 0.81 um wide between the
+# core's edge and the tile's halo. The tile's abstract covers its whole outline on M1 to M6,
+# so a cell there can leave only along the strip. The placer put 40 AXI input and hold buffers
+# beside tile 0, and their global routes ran north to the block's edge and back through the
+# channel: input3218 drove 64 fF to a hold buffer 14 um away, and s_axi_araddr[9] missed setup
+# by 161.8 ps (run top-route-7). Those rows and their tap cells are removed.
+set tile_x_min [tcl::mathfunc::min {*}[lmap inst [dict values $tiles] {[$inst getBBox] xMin}]]
+set tile_x_max [tcl::mathfunc::max {*}[lmap inst [dict values $tiles] {[$inst getBBox] xMax}]]
+set spine_bottom_dbu [expr {round($spine_bottom * $dbu)}]
+set spine_top_dbu [expr {round($spine_top * $dbu)}]
+proc beside_tiles {box} {
+  expr {([$box xMax] <= $::tile_x_min || [$box xMin] >= $::tile_x_max)
+        && ([$box yMin] >= $::spine_top_dbu || [$box yMax] <= $::spine_bottom_dbu)}
+}
+set removed_rows 0
+foreach row [$design getRows] {
+  if {[beside_tiles [$row getBBox]]} {
+    odb::dbRow_destroy $row
+    incr removed_rows
+  }
+}
+set removed_taps 0
+foreach inst [$design getInsts] {
+  if {[[$inst getMaster] getName] eq $kit_tap && [beside_tiles [$inst getBBox]]} {
+    odb::dbInst_destroy $inst
+    incr removed_taps
+  }
+}
+if {!$removed_rows} { error "floorplan: no rows beside the tiles" }
+puts "floorplan: $removed_rows rows and $removed_taps tap cells beside the tiles removed"
+
 # POWER GRID
 # The M5 straps stand in the gaps of the tile's outer pins, where the tile has its own, so
 # that the straps crossing the edge strips leave every pin above a tile free. A pin's centre is
