@@ -5,8 +5,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first
-runs added rows W1 to W13. The plan and the specification carry every fix
-that has been made. The fixes of W6 to W13 are in the flow and the
+runs added rows W1 to W14. The plan and the specification carry every fix
+that has been made. The fixes of W6 to W14 are in the flow and the
 floorplan, and those rows stay open until a top run's sign-off shows them.
 The last column names the test or run that shows it.
 Bench runs are named by their ``+test=`` argument.
@@ -362,6 +362,19 @@ Bench runs are named by their ``+test=`` argument.
        lead. The clock check holds each SRAM between its lead (with the
        30 ps window) and the registers' mean. Open until a top run's
        sign-off shows it.
+     - run ``top-route-7``
+   * - W14
+     - The strip on the west and east edges leaves rows 0.81 um wide
+       beside each tile, walled in by the tile's abstract on M1 to M6. The
+       placer put 40 of the AXI slave's input and hold buffers beside tile
+       0. Their global routes ran north to the block's edge and back
+       through the first channel: ``input3218`` (BUFx2) drove 64 fF to a
+       hold buffer 14 um away, and ``s_axi_araddr[9]`` missed setup by
+       161.8 ps at SS after global route.
+     - moderate
+     - Fixed in the flow: the floorplan removes the rows and tap cells
+       beside the tiles on the west and east edges (948 rows, 1,912 tap
+       cells). Open until a top run shows it.
      - run ``top-route-7``
 
 The reviewers also worked these cases and found them sound: the decoding

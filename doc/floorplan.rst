@@ -248,6 +248,14 @@ feeds, at the same x, so that the port, its buffer and the tile pin line up
 across the strip. ``buffer_ports`` inserts the buffers in the floorplan, and
 global placement puts them in the strip between the two pins.
 
+The west and east edges have no rows beside the tiles. There the strip
+leaves rows 0.81 um wide between the core's edge and the tile's halo, which
+the tile's abstract walls in on M1 to M6, so a cell placed there can leave
+only along the strip. In run ``top-route-7`` 40 AXI input and hold buffers
+went there, and their global routes ran to the north edge and back through
+the first channel (review W14). The floorplan removes those rows and their
+tap cells; beside the spine the rows reach the core's edge.
+
 Spine
 -----
 
@@ -382,7 +390,7 @@ an earlier placement, not from sign-off.
 
 Tap cells (``TAPCELL_ASAP7_75t_L``) are placed in a checkerboard with a
 distance of 25 um and at both ends of every row, also in the short rows
-beside the tiles and SRAMs. Rows keep 1.08 um from the sides of every macro,
+beside the SRAMs and in the channels between the tiles. Rows keep 1.08 um from the sides of every macro,
 which gives the SRAMs' pin edges room.
 
 Placed timing
