@@ -97,4 +97,26 @@ set setup_after [worst max]
 set hold_after [worst min]
 puts [format "swap: %d cells to SLVT, %d refused for hold; worst setup %.1f to %.1f ps, worst hold %.1f to %.1f ps" \
   $swaps $refused $setup_before $setup_after $hold_before $hold_after]
+
+# SUPPLIES
+# global_connect skips cells marked dont_touch. The top's tap buffers take the mark where the
+# global-route stage puts them in, and they reached the final stage with their supply pins
+# open (run top-route-7). Each marked cell with an open supply pin is connected here, its mark
+# lifted for the connection; their rails already touch the rows' own.
+set open_supplies {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_supplies $inst
+      break
+    }
+  }
+}
+if {[llength $open_supplies]} {
+  foreach inst $open_supplies { $inst setDoNotTouch 0 }
+  connect_supplies
+  foreach inst $open_supplies { $inst setDoNotTouch 1 }
+}
+puts "swap: supplies connected on [llength $open_supplies] cells marked dont_touch"
 save_stage 5_swap
