@@ -132,6 +132,9 @@ proc tap_size {buffers cells rounds} {
     sta::delays_invalid
     tap_report [format "round %d, aim %.1f ps" $round $target]
   }
+  # The supplies come before the mark: global_connect skips cells marked dont_touch, and the
+  # buffers reached the final stage with open supply pins (run top-route-7).
+  connect_supplies
   set_dont_touch [get_cells [dict values $buffers]]
   foreach point $::tap_points {
     set inst [dict get $buffers $point]
