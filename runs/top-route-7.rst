@@ -202,10 +202,25 @@ inputs held; a session outside the flow)::
     scan_out[36] (output)                -15.92     (clk group)
     u_history5.buffer_complement[80]$_DFF_P_/D  -15.30
 
-The three AXI address inputs are new. On ``s_axi_araddr[9]`` a BUFx2 that
-the hold repair put in (``hold24863``) takes 451 ps: it drives a long wire,
-and no design repair follows the hold repair in that stage. The ``clk``
-paths miss by up to 15.9 ps, against -61.0 ps in ``top-route-6``.
+The three AXI address inputs are new. The ``clk`` paths miss by up to
+15.9 ps, against -61.0 ps in ``top-route-6``. On ``s_axi_araddr[9]`` the
+port buffer ``input3218`` (BUFx2) drives 64.2 fF, with 295.8 ps of slew
+at its pin and 318.7 ps of wire delay to the hold buffer ``hold24863``,
+which then takes 132.4 ps. The two cells stand 14 um apart, at (0.70,
+152.28) and (7.02, 144.72) um. The net's global route, read from the
+saved guides in a session outside the flow, spans x = 0.57 to 124.83 um
+and y = 144.78 to 209.19 um::
+
+    input3218 net3218 guides 11 x 570..124830 y 144780..209190 layers M1 M2 M3 M4
+    hold24861 net24861 guides 10 x 570..22230 y 152190..210330 layers M1 M2 M3
+
+The route runs north to the block's edge and back through the first
+channel. ``input3218`` and 40 other AXI input and hold buffers stand in
+the rows of the west strip beside tile 0, above the spine's top at
+145.8 um: rows 0.81 um wide between the core's edge and the tile's halo,
+walled in by the tile's abstract on M1 to M6. The design repair at global
+route then buffered ``net24861`` along its detour (``wire26111`` at
+x = 92.7 um). Review W14 removes those rows from the floorplan.
 
 The clock check on the saved database (global-route parasitics from its
 guides) passes at both corners::
@@ -229,8 +244,8 @@ Open after this run
 -------------------
 
 - Detailed route, final stages, GDS and sign-off of the top with this flow.
-- The hold repair at global route can leave a BUFx2 on a long wire (the
-  AXI address inputs, -161.8 ps): design repair after the hold repair, or
-  the ECO stage, would take it out.
+- The AXI address inputs (-161.8 ps at global route) behind cells placed
+  in the rows beside tile 0 (review W14, fixed in the floorplan after this
+  run).
 - ``axi_clk`` against ``u_regs`` at FF: -31.0 ps after the tree, -14.1 ps
   on the global route (limit 20).
