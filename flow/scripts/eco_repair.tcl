@@ -66,9 +66,11 @@ if {$task eq "hold"} {
   }
 } elseif {$task eq "setup"} {
   # Rebuffering and cloning build their nets from global routes, which the routed database
-  # lacks (RSZ-0074), so setup is repaired by sizing, swaps and buffer removal alone.
+  # lacks (RSZ-0074), and buffer removal stopped the session with a segmentation fault in its
+  # slew estimate on the routed top (UnbufferMove, run top-route-7), so setup is repaired by
+  # sizing and pin swaps alone.
   hold_test_inputs
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -max_utilization [expr {100 * $eco(max_utilization)}]
   free_test_inputs
 } else {
