@@ -337,7 +337,7 @@ ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-
 # top is routed; the top's verdict reads the tile's. A failing verdict does not stop the rest:
 # each miss is the next work.
 SIGNOFF_JOBS_rsd_tile ?= 3
-SIGNOFF_JOBS_rsd_top ?= 8
+SIGNOFF_JOBS_rsd_top ?= 11
 signoff-rsd_tile: rsd_tile
 	-signoff run signoff/rsd_tile.toml -j $(SIGNOFF_JOBS_rsd_tile)
 signoff-rsd_top: rsd_top signoff-rsd_tile
