@@ -7,7 +7,9 @@ reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first
 runs added rows W1 to W14. The plan and the specification carry every fix
 that has been made. The fixes of W6 to W14 are in the flow and the
-floorplan, and those rows stay open until a top run's sign-off shows them.
+floorplan. The sign-off run of ``top-route-7`` shows W6 to W9, W12 and
+W13 met; W10 and W11 stand with the own clock check, and W14 came after that
+run.
 The last column names the test or run that shows it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -242,8 +244,11 @@ Bench runs are named by their ``+test=`` argument.
        top's first tree over that tile (run ``top-route-7``, M5 clock
        wires, row W12) a codeword input had +0.4 ps of hold at FF before
        any repair, and the worst -4.3 ps: the top's own hold repair at its
-       10 ps margin mends them with about one buffer each.
-     - runs ``top-cts-3``, ``tile-route-4``, ``top-route-3``
+       10 ps margin mends them with about one buffer each. Sign-off of
+       run ``top-route-7`` finds no codeword input under its hold at any
+       corner.
+     - runs ``top-cts-3``, ``tile-route-4``, ``top-route-3``; sign-off of
+       run ``top-route-7``
    * - W7
      - In func mode the scan outputs of the east tiles reach the west edge
        over 470 um and miss the port budget of half a period by up to
@@ -256,8 +261,12 @@ Bench runs are named by their ``+test=`` argument.
        ``top-route-3`` the scan outputs met their budget after placement
        and after the tree. After the global route of run ``top-route-5``
        the tiles' scan outputs still missed by up to 127.6 ps, with the
-       tiles clocked 132.5 ps late (row W11).
-     - runs ``top-cts-3``, ``top-route-3``, ``top-route-5``
+       tiles clocked 132.5 ps late (row W11). Sign-off of run
+       ``top-route-7`` finds every tile's scan output within its budget;
+       its one setup miss is a scan input of the top's own chain 37
+       (-9.6 ps).
+     - runs ``top-cts-3``, ``top-route-3``, ``top-route-5``; sign-off of
+       run ``top-route-7``
    * - W8
      - The clock trunk's rule of twice the width gives wires whose width is
        an even multiple of the layer's minimum, which the kit's deck forbids
@@ -273,7 +282,9 @@ Bench runs are named by their ``+test=`` argument.
        (``flow/rsd_top/clock.tcl``). Run ``top-route-4`` had kept twice
        the width on M6 and M7 alone, and its detailed route ended without a
        violation, but that width still breaks ``M6.W.3`` and ``M7.W.3``.
-     - sign-off of run ``top-route-2``; runs ``top-route-4``, ``top-route-5``
+       Sign-off's drc passes on the layout of run ``top-route-7``.
+     - sign-off of runs ``top-route-2`` and ``top-route-7``; runs
+       ``top-route-4``, ``top-route-5``
    * - W9
      - A row whose VDD rail lies on a macro's edge meets no M5 strap along
        the macro, since the straps stop short of it, and is fed only from
@@ -291,8 +302,10 @@ Bench runs are named by their ``+test=`` argument.
        ``top-route-4``, and 1.98% VDD, 2.34% VSS between two SRAMs for that
        of run ``top-route-5``. Sign-off read 13.8% on the old floorplan,
        where the estimate had read less, so the estimate does not close
-       the row.
-     - sign-off of run ``top-route-2``; run ``top-route-5``
+       the row. Sign-off read 0.97% VDD in run ``top-route-5`` and 0.90%
+       VDD, 0.99% VSS in run ``top-route-7``.
+     - sign-off of runs ``top-route-2``, ``top-route-5`` and
+       ``top-route-7``
    * - W10
      - The H-tree is balanced on the estimate of an M5 wire, but the global
        router picks each trunk net's layers: in run ``top-route-5`` it put
@@ -315,7 +328,8 @@ Bench runs are named by their ``+test=`` argument.
        end, the stage reads 3.2 ps and the clock check on the saved guides
        33.2 ps at SS; the cause of the difference is not yet found. In run
        ``top-route-7`` the stage read 3.4 ps and the check 7.9 ps at SS
-       and 6.8 ps at FF.
+       and 6.8 ps at FF, and on the final top with its extracted
+       parasitics 8.5 ps at SS and 8.2 ps at FF.
      - runs ``top-route-5``, ``top-route-6``, ``top-route-7``
    * - W11
      - The top's tree aims each tile's clock pin earlier than its own
@@ -334,8 +348,12 @@ Bench runs are named by their ``+test=`` argument.
        arrival at its registers beside each view
        (``flow/scripts/views.tcl``); the top's tree and the clock check
        read it. In run ``top-route-6`` the top's registers aim at 755.5 ps
-       at SS and the tiles' pins at 461.1 ps.
-     - runs ``top-route-5``, ``top-route-6``
+       at SS and the tiles' pins at 461.1 ps. On the final top of run
+       ``top-route-7`` the tiles' port registers lie 0.8 to 18.6 ps before
+       the tiles' registers on average at SS and FF, with one register of
+       tile 2 at 31.5 ps (limit 30); flat timing still misses setup on
+       three tiles' scan inputs by up to 64.3 ps.
+     - runs ``top-route-5``, ``top-route-6``, ``top-route-7``
    * - W12
      - The clock trees are built and checked with clock wires estimated on
        M5 (19.3 ohm/um), but every repair and report after the tree read
@@ -346,9 +364,10 @@ Bench runs are named by their ``+test=`` argument.
        mended misses that the tree did not have.
      - serious
      - Fixed in the flow: ``set_parasitics`` takes M5 for clock wires in
-       every session of both levels. Open until a top run's sign-off shows
-       it.
-     - run ``top-route-7``
+       every session of both levels. Sign-off of run ``top-route-7``, built
+       so, misses hold only on 21 ring inputs at FF (-10.0 ps), after 7,130
+       hold buffers at the tree.
+     - run ``top-route-7`` and its sign-off
    * - W13
      - Every input of the SRAM asks 50 ps of hold at every corner. Clocked
        with the registers that drive them, the SRAMs' 1,968 write data
@@ -360,9 +379,10 @@ Bench runs are named by their ``+test=`` argument.
        buffer of its own and is aimed ``cts(sram_lead)`` = 110 ps before the
        registers at SS. The read data, registered a cycle later, gains the
        lead. The clock check holds each SRAM between its lead (with the
-       30 ps window) and the registers' mean. Open until a top run's
-       sign-off shows it.
-     - run ``top-route-7``
+       30 ps window) and the registers' mean. Sign-off of run
+       ``top-route-7`` finds no SRAM input under its hold, and the clock
+       check holds the SRAMs 95.5 to 107.5 ps ahead at SS on the final top.
+     - run ``top-route-7`` and its sign-off
    * - W14
      - The strip on the west and east edges leaves rows 0.81 um wide
        beside each tile, walled in by the tile's abstract on M1 to M6. The

@@ -210,10 +210,10 @@ routing. Area is the synthesized cell area.
      - 3754.6
    * - `top-route-7 <top-route-7.rst>`_
      - rsd_top, tile of tile-route-10, SRAMs 110 ps ahead, M5 clock wires
-     - global route (second try); detailed route started
-     - -4.8 after the tree; -161.8 at global route (three AXI address inputs), -15.9 on clk
-     - -4.8 after the tree
-     - met at FF after the tree, 7,130 hold buffers; +1.2 at global route
+     - GDS and sign-off (misses)
+     - -4.8 after the tree; -161.8 at global route (three AXI address inputs); -9.6 at sign-off (``scan_in[37]``)
+     - -9.6 at sign-off
+     - -10.0 at FF on 21 ring inputs (sign-off)
      - 0 at global route
-     - n/a
+     - 0 router violations; drc passed
      - 6,458 (own cells)

@@ -24,15 +24,20 @@ and failed there.
      - ``make scan_shift-rsd_tile``, ``make scan_shift-rsd_top``
      - tile, runs ``tile-route-1`` and ``tile-route-8``: ``scan_shift
        rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
-       with the tile's of ``tile-route-3``: ``scan_shift rsd_top: 40 passed,
-       0 failed, 3407 cycles, verilator``
+       with the tile's of ``tile-route-3``, and that of run
+       ``top-route-7`` with the tile's of ``tile-route-10``: ``scan_shift
+       rsd_top: 40 passed, 0 failed, 3407 cycles, verilator``
      - one link of chain 2 skipped: ``FAIL chain 2: pattern comes out after
        530 cycles, the report gives 531 flops``; a floating link:
        ``FAIL chain 2: unknown value 'x' at cycle 530``; a missing netlist
        fails too
    * - flat timing
      - ``make flat_sta``
-     - run ``top-route-2`` with the tile of ``tile-route-3``: FAIL in all six
+     - run ``top-route-7`` with the tile of ``tile-route-10``: FAIL in five
+       of six sessions. Setup at SS -64.3 ps on three tiles' scan inputs
+       (func); hold at FF -10.3 ps (func) and -11.0 ps (shift), at TT -4.9
+       and -6.1 ps, on the ring inputs into ``u_ring_stage1``; shift at SS
+       passes. Run ``top-route-2`` with the tile of ``tile-route-3``: FAIL in all six
        sessions. Setup at SS -154.6 ps (the east tiles' scan outputs, review
        W7); hold at FF -26.9 ps in func and -29.4 ps in shift mode, at the
        tiles' codeword inputs (review W6)
@@ -52,7 +57,11 @@ and failed there.
    * - clock tree targets
      - ``scripts/check_clock.tcl`` at SS and FF; ``make check_clock`` runs
        it on the final top with its extracted parasitics
-     - tap spread 5.5 ps at SS and 7.1 ps at FF on a trial tree over an
+     - on the final top of run ``top-route-7`` (``make check_clock``): tap
+       spread 8.5 ps at SS and 8.2 ps at FF; at SS tile 2's worst port
+       register is 31.5 ps from the tile's registers (limit 30, exit 1), and
+       every other item passes at SS and FF. Before that: tap spread 5.5 ps
+       at SS and 7.1 ps at FF on a trial tree over an
        earlier top placement; the trial failed three items (two tiles' port
        registers 21 to 24 ps early on average against 20, ``axi_clk`` 29.7 ps
        from ``u_regs``), which the balancing then addressed; on the tree of
@@ -103,7 +112,13 @@ and failed there.
        ``eco: nothing to fix, worst hold 6.5 ps at FF, worst setup 18.0 ps at
        SS``; with a 25 ps margin forced, 428 hold buffers went in and the
        detailed route stopped with DRT-1231, and its fallback (all signal
-       nets routed again) was stopped unfinished
+       nets routed again) was stopped unfinished. On the routed top of run
+       ``top-route-7`` (a trial in a folder of its own, 4 threads) it read
+       hold -11.2 ps at FF on 70 endpoints under the margin and setup
+       -30.5 ps at SS on 14; the setup repair stopped with a segmentation
+       fault in buffer removal, which the stage now leaves out; without it,
+       15 cells were resized, and the detailed route of their 30 nets ran
+       its first pass over the whole top for over an hour.
      - an empty build folder: ``eco: session 5_route.extract failed``; a
        repair session without its SPEF: ``eco: .../5_route.FF.spef is
        missing``, exit 1
@@ -114,4 +129,5 @@ value shows. The top runs in Verilator, which has two states, so there an
 unknown value can only show as a mismatch. Flat timing first ran on a
 stand-in (the routed tile and a placed top without a tree), where it failed
 as it must. On the first routed top (run ``top-route-2``) it fails on the
-misses that reviews W6 and W7 describe; it has never passed.
+misses that reviews W6 and W7 describe. On run ``top-route-7`` it passes in
+shift mode at SS and fails in the other five sessions.

@@ -237,15 +237,225 @@ guides) passes at both corners::
 
 The taps read 3.4 ps in the stage and 7.9 ps from the saved guides, where
 ``top-route-6`` read 3.2 and 33.2 ps; the cause of that difference was not
-found, and it has not come back here. The detailed route started at 19:45
-and had not ended when this record was written.
+found, and it has not come back here.
+
+Detailed route and final stages
+-------------------------------
+
+The first detailed route from the saved global route was stopped before its
+end. The second ran from the same database and guides (``make rsd_top`` at
+commit ae0af71), on 12 threads, in 86 minutes (1 h 21 min 42 s in the
+router, peak 22.4 GB)::
+
+    [INFO DRT-0199]   Number of violations = 13174.     pass 0, 30 min
+    [INFO DRT-0199]   Number of violations = 1435.      pass 1, 34 min
+    [INFO DRT-0199]   Number of violations = 754.       pass 2, 11 min
+    [INFO DRT-0199]   Number of violations = 14.        pass 3, 5 min
+    [INFO DRT-0199]   Number of violations = 1.         passes 4 and 5
+    [INFO DRT-0199]   Number of violations = 0.         pass 6
+    route: 0 violations, wire length 727164 um
+
+The swap stage, on the routed database extracted at SS and FF::
+
+    swap: pass 1, 56 endpoints under 5 ps of setup, 32 cells swapped
+    swap: 32 cells to SLVT, 0 refused for hold; worst setup -30.5 to -15.1 ps, worst hold -9.9 to -9.9 ps
+
+The first final stage stopped at its supply check::
+
+    [WARNING ODB-0383] clkbuf_tapdelay_column026554 is marked do not touch and will be skipped in global connections.
+    Error: final.tcl, 13 supply pins: 12 faults
+
+The six buffers that the tap balance puts in at global route are marked
+dont_touch before any global connection, and ``global_connect`` skips
+marked cells, so their supply pins stayed open. The swap stage now
+connects such cells with the mark lifted (commit 47a0a77); on the tile it
+connects nothing and its ``5_swap.odb`` keeps the same md5. The stage ran
+again::
+
+    swap: supplies connected on 6 cells marked dont_touch
+    final: VDD static drop 1.64% at input activity 0.2
+    final: VSS static drop 1.74% at input activity 0.2
+    final: 64099 cells besides fill and taps
+    6_final: Design area 82539 um^2 74% utilization.
+    6_final func SS: wns max -15.1, tns max -15.1, wns min 0.0, tns min 0.0
+    6_final func FF: wns max 0.0, tns max 0.0, wns min -11.2, tns min -82.8
+    6_final shift SS: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+    6_final shift FF: wns max 0.0, tns max 0.0, wns min 0.0, tns min 0.0
+    gds: build/rsd_top/6_final.gds, 190495392 bytes
+    vt_share: ok, SLVT 1.5% of 64056 logic cells (at most 28%); LVT 63074, SLVT 982
+
+The final stage took 637 s, the GDS 30 s and each timing view about 100 s.
+The one setup miss is ``scan_in[37]`` to
+``u_history7.update_rank[5]$_DFF_P_/SI``, 477 um of wire from the west
+edge to the east end of the spine, where chain 37 begins. The hold misses
+are ring inputs into ``u_ring_stage1`` at FF: the global-route repair
+aims at 5 ps of hold margin on its own estimates, which the routed wires
+did not keep there. The AXI address input that missed by 161.8 ps at global route
+meets setup by 6.3 ps on the routed wires, but the first four pins that
+the stage lists over the slew limit at FF are on nets with one end in the
+rows beside tile 0 (review W14): two driven from there (``input3218``,
+``hold24851``) and two that end there (``hold18993``, ``hold18858``,
+driven from the spine). The fifth is the first flop of chain 37::
+
+    hold18993/A                           320.00  837.60 -517.60 (VIOLATED)
+    hold24863/A                           320.00  743.91 -423.91 (VIOLATED)
+    hold18858/A                           320.00  727.05 -407.05 (VIOLATED)
+    hold18846/A                           320.00  635.89 -315.89 (VIOLATED)
+    u_history7.update_rank[5]$_DFF_P_/SI  320.00  386.77  -66.77 (VIOLATED)
+
+.. image:: img/rsd_top_route7.png
+   :alt: routed top, run top-route-7
+
+Sign-off
+--------
+
+``signoff run signoff/rsd_top.toml -j 11`` from 22:35, on the GDS above
+with the tile's passing sign-off folder (run ``tile-route-10``) under
+``build/signoff/rsd_tile``, reached its verdict after 9,026 s (2 h 30 min;
+the timing audits at SS took most of it). The command's lines::
+
+    PASS  placement    4 of 4 items passed, 727 s
+    PASS  parasitics   3 of 3 items passed, 797 s
+    OPEN  electrical   7 of 13 items passed, 800 s
+    OPEN  slack        31 of 36 items passed, 805 s
+    PASS  corners      11 of 11 items passed, 813 s
+    PASS  power        4 of 4 items passed, 908 s
+    PASS  mutants      2 of 2 items passed, 979 s
+    PASS  lvs          7 of 7 items passed, 1300 s
+    PASS  macros       11 of 11 items passed, 1674 s
+    PASS  ir           2 of 2 items passed, 1819 s
+    FAIL  drc          3 of 4 items passed, 3850 s
+            fail pending/*: nothing fails under the pending row rsd_top:drc: remove the row
+    PASS  exceptions   3 of 3 items passed, 8552 s
+    FAIL  clocks       16 of 17 items passed, 8553 s
+            fail pending/*: nothing fails under the pending row rsd_top:clocks: remove the row
+    PASS  constrained  19 of 19 items passed, 8553 s
+    PASS  sdc          21 of 21 items passed, 8566 s
+    FAIL  routing      6 of 7 items passed, 9026 s
+            fail pending/*: nothing fails under the pending row rsd_top:routing: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row rsd_top:levels: remove the row
+    PASS  goals        11 of 11 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... die_area_um2=1.1152e+05 core_area_um2=1.1112e+05 cell_area_um2=8077.7 wire_length_um=7.2572e+05
+      power_mw=186.69 period_ns=0.889 setup_slack_ns=-0.00961 hold_slack_ns=-0.010005 timed_endpoints=41574 exceptions=5
+    SIGNOFF FAIL rsd_top (not signed off): 23 passed; failed: routing, drc, clocks, levels; open: slack, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check that failed, failed only on a pending row under which nothing
+failed any more: routing, drc, clocks and levels pass on this layout, and
+those four rows are gone from ``signoff/pending``. What stays open is
+slack, electrical and record. The earlier checks (lock, size, design,
+structure, crossings, equiv, bench, grid, gatesim, coverage, rtl) passed.
+
+Timing, from the same run::
+
+    fail setup/func/SS: -0.00961 ns (at least 0), scan_in[37] to u_history7.update_rank[5]$_DFF_P_/SI; 1 of 19312 endpoints miss
+    fail hold/func/TT: -0.006319 ns (at least 0), ring_in_data[64] to u_ring_stage1.stored[64]$_DFF_P_/D; 3 of 19312 endpoints miss
+    fail hold/func/FF: -0.010005 ns (at least 0), ring_in_data[64] to u_ring_stage1.stored[64]$_DFF_P_/D; 21 of 19312 endpoints miss
+    fail hold/shift/FF: -0.010005 ns (at least 0), ring_in_data[64] to u_ring_stage1.stored[64]$_DFF_P_/D; 21 of 19304 endpoints miss
+    fail slew/func/SS: 16 pins over; worst hold18993/A 0.9322 ns (at most 0.32), hold18858/A 0.8498 ns (at most 0.32)
+    fail slew/func/FF: 5 pins over; worst hold18993/A 0.8376 ns (at most 0.32), hold24863/A 0.7439 ns (at most 0.32)
+
+Of the 16 pins over the slew limit at SS (``timing/func/SS/max_slew.rpt``
+of the run), seven are on the nets with one end beside tile 0
+(``hold18993/A`` 0.932 ns, ``hold18858/A``, ``hold24863/A``,
+``hold18846/A``, ``hold24879/Y``, ``input3218/Y``, ``input3207/Y``); the
+other nine are 0.5 to 73.5 ps over: the first flop of chain 37, three pins
+of ``u_ring_stage2`` and four placement buffers.
+
+The function checks (design, bench, equiv, gatesim, coverage, and mutants,
+whose two survivors lie at ``rtl/rsd_regs.sv:113`` and
+``rtl/rsd_gf_pkg.sv:150``), lvs, ir (0.90% on
+VDD, 0.99% on VSS, at the 756 and 702 bump points), grid, placement and
+macros pass. drc passes on the 234 windows that the command draws; its one
+failed item is the pending row ``rsd_top:drc``, which nothing fails any
+more, so the row is gone (review W8 holds on the trunk). Against run
+``top-route-5``, the setup misses in ``u_history4`` and at the tiles' scan
+outputs (reviews W7, W11) are gone, and the SRAMs' inputs meet their hold
+(review W13).
+
+Own checks
+----------
+
+``make -k checks`` on the final top, beside the sign-off run::
+
+    reset_x: PASS
+    scan_shift rsd_top: 40 passed, 0 failed, 3407 cycles, verilator
+    flat_sta func SS: setup WNS -64.3 ps, TNS -829.0 ps
+    flat_sta func SS: worst setup -64.3 ps, scan_in[1] to u_tile0/u_syndrome.g_delay[4].u_delay_bank.q[14]$_DFF_P_/SI
+    flat_sta func TT: hold WNS -4.9 ps, TNS -4.9 ps
+    flat_sta func FF: hold WNS -10.3 ps, TNS -65.2 ps
+    flat_sta shift SS: PASS
+    flat_sta shift TT: hold WNS -6.1 ps, TNS -8.3 ps
+    flat_sta shift FF: hold WNS -11.0 ps, TNS -80.0 ps
+    check tap_spread: ok, 6 tap points within 8.5 ps, at most 10                (SS)
+    check tile2: FAILED, clock pin 437.6 ps with 273.8 ps inside, 24 port registers at -18.6 ps on average (at most 20), worst 31.5 ps (at most 30)
+    check axi_clk: ok, 72 registers at 709.1 ps on average, +6.2 ps from u_regs (at most 20)
+    check: 1 failed on 6_final at SS
+    check tap_spread: ok, 6 tap points within 8.2 ps, at most 10                (FF)
+    check: all passed on 6_final at FF
+
+Flat timing misses setup on the scan inputs of tiles 0, 3 and 7, where the
+top, timed with the tile's view, reads +6.8 ps: the view does not carry the
+tile's own input path as flat timing sees it. Its hold misses are the ring
+inputs that sign-off lists. ``axi_clk`` meets its limit at SS and FF.
+
+A trial of the floorplan fix
+----------------------------
+
+The floorplan of review W14 was tried on the synthesized netlist of this
+run, outside the flow's thread count (3 threads), through placement, the
+tree and global route (a session per stage, in a folder of its own). The
+floorplan removed 948 rows and 1,912 tap cells. At global route::
+
+    route: global route parasitics, worst setup -89.3 ps, worst hold -27.3 ps
+    route: after repair, worst setup -28.6 ps, worst hold 2.3 ps
+    route: after the tap balance, worst setup -24.2 ps, worst hold -2.1 ps
+
+The AXI inputs then had 359.1 ps of setup slack or more at SS (global-route
+parasitics), against -161.8 ps here; the worst paths were the history
+units' ``buffer_complement`` registers (-24.2 ps). Neither the thread count
+nor the stages after global route match the flow, so these figures only
+show the direction.
+
+A trial of the ECO stage
+------------------------
+
+The ECO stage (``flow/scripts/eco.tcl``) ran on a copy of the routed
+database in a folder of its own, on 4 threads, beside the sign-off run. On
+the routed database before the swaps it read::
+
+    eco: 5_route hold func FF, worst slack -11.2 ps, 70 endpoints under 5 ps
+    eco: 5_route hold shift FF, worst slack 6.3 ps, 0 endpoints under 5 ps
+    eco: 5_route setup func SS, worst slack -30.5 ps, 14 endpoints under 0 ps
+
+Its setup repair stopped with a segmentation fault::
+
+    Signal 11 received
+     3# rsz::Resizer::stitchTrees(...)
+     4# rsz::Resizer::estimateSlewsAfterBufferRemoval(...)
+     6# rsz::UnbufferMove::doMove(sta::Path const*, float)
+
+Without buffer removal (commit 037ea5f) it resized 15 cells::
+
+    eco: setup repair at SS, 0 cells added (0 delay cells), 15 resized, 0 moved
+    eco: 30 nets to reroute (0 with wires), global route without overflow
+
+The detailed route of those 30 nets then ran its first pass over the whole
+top: after an hour on 4 threads it was still in that pass, as a full route
+is. The stage stays out of the chain to ``final``.
 
 Open after this run
 -------------------
 
-- Detailed route, final stages, GDS and sign-off of the top with this flow.
-- The AXI address inputs (-161.8 ps at global route) behind cells placed
-  in the rows beside tile 0 (review W14, fixed in the floorplan after this
-  run).
-- ``axi_clk`` against ``u_regs`` at FF: -31.0 ps after the tree, -14.1 ps
-  on the global route (limit 20).
+- Setup at SS on ``scan_in[37]`` (-9.6 ps) and hold at FF on 21 ring
+  inputs (-10.0 ps), which the ECO stage is meant for; flat timing on the
+  tiles' scan inputs (-64.3 ps).
+- The slews and the AXI address inputs behind cells placed in the rows
+  beside tile 0 (review W14, fixed in the floorplan after this run, not
+  yet built through sign-off).
+- Tile 2's worst port register, 31.5 ps from the tile's registers at SS
+  (own clock check).
+- ``axi_clk`` against ``u_regs`` at FF missed after the tree (-31.0 ps)
+  and met its limit at global route (-14.1 ps) and on the final top
+  (-14.3 ps).

@@ -10,32 +10,29 @@ devices. It is built in ASAP7 for a 1.125 GHz core clock as one top level,
 central spine of eight SRAMs, the history units, the fabric ring's two
 pipeline stages and the AXI4-Lite registers.
 
-![placed top level, run top-route-5](runs/img/rsd_top_route5_place.png)
+![placed top level, run top-route-7](runs/img/rsd_top_route7_place.png)
 
-![routed tile](runs/img/rsd_tile_route.png)
+![routed tile, run tile-route-10](runs/img/rsd_tile_route10.png)
 
-![routed top, run top-route-2](runs/img/rsd_top_route.png)
+![routed top, run top-route-7](runs/img/rsd_top_route7.png)
 
-**Status: the tile is signed off with the committed flow; the top is not.** The flow
-changed twice for reasons found in its runs: the tile's codeword inputs lost
-their extra hold margin (review W6, needless since W11), and every timing
-estimate after the clock tree now takes M5 for clock wires, as the trees are
-built (review W12). The tile that the committed flow builds (run
-tile-route-10) passes every sign-off check (SIGNOFF PASS, recorded in
-`runs/signoff.csv`): setup +18.3 ps at SS and hold +7.7 ps at FF. Its cell
-area, power and wire length fell by 4.4%, 8% and 11% against the run
-recorded before (tile-route-8). The top was built again from an empty folder (run
-top-route-7), with its SRAMs clocked 110 ps ahead of the registers for
-their 50 ps input hold (review W13): after the tree it has setup -4.8 ps
-at SS on one scan input and meets hold at FF with 7,130 hold buffers,
-where top-route-6 needed 14,169 and missed setup by 34.9 ps. At global route
-the `clk` paths miss by up to 15.9 ps and three AXI address inputs by up to
-161.8 ps (a hold buffer on a long wire), and the clock check passes at SS
-and FF, with the H-tree's taps within 7.9 ps. Its detailed route, GDS and
-sign-off have not run to their end with this flow. The newest top with a
-GDS and a sign-off run is that of run top-route-5 (an older flow); see
-[top-route-5](runs/top-route-5.rst) for its checks. Open items stand in
-`signoff/pending`. The RTL is frozen.
+**Status: the tile is signed off; the top has a GDS and a sign-off run, with
+misses.** The tile that the committed flow builds (run tile-route-10) passes
+every sign-off check (SIGNOFF PASS, recorded in `runs/signoff.csv`): setup
++18.3 ps at SS and hold +7.7 ps at FF. The top of run top-route-7 was built
+on it from an empty build folder and routed without a violation. Its
+sign-off run (2 h 30 min) passes drc, lvs, routing, clocks, levels, ir
+(0.90% VDD, 0.99% VSS) and the function checks; its verdict was SIGNOFF
+FAIL only on four pending rows that nothing failed any more, which are gone
+now. Open stay slack, electrical and record: setup misses at SS by 9.6 ps
+on one scan input (`scan_in[37]`), hold at FF by 10.0 ps on 21 ring
+inputs, and 16 pins exceed the slew limit at SS. The seven worst slews (up
+to 0.93 ns against 0.32), like the AXI address input that missed by
+161.8 ps at global route, come from cells placed in rows beside tile 0
+that the tile walls in (review W14); the other nine are within 74 ps of
+the limit. The floorplan has had no such rows since, but no top has been
+built with it. See [top-route-7](runs/top-route-7.rst). Open items stand
+in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
@@ -50,8 +47,9 @@ GDS and a sign-off run is that of run top-route-5 (an older flow); see
 | core clock, top routed, tile of tile-route-8 | 889 ps | setup -24.5 ps at SS (19 endpoints in `u_history4`), the tiles' scan outputs -85.3 ps against their half-period budget at SS (27 endpoints, review W7); hold met at SS, TT and FF in both modes (sign-off) | [top-route-5](runs/top-route-5.rst) |
 | core clock, top at global route, tiles aimed by their measured latency | 889 ps | setup -61.0 ps at SS (`axi_clk` writes into the history buffer), hold +5.1 ps at SS and FF (flow, global-route parasitics, third try) | [top-route-6](runs/top-route-6.rst) |
 | core clock, top after the tree, SRAMs ahead, M5 clock wires | 889 ps | setup -4.8 ps at SS (`scan_in[38]` to a history register's scan input), met otherwise; hold met at FF after 7,130 hold buffers (flow, placement parasitics, test inputs held) | [top-route-7](runs/top-route-7.rst) |
-| core clock, top at global route, SRAMs ahead, M5 clock wires | 889 ps | setup -15.9 ps at SS on `clk` (`scan_out[36]`, `u_history5`), -161.8 ps on three AXI address inputs behind a hold buffer on a long wire; hold +1.2 ps (flow, global-route parasitics) | [top-route-7](runs/top-route-7.rst) |
-| top detailed route | no violations | 0 after seven passes in 1 h 56 min on 12 threads, from the saved global route (top-route-5); 0 in top-route-4 (database lost); 335 in top-route-2 | [top-route-5](runs/top-route-5.rst) |
+| core clock, top at global route, SRAMs ahead, M5 clock wires | 889 ps | setup -15.9 ps at SS on `clk` (`scan_out[36]`, `u_history5`), -161.8 ps on three AXI address inputs behind cells placed beside tile 0 (review W14); hold +1.2 ps (flow, global-route parasitics) | [top-route-7](runs/top-route-7.rst) |
+| core clock, top routed, SRAMs ahead, M5 clock wires | 889 ps | setup -9.6 ps at SS on one scan input (`scan_in[37]` to the first flop of chain 37); hold -10.0 ps at FF on 21 ring inputs and -6.3 ps at TT on 3 (sign-off); the flow's own reports: -15.1 ps at SS after 32 SLVT swaps, hold -11.2 ps at FF | [top-route-7](runs/top-route-7.rst) |
+| top detailed route | no violations | 0 after seven passes in 86 min on 12 threads (top-route-7); 0 after seven passes in 1 h 56 min (top-route-5); 335 in top-route-2 | [top-route-7](runs/top-route-7.rst), [top-route-5](runs/top-route-5.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
@@ -60,11 +58,11 @@ GDS and a sign-off run is that of run top-route-5 (an older flow); see
 | tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 58% routed, 1.97:1 | [tile-route-10](runs/tile-route.rst) |
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
-| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-10); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top | [tile-route-10](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
-| clock skew at the tile's port registers | within 30 ps | port skew 23.0 ps, clock skew 51.6 ps (sign-off, tile-route-8); at the top after the tree of top-route-7, the tiles' port registers 3.4 to 19.6 ps before the tiles' registers on average at SS and 0.0 to 12.3 ps at FF, worst register 29.1 ps (placement parasitics, the tile's latency at the midpoint of early and late); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics, the late latency alone) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 7.9 ps at SS and 6.8 ps at FF on the global route's wires, taps balanced there (clock check on the saved guides, top-route-7); 2.5 ps at SS and at FF on placement parasitics (top-route-6, top-route-7); on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
-| SLVT share | at most 28% | 0.3% in the tile (97 of 30,607 logic cells); 0.9% of the top's own cells | [tile-route-10](runs/tile-route.rst), [top-route-2](runs/top-route-2.rst) |
-| static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 0.97% VDD, 1.08% VSS (sign-off), with the rows cut 0.81 um from every macro (review W9; 13.8% VDD in top-route-2) | [tile-route-8](runs/tile-route.rst), [top-route-5](runs/top-route-5.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-10); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top (top-route-7: 40 passed, 3,407 cycles) | [tile-route-10](runs/tile-route.rst), [top-route-7](runs/top-route-7.rst) |
+| clock skew at the tile's port registers | within 30 ps | on the final top of top-route-7 (extracted parasitics, own check), the tiles' port registers 3.1 to 18.6 ps before the tiles' registers on average at SS and 0.8 to 11.4 ps at FF, worst register 31.5 ps in tile 2 at SS (fails, over 30); port skew 23.0 ps, clock skew 51.6 ps (sign-off, tile-route-8); at the top after the tree of top-route-7, the tiles' port registers 3.4 to 19.6 ps before the tiles' registers on average at SS and 0.0 to 12.3 ps at FF, worst register 29.1 ps (placement parasitics, the tile's latency at the midpoint of early and late); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics, the late latency alone) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 8.5 ps at SS and 8.2 ps at FF on the final top (own check, extracted parasitics, top-route-7); 7.9 ps at SS and 6.8 ps at FF on the global route's wires, taps balanced there (clock check on the saved guides, top-route-7); 2.5 ps at SS and at FF on placement parasitics (top-route-6, top-route-7); on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
+| SLVT share | at most 28% | 0.3% in the tile (97 of 30,607 logic cells); 1.5% of the top's own logic cells (982 of 64,056) | [tile-route-10](runs/tile-route.rst), [top-route-7](runs/top-route-7.rst) |
+| static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 0.90% VDD, 0.99% VSS (sign-off, top-route-7), 0.97% and 1.08% in top-route-5, with the rows cut 0.81 um from every macro (review W9; 13.8% VDD in top-route-2) | [tile-route-8](runs/tile-route.rst), [top-route-7](runs/top-route-7.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
 Bench figures come from `signoff run signoff/rsd_top.toml --only
@@ -73,11 +71,10 @@ uncertainty. The SRAM has a typical Liberty view alone, derated by 10%, so
 figures at the top that rest on it are estimates. The project's own checks
 (four-state reset simulation, scan shift, flat timing, floorplan, scan and
 clock targets) are described with their results in
-[own-checks](runs/own-checks.rst). Flat timing across the routed top of run
-top-route-5 fails setup at SS by 139.8 ps on the codeword inputs, behind the
-hold buffers that the late tiles called for (review W11), and hold at FF by
-8.0 ps at one tile's mark input; it passes at TT and in shift mode at SS
-and TT.
+[own-checks](runs/own-checks.rst). Flat timing across the routed top of run top-route-7 fails setup at SS by
+64.3 ps on three tiles' scan inputs, which the tile's view gives +6.8 ps,
+and hold at FF by 10.3 ps (func) and 11.0 ps (shift) on the ring inputs that
+sign-off lists; it passes in shift mode at SS.
 
 ## RTL freeze
 
@@ -119,11 +116,11 @@ stamps hold: 8 for the tile and 12 for the top (`THREADS_rsd_tile`,
 
 `make signoff` has not yet been run from a clean checkout to its end. Its
 path runs through the tile (1 h 24 min alone on 8 threads, run
-tile-route-9), the top's tree (34 min, run top-route-7) and global route,
-the top's detailed route (1 h 56 min on 12 threads, run top-route-5), the
-final stages and the top's sign-off, which had not ended after 2 h in run
-top-route-5; the top's synthesis to placement (about 20 min) and the tile's
-sign-off (about 50 min) run beside it.
+tile-route-9), the top's tree (34 min) and global route (51 min), the top's
+detailed route (86 min on 12 threads), the swap, final and GDS stages
+(about 15 min) and the top's sign-off (2 h 30 min with `-j 11`), all in
+run top-route-7: about 7 h end to end. The top's synthesis to placement
+(about 20 min) and the tile's sign-off (about 50 min) run beside it.
 
 ## Contents
 
