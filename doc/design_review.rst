@@ -8,8 +8,8 @@ the plan added rows S1 to S5, and writing the specification and the first
 runs added rows W1 to W14. The plan and the specification carry every fix
 that has been made. The fixes of W6 to W14 are in the flow and the
 floorplan. The sign-off run of ``top-route-7`` shows W6 to W9, W12 and
-W13 met; W10 and W11 stand with the own clock check, and W14 came after that
-run.
+W13 met. On that final top the own clock check meets W10 and misses W11 by
+1.5 ps on one register of tile 2; W14 came after that run.
 The last column names the test or run that shows it.
 Bench runs are named by their ``+test=`` argument.
 
