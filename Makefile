@@ -109,7 +109,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 # Global route with its repairs, and the detailed route in a session of its own, which starts
 # from the global route's database and its guides.
 $(BUILD)/%/stamps/global_route: $(BUILD)/%/4_cts.odb FORCE
-	$(call stamp,$< flow/scripts/route.tcl $(wildcard flow/$*/taps.tcl) constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< flow/scripts/route.tcl flow/scripts/cts_finish.tcl $(wildcard flow/$*/taps.tcl) constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* route; $(SETTINGS) $* layers)
 
 $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/stamps/global_route

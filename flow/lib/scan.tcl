@@ -179,6 +179,35 @@ proc scan_order {flops} {
   return $result
 }
 
+# Flops cut into COUNT chains that each start and end at the west edge of the core, where the
+# ports of the top's own chains stand: the flops are cut into horizontal bands by their height,
+# as many as chains, north first, and each band runs east through its northern half and back
+# west through its southern half. Names break ties. Along a Hilbert curve, chain 37 of the top
+# began at the spine's east end, 477 um of wire from its port on the west edge, and its input
+# missed setup at SS by 9.6 ps in func mode (run top-route-7).
+proc scan_folded {flops count} {
+  set keyed {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    lappend keyed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$inst getName] $inst]
+  }
+  set keyed [lsort -integer -decreasing -index 1 [lsort -integer -index 0 [lsort -dictionary -index 2 $keyed]]]
+  set total [llength $keyed]
+  set start 0
+  set groups {}
+  for {set index 0} {$index < $count} {incr index} {
+    set length [expr {$total / $count + ($index < $total % $count)}]
+    set band [lrange $keyed $start [expr {$start + $length - 1}]]
+    incr start $length
+    set half [expr {($length + 1) / 2}]
+    set north [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+    lappend groups [lmap entry [concat $north $south] { lindex $entry 3 }]
+  }
+  return $groups
+}
+
 proc remove_idle_ties {cells} {
   set block [ord::get_db_block]
   set masters {}
@@ -208,8 +237,10 @@ proc remove_idle_ties {cells} {
 
 # Each entry of chains is {clock_port first_chain count}. Chain k runs from scan_in[k] to
 # scan_out[k], and every flop's SE goes to scan_en. Flops have QN alone, so every stage
-# inverts.
-proc stitch_scan {chains file} {
+# inverts. ORDER is hilbert (each chain a stretch of one Hilbert curve over the core) or
+# folded (see scan_folded).
+proc stitch_scan {chains file {order hilbert}} {
+  if {$order ni {hilbert folded}} { error "scan: unknown chain order $order" }
   set block [ord::get_db_block]
   set domains [dict create]
   foreach inst [$block getInsts] {
@@ -227,15 +258,24 @@ proc stitch_scan {chains file} {
   foreach entry $chains {
     lassign $entry clock first count
     if {![dict exists $domains $clock]} { error "scan: no flops on clock $clock" }
-    set flops [scan_order [dict get $domains $clock]]
+    if {$order eq "folded"} {
+      set groups [scan_folded [dict get $domains $clock] $count]
+    } else {
+      set flops [scan_order [dict get $domains $clock]]
+      set total [llength $flops]
+      set start 0
+      set groups {}
+      for {set index 0} {$index < $count} {incr index} {
+        set length [expr {$total / $count + ($index < $total % $count)}]
+        lappend groups [lrange $flops $start [expr {$start + $length - 1}]]
+        incr start $length
+      }
+    }
     dict unset domains $clock
-    set total [llength $flops]
-    set start 0
     for {set index 0} {$index < $count} {incr index} {
       set chain [expr {$first + $index}]
-      set length [expr {$total / $count + ($index < $total % $count)}]
-      set members [lrange $flops $start [expr {$start + $length - 1}]]
-      incr start $length
+      set members [lindex $groups $index]
+      set length [llength $members]
       if {$length == 0} { error "scan: chain $chain on $clock has no flops" }
 
       set previous [scan_input_net "scan_in\[$chain\]"]

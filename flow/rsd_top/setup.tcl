@@ -53,6 +53,11 @@ set global_place(padding) 0
 # SCAN
 # Each entry: clock port, first chain, number of chains. Chains 0 to 31 run through the tiles.
 set scan(chains) {{clk 32 7} {axi_clk 39 1}}
+# The top's chain ports stand on the west edge: each chain starts and ends there (see
+# scan_folded in flow/lib/scan.tcl). Along a Hilbert curve, chains 36 to 38 began or ended
+# 370 to 485 um from their ports, on the placement of run top-route-7; folded, every end lies
+# within 115 um of its port.
+set scan(order) folded
 
 # PLACEMENT
 set place(corners) {SS}
@@ -115,9 +120,18 @@ set route(corners) {SS FF}
 set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
 set route(hold_margin) 5
+# The ring inputs lost up to 12 ps of hold at FF between the global route's estimate and the
+# routed wires (worst hold after the tap balance +1.2 ps at global route, -11.2 ps at FF in
+# the final stage, all of it on ring_in_data into u_ring_stage1; sign-off -10.0 ps, run
+# top-route-7). Their setup has half a period to spare. Global-route repair gives them 15 ps
+# more.
+set route(input_hold_margins) {{clk ring_in_* 15}}
 set route(max_utilization) 0.85
-# Design repair on the global route's wires (see the route stage)
-set route(slew_margin) 20
+# Design repair on the global route's wires (see the route stage). With a margin of 20%, nine
+# pins away from the rows that review W14 removed ended up to 23.6 ps over the slew limit
+# of 320 ps at SS after detailed routing (u_ring_stage2.stored[179] D 343.6 ps, sign-off of
+# run top-route-7).
+set route(slew_margin) 30
 set route(cap_margin) 20
 # Design repair buffers a net where its wire runs, and the scan nets cross their tiles (review
 # W7): two buffers over a tile lay beyond the legaliser's default reach of 100 rows, 27 um, and

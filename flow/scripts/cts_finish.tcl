@@ -11,16 +11,18 @@ proc finish_cts_stage {} {
   save_stage 4_cts
 }
 
-# Extra hold margin at some inputs, for the tree stage's hold repair alone
-# (cts(input_hold_margins), a list of {clock ports margin}). The ports' minimum input delay,
-# 0 in the SDC, becomes minus the margin, so that repair puts that much more delay behind them;
-# the caller reads the SDC again after the repair, and the sign-off SDC is unchanged.
-proc set_input_hold_margins {} {
-  if {![info exists ::cts(input_hold_margins)]} return
-  foreach entry $::cts(input_hold_margins) {
+# Extra hold margin at some inputs, for one stage's hold repair alone (cts(input_hold_margins)
+# in the tree stage, route(input_hold_margins) at global route: a list of {clock ports
+# margin}). The ports' minimum input delay, 0 in the SDC, becomes minus the margin, so that
+# repair puts that much more delay behind them; the caller reads the SDC again after the
+# repair, and the sign-off SDC is unchanged.
+proc set_input_hold_margins {{stage cts}} {
+  upvar #0 $stage settings
+  if {![info exists settings(input_hold_margins)]} return
+  foreach entry $settings(input_hold_margins) {
     lassign $entry clock pattern margin
     set ports [get_ports $pattern]
     set_input_delay {*}[at_mean_arrival $clock] -min [expr {-$margin}] $ports
-    puts [format "cts: hold repair gives %d inputs %s a margin of %s ps" [llength $ports] $pattern $margin]
+    puts [format "%s: hold repair gives %d inputs %s a margin of %s ps" $stage [llength $ports] $pattern $margin]
   }
 }

@@ -3,7 +3,7 @@ source flow/lib/scan.tcl
 open_stage 3_1_global_place $place(corners)
 
 # SCAN CHAINS
-stitch_scan $scan(chains) $build/reports/scan_chains.txt
+stitch_scan $scan(chains) $build/reports/scan_chains.txt [expr {[info exists scan(order)] ? $scan(order) : "hilbert"}]
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every input port and the logic that it meets.

@@ -1,4 +1,5 @@
 source flow/lib/session.tcl
+source flow/scripts/cts_finish.tcl
 open_stage 4_cts $route(corners)
 read_built_constraints func
 set_parasitics
@@ -48,7 +49,14 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
     lassign [slacks] setup hold
     puts [format "route: after design repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
   }
+  set_input_hold_margins route
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
+  if {[info exists route(input_hold_margins)]} {
+    read_built_constraints func
+    foreach name {scan_en test_mode} {
+      if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
+    }
+  }
   repair_setup 0 $route(max_utilization)
   free_test_inputs
   # Setup repair takes hold back where it resizes or removes the buffers that hold repair put
