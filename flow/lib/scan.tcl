@@ -193,19 +193,27 @@ proc scan_folded {flops count} {
       [$inst getName] $inst]
   }
   set keyed [lsort -integer -decreasing -index 1 [lsort -integer -index 0 [lsort -dictionary -index 2 $keyed]]]
-  set total [llength $keyed]
-  set start 0
   set groups {}
-  for {set index 0} {$index < $count} {incr index} {
-    set length [expr {$total / $count + ($index < $total % $count)}]
-    set band [lrange $keyed $start [expr {$start + $length - 1}]]
-    incr start $length
-    set half [expr {($length + 1) / 2}]
+  foreach band [split_even $keyed $count] {
+    set half [expr {([llength $band] + 1) / 2}]
     set north [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
     set south [lsort -integer -decreasing -index 0 [lrange $band $half end]]
     lappend groups [lmap entry [concat $north $south] { lindex $entry 3 }]
   }
   return $groups
+}
+
+# ITEMS cut in order into COUNT runs whose lengths differ by one at most, the longer first
+proc split_even {items count} {
+  set total [llength $items]
+  set start 0
+  set runs {}
+  for {set index 0} {$index < $count} {incr index} {
+    set length [expr {$total / $count + ($index < $total % $count)}]
+    lappend runs [lrange $items $start [expr {$start + $length - 1}]]
+    incr start $length
+  }
+  return $runs
 }
 
 proc remove_idle_ties {cells} {
@@ -261,15 +269,7 @@ proc stitch_scan {chains file {order hilbert}} {
     if {$order eq "folded"} {
       set groups [scan_folded [dict get $domains $clock] $count]
     } else {
-      set flops [scan_order [dict get $domains $clock]]
-      set total [llength $flops]
-      set start 0
-      set groups {}
-      for {set index 0} {$index < $count} {incr index} {
-        set length [expr {$total / $count + ($index < $total % $count)}]
-        lappend groups [lrange $flops $start [expr {$start + $length - 1}]]
-        incr start $length
-      }
+      set groups [split_even [scan_order [dict get $domains $clock]] $count]
     }
     dict unset domains $clock
     for {set index 0} {$index < $count} {incr index} {
