@@ -150,6 +150,16 @@ set route(wide_layers) {M6 M7}
 set route(tap_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set route(tap_rounds) 2
+# The balance runs after the hold repair and moves the taps against each other. In run
+# top-route-8 it brought column 3 from 370.2 to 349.7 ps and column 2 from 354.1 to 349.2 ps,
+# and the SRAM of u_history3, on column 3's tap, missed hold into its read registers, on column
+# 2's, by 13.5 ps at SS once routed (246 endpoints; 2.1 ps of hold after the repair at global
+# route, -5.4 ps after the balance). Hold is repaired once more on the balanced taps, with the
+# clock cells held in place: on that run's saved global route, a session outside the flow that
+# ran the step with SS and FF loaded, as the stage loads them, held 928 clock cells and took the
+# worst hold from -24.4 to +4.4 ps with 674 buffers; setup went from -18.8 to -17.2 ps, and the
+# taps read the same before and after.
+set route(hold_after_taps) 1
 
 # THRESHOLD-VOLTAGE SWAPS
 # Setup at SS on the routed database, with a margin for the difference between the flow's

@@ -8,8 +8,50 @@ set_parasitics
 # late gated flops, their paths stop hold repair (RSZ-0064) before it reaches the port and
 # scan paths. The buffer tree of scan_en gives its own pins the delay that they need, which the
 # func reports show with the test inputs free.
-foreach name {scan_en test_mode} {
-  if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
+proc free_test_hold {} {
+  foreach name {scan_en test_mode} {
+    if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
+  }
+}
+free_test_hold
+
+# Hold repair at the stage's margin, and at route(input_hold_margins) on some inputs
+proc repair_hold {} {
+  global route
+  set_input_hold_margins route
+  repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
+  if {[info exists route(input_hold_margins)]} {
+    read_built_constraints func
+    free_test_hold
+  }
+}
+
+# The incremental route ends with an error where it leaves overflow: on the top, one GCell at
+# an SRAM's corner by the west pins after design repair (GRT-0116, second try of run
+# top-route-5). Every net is then routed again with the full congestion iterations.
+proc end_incremental_route {} {
+  global route build
+  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion.rpt} message]} {
+    if {![string match *GRT-0116* $message]} { error $message }
+    puts "route: the incremental global route left overflow ($message), every net routed again"
+    global_route -congestion_iterations $route(congestion_iterations) \
+      -congestion_report_file $build/reports/5_route.congestion.rpt -verbose
+    puts "route: global route without overflow"
+  }
+}
+
+# Legalises what a repair added or resized and routes its nets. route(max_displacement), where
+# set, widens the legaliser's reach, in um.
+proc place_repairs {} {
+  global route
+  if {[info exists route(max_displacement)]} {
+    detailed_placement -max_displacement $route(max_displacement)
+  } else {
+    detailed_placement
+  }
+  check_placement
+  connect_supplies
+  end_incremental_route
 }
 
 # GLOBAL ROUTE
@@ -49,14 +91,7 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
     lassign [slacks] setup hold
     puts [format "route: after design repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
   }
-  set_input_hold_margins route
-  repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
-  if {[info exists route(input_hold_margins)]} {
-    read_built_constraints func
-    foreach name {scan_en test_mode} {
-      if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
-    }
-  }
+  repair_hold
   repair_setup 0 $route(max_utilization)
   free_test_inputs
   # Setup repair takes hold back where it resizes or removes the buffers that hold repair put
@@ -91,24 +126,7 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
       $added [llength $kept]]
     foreach name $kept { puts "route: no delay cell at $name" }
   }
-  # route(max_displacement), where set, widens the legaliser's reach, in um.
-  if {[info exists route(max_displacement)]} {
-    detailed_placement -max_displacement $route(max_displacement)
-  } else {
-    detailed_placement
-  }
-  check_placement
-  connect_supplies
-  # The incremental route ends with an error where it leaves overflow: on the top, one GCell
-  # at an SRAM's corner by the west pins after design repair (GRT-0116, second try of run
-  # top-route-5). Every net is then routed again with the full congestion iterations.
-  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion.rpt} message]} {
-    if {![string match *GRT-0116* $message]} { error $message }
-    puts "route: the incremental global route left overflow ($message), every net routed again"
-    global_route -congestion_iterations $route(congestion_iterations) \
-      -congestion_report_file $build/reports/5_route.congestion.rpt -verbose
-    puts "route: global route without overflow"
-  }
+  place_repairs
   estimate_parasitics -global_routing
   lassign [slacks] setup hold
   puts [format "route: after repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
@@ -120,17 +138,34 @@ if {[info exists route(tap_cells)]} {
   tap_report "global route"
   global_route -start_incremental
   set tap_buffers [tap_insert $route(tap_cells)]
-  if {[catch {global_route -end_incremental -congestion_report_file $build/reports/5_route.congestion.rpt} message]} {
-    if {![string match *GRT-0116* $message]} { error $message }
-    puts "route: the incremental global route left overflow ($message), every net routed again"
-    global_route -congestion_iterations $route(congestion_iterations) \
-      -congestion_report_file $build/reports/5_route.congestion.rpt -verbose
-    puts "route: global route without overflow"
-  }
+  end_incremental_route
   estimate_parasitics -global_routing
   tap_size $tap_buffers $route(tap_cells) $route(tap_rounds)
   lassign [slacks] setup hold
   puts [format "route: after the tap balance, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+
+  # route(hold_after_taps), where set, repairs hold once more on the balanced taps. The clock
+  # cells stay where they are meanwhile, so that legalising the new buffers leaves the balance
+  # as it is.
+  if {[info exists route(hold_after_taps)] && $route(hold_after_taps)} {
+    set held {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] ne "PLACED"} continue
+      if {[string match clk* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+    global_route -start_incremental
+    repair_hold
+    place_repairs
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    estimate_parasitics -global_routing
+    tap_report "after the last hold repair"
+    lassign [slacks] setup hold
+    puts [format "route: after hold repair on the balanced taps (%d clock cells held), worst setup %.1f ps, worst hold %.1f ps" \
+      [llength $held] $setup $hold]
+  }
 }
 hold_test_inputs
 report_stage 5_1_global_route
