@@ -5,11 +5,13 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and
 reported the faults below, each with its failing case. A second reading of
 the plan added rows S1 to S5, and writing the specification and the first
-runs added rows W1 to W14. The plan and the specification carry every fix
-that has been made. The fixes of W6 to W14 are in the flow and the
+runs added rows W1 to W15. The plan and the specification carry every fix
+that has been made. The fixes of W6 to W15 are in the flow and the
 floorplan. The sign-off run of ``top-route-7`` shows W6 to W9, W12 and
 W13 met. On that final top the own clock check meets W10 and misses W11 by
-1.5 ps on one register of tile 2; W14 came after that run.
+1.5 ps on one register of tile 2. On the final top of ``top-route-8`` the
+clock check meets W11 at every tile and misses W10 (18.5 ps of tap spread),
+and its partial sign-off shows W14 met; W15 came after that run.
 The last column names the test or run that shows it.
 Bench runs are named by their ``+test=`` argument.
 
@@ -329,8 +331,10 @@ Bench runs are named by their ``+test=`` argument.
        33.2 ps at SS; the cause of the difference is not yet found. In run
        ``top-route-7`` the stage read 3.4 ps and the check 7.9 ps at SS
        and 6.8 ps at FF, and on the final top with its extracted
-       parasitics 8.5 ps at SS and 8.2 ps at FF.
-     - runs ``top-route-5``, ``top-route-6``, ``top-route-7``
+       parasitics 8.5 ps at SS and 8.2 ps at FF. In run ``top-route-8``
+       the stage read 1.5 ps, the saved global route 32.0 ps, and the final
+       top 18.5 ps at SS and 18.3 ps at FF: W10 stays open.
+     - runs ``top-route-5`` to ``top-route-8``
    * - W11
      - The top's tree aims each tile's clock pin earlier than its own
        registers by the tile's internal latency, which it read from the
@@ -394,8 +398,23 @@ Bench runs are named by their ``+test=`` argument.
      - moderate
      - Fixed in the flow: the floorplan removes the rows and tap cells
        beside the tiles on the west and east edges (948 rows, 1,912 tap
-       cells). Open until a top run shows it.
-     - run ``top-route-7``
+       cells). The top of run ``top-route-8`` has no cell there; its
+       sign-off finds setup met at every corner and four pins over the slew
+       limit at SS by 12.0 ps or less, none of them on the AXI inputs.
+     - runs ``top-route-7``, ``top-route-8``
+   * - W15
+     - The top's global-route stage balances the H-tree's taps after its
+       hold repair, and the balance moves the taps against each other. The
+       SRAM of ``u_history3`` hangs on column 3's tap, its read registers
+       on column 2's: the balance brought column 3 from 370.2 to 349.7 ps
+       and column 2 from 354.1 to 349.2 ps, and the read data missed hold
+       by 13.5 ps at SS after routing (246 endpoints), with 69 scan inputs
+       of the same registers at FF (-13.8 ps).
+     - moderate
+     - Fixed in the flow: after the balance, global route repairs hold once
+       more, with the clock cells held in place (``route(hold_after_taps)``).
+       Open until a top run shows it.
+     - run ``top-route-8``
 
 The reviewers also worked these cases and found them sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

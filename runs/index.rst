@@ -217,3 +217,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - 0 router violations; drc passed
      - 6,458 (own cells)
+   * - `top-route-8 <top-route-8.rst>`_
+     - rsd_tile and rsd_top by ``make signoff`` from a clean checkout; no rows beside the tiles, folded top chains, ring-input hold margin
+     - tile GDS and sign-off (pass, as tile-route-10); top GDS and a partial sign-off (misses)
+     - -0.2 after the tree; -14.6 at global route; met at sign-off
+     - 0 at sign-off
+     - -13.5 at SS on 325 endpoints, -13.8 at FF on 69 (sign-off, history units' read registers)
+     - 0 at global route
+     - 0 router violations; drc not reached
+     - 6,458 (own cells)

@@ -10,29 +10,31 @@ devices. It is built in ASAP7 for a 1.125 GHz core clock as one top level,
 central spine of eight SRAMs, the history units, the fabric ring's two
 pipeline stages and the AXI4-Lite registers.
 
-![placed top level, run top-route-7](runs/img/rsd_top_route7_place.png)
+![placed top level, run top-route-8](runs/img/rsd_top_route8_place.png)
 
 ![routed tile, run tile-route-10](runs/img/rsd_tile_route10.png)
 
-![routed top, run top-route-7](runs/img/rsd_top_route7.png)
+![routed top, run top-route-8](runs/img/rsd_top_route8.png)
 
-**Status: the tile is signed off; the top has a GDS and a sign-off run, with
-misses.** The tile that the committed flow builds (run tile-route-10) passes
-every sign-off check (SIGNOFF PASS, recorded in `runs/signoff.csv`): setup
-+18.3 ps at SS and hold +7.7 ps at FF. The top of run top-route-7 was built
-on it from an empty build folder and routed without a violation. Its
-sign-off run (2 h 30 min) passes drc, lvs, routing, clocks, levels, ir
-(0.90% VDD, 0.99% VSS) and the function checks; its verdict was SIGNOFF
-FAIL only on four pending rows that nothing failed any more, which are gone
-now. Open stay slack, electrical and record: setup misses at SS by 9.6 ps
-on one scan input (`scan_in[37]`), hold at FF by 10.0 ps on 21 ring
-inputs, and 16 pins exceed the slew limit at SS. The seven worst slews (up
-to 0.93 ns against 0.32), like the AXI address input that missed by
-161.8 ps at global route, come from cells placed in rows beside tile 0
-that the tile walls in (review W14); the other nine are within 74 ps of
-the limit. The floorplan has had no such rows since, but no top has been
-built with it. See [top-route-7](runs/top-route-7.rst). Open items stand
-in `signoff/pending`. The RTL is frozen.
+**Status: the tile is signed off; the top has a GDS and a partial sign-off
+run, with hold misses.** Run top-route-8 ran `make signoff` from a clean
+checkout of commit 2e19d46. It rebuilt the tile, whose final netlist has
+the same md5 as that of run tile-route-10 and which passed sign-off again
+(SIGNOFF PASS: setup +18.3 ps at SS, hold +7.7 ps at FF), and the top,
+which routed without a violation. The top's sign-off run was stopped after
+53 minutes, once electrical, slack and the function checks had reported:
+setup passes at every corner, the ring inputs meet hold, and 4 pins exceed
+the slew limit at SS by up to 12 ps (16 by up to 612 ps in run
+top-route-7). Hold misses by 13.5 ps at SS and 13.8 ps at FF on the read
+registers of two history units: the balance of the H-tree's taps at global
+route ran after hold repair and brought their SRAM's tap earlier than the
+registers'. The flow now repairs hold once more on the balanced taps; no
+top has been built with that yet. The taps spread 18.5 ps on the final top
+(own check, at most 10). lvs and ir pass (0.90% VDD, 0.99% VSS); drc,
+routing and clocks did not report on this top, and passed on the top of run
+top-route-7. See
+[top-route-8](runs/top-route-8.rst) and [top-route-7](runs/top-route-7.rst).
+Open items stand in `signoff/pending`. The RTL is frozen.
 
 ## Targets and measured results
 
@@ -49,7 +51,9 @@ in `signoff/pending`. The RTL is frozen.
 | core clock, top after the tree, SRAMs ahead, M5 clock wires | 889 ps | setup -4.8 ps at SS (`scan_in[38]` to a history register's scan input), met otherwise; hold met at FF after 7,130 hold buffers (flow, placement parasitics, test inputs held) | [top-route-7](runs/top-route-7.rst) |
 | core clock, top at global route, SRAMs ahead, M5 clock wires | 889 ps | setup -15.9 ps at SS on `clk` (`scan_out[36]`, `u_history5`), -161.8 ps on three AXI address inputs behind cells placed beside tile 0 (review W14); hold +1.2 ps (flow, global-route parasitics) | [top-route-7](runs/top-route-7.rst) |
 | core clock, top routed, SRAMs ahead, M5 clock wires | 889 ps | setup -9.6 ps at SS on one scan input (`scan_in[37]` to the first flop of chain 37); hold -10.0 ps at FF on 21 ring inputs and -6.3 ps at TT on 3 (sign-off); the flow's own reports: -15.1 ps at SS after 32 SLVT swaps, hold -11.2 ps at FF | [top-route-7](runs/top-route-7.rst) |
-| top detailed route | no violations | 0 after seven passes in 86 min on 12 threads (top-route-7); 0 after seven passes in 1 h 56 min (top-route-5); 335 in top-route-2 | [top-route-7](runs/top-route-7.rst), [top-route-5](runs/top-route-5.rst) |
+| core clock, top at global route, no rows beside the tiles, folded chains | 889 ps | setup -14.6 ps at SS, hold -5.4 ps after the tap balance (+2.1 ps after repair) (flow, global-route parasitics) | [top-route-8](runs/top-route-8.rst) |
+| core clock, top routed, no rows beside the tiles, folded chains, ring-input hold margin | 889 ps | setup met at SS, TT and FF in both modes; hold -13.5 ps at SS on 325 endpoints and -13.8 ps at FF on 69, at two history units' read registers, -0.003 ps at TT on one; the ring inputs meet hold (sign-off, stopped before its verdict) | [top-route-8](runs/top-route-8.rst) |
+| top detailed route | no violations | 0 after seven passes in 104 min on 12 threads (top-route-8); 0 after seven passes in 86 min (top-route-7); 0 after seven passes in 1 h 56 min (top-route-5); 335 in top-route-2 | [top-route-8](runs/top-route-8.rst), [top-route-7](runs/top-route-7.rst), [top-route-5](runs/top-route-5.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
@@ -58,10 +62,10 @@ in `signoff/pending`. The RTL is frozen.
 | tile utilization, aspect | 52%, about 2:1 | 52.0% at floorplan, 58% routed, 1.97:1 | [tile-route-10](runs/tile-route.rst) |
 | outline | about 2.5:1 | 528.2 x 211.1 um, 2.50:1 | [top-reset-place](runs/top-reset-register.rst) |
 | channels between tiles | at most 12 um | 11.83 um | [top-reset-place](runs/top-reset-register.rst) |
-| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-10); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`; the shift simulation passes all 40 chains of the routed top (top-route-7: 40 passed, 3,407 cycles) | [tile-route-10](runs/tile-route.rst), [top-route-7](runs/top-route-7.rst) |
-| clock skew at the tile's port registers | within 30 ps | on the final top of top-route-7 (extracted parasitics, own check), the tiles' port registers 3.1 to 18.6 ps before the tiles' registers on average at SS and 0.8 to 11.4 ps at FF, worst register 31.5 ps in tile 2 at SS (fails, over 30); port skew 23.0 ps, clock skew 51.6 ps (sign-off, tile-route-8); at the top after the tree of top-route-7, the tiles' port registers 3.4 to 19.6 ps before the tiles' registers on average at SS and 0.0 to 12.3 ps at FF, worst register 29.1 ps (placement parasitics, the tile's latency at the midpoint of early and late); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics, the late latency alone) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
-| H-tree tap spread | within 10 ps at SS and FF | 8.5 ps at SS and 8.2 ps at FF on the final top (own check, extracted parasitics, top-route-7); 7.9 ps at SS and 6.8 ps at FF on the global route's wires, taps balanced there (clock check on the saved guides, top-route-7); 2.5 ps at SS and at FF on placement parasitics (top-route-6, top-route-7); on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst) |
-| SLVT share | at most 28% | 0.3% in the tile (97 of 30,607 logic cells); 1.5% of the top's own logic cells (982 of 64,056) | [tile-route-10](runs/tile-route.rst), [top-route-7](runs/top-route-7.rst) |
+| scan chains | about 1,000 flops each | tile 4 of 531 to 532, shift simulation passes on the routed netlist (tile-route-10); top 7 of 1,029 on `clk` and 1 of 72 on `axi_clk`, folded so that each starts and ends within 115 um of its ports on the west edge (top-route-8); the shift simulation passes all 40 chains of the routed top (top-route-7: 40 passed, 3,407 cycles) | [tile-route-10](runs/tile-route.rst), [top-route-7](runs/top-route-7.rst) |
+| clock skew at the tile's port registers | within 30 ps | on the final top of top-route-8 (extracted parasitics, own check), every tile passes: port registers -7.0 to +1.2 ps from the tile's registers on average at SS, worst register 26.1 ps (tile 3), and -4.0 to +4.1 ps at FF, worst 18.8 ps; on the final top of top-route-7 (extracted parasitics, own check), the tiles' port registers 3.1 to 18.6 ps before the tiles' registers on average at SS and 0.8 to 11.4 ps at FF, worst register 31.5 ps in tile 2 at SS (fails, over 30); port skew 23.0 ps, clock skew 51.6 ps (sign-off, tile-route-8); at the top after the tree of top-route-7, the tiles' port registers 3.4 to 19.6 ps before the tiles' registers on average at SS and 0.0 to 12.3 ps at FF, worst register 29.1 ps (placement parasitics, the tile's latency at the midpoint of early and late); at the top, with the tiles aimed by their measured latency, their port registers 16.7 to 28.6 ps before the tiles' registers on average at SS (four tiles over 20) and 8.1 to 17.3 ps at FF (global-route parasitics, the late latency alone) | [tile-route-8](runs/tile-route.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst), [top-route-8](runs/top-route-8.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 18.5 ps at SS and 18.3 ps at FF on the final top of top-route-8 (own check, extracted parasitics; fails), where the stage balanced them to 1.5 ps on its estimate and the saved global route reads 32.0 ps; 8.5 ps at SS and 8.2 ps at FF on the final top (own check, extracted parasitics, top-route-7); 7.9 ps at SS and 6.8 ps at FF on the global route's wires, taps balanced there (clock check on the saved guides, top-route-7); 2.5 ps at SS and at FF on placement parasitics (top-route-6, top-route-7); on the global route's wires 34.3 ps at SS and 39.7 ps at FF in top-route-5 (review W10); with the taps balanced there, 1.2 ps when balanced before the repairs and 18.3 ps at SS, 22.0 ps at FF at the stage's end (second try); balanced at the stage's end, 3.2 ps by the stage's own figure and 33.2 ps at SS, 32.3 ps at FF by the clock check on the saved guides (third try, not yet explained) in top-route-6 | [top-route-5](runs/top-route-5.rst), [top-route-6](runs/top-route-6.rst), [top-route-7](runs/top-route-7.rst), [top-route-8](runs/top-route-8.rst) |
+| SLVT share | at most 28% | 0.3% in the tile (97 of 30,607 logic cells); 1.2% of the top's own logic cells (792 of 66,131, top-route-8); 1.5% in top-route-7 | [tile-route-10](runs/tile-route.rst), [top-route-8](runs/top-route-8.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.076% (sign-off); top 0.90% VDD, 0.99% VSS (sign-off, top-route-7), 0.97% and 1.08% in top-route-5, with the rows cut 0.81 um from every macro (review W9; 13.8% VDD in top-route-2) | [tile-route-8](runs/tile-route.rst), [top-route-7](runs/top-route-7.rst) |
 | RTL coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 100%, 100%; 28 of 30, 20 of 20 at the top; the tile's draw passes | [tile-route-8](runs/tile-route.rst); the top from `signoff run signoff/rsd_top.toml --only lock,design,bench,coverage,mutants` on commit 6b4686b |
 
@@ -114,13 +118,17 @@ stamps hold: 8 for the tile and 12 for the top (`THREADS_rsd_tile`,
 `THREADS_rsd_top`). Each session's wall time goes to
 `build/BLOCK/logs/times.txt`.
 
-`make signoff` has not yet been run from a clean checkout to its end. Its
-path runs through the tile (1 h 24 min alone on 8 threads, run
-tile-route-9), the top's tree (34 min) and global route (51 min), the top's
-detailed route (86 min on 12 threads), the swap, final and GDS stages
-(about 15 min) and the top's sign-off (2 h 30 min with `-j 11`), all in
-run top-route-7: about 7 h end to end. The top's synthesis to placement
-(about 20 min) and the tile's sign-off (about 50 min) run beside it.
+`make signoff` ran from a clean checkout in run top-route-8 (commit
+2e19d46, `build/` a link to an empty folder): the tile to GDS and views in
+71 min on 8 threads, the tile's sign-off (PASS) beside the top's tree
+(24 min) and global route (31 min), the top's detailed route (104 min on
+12 threads), the swap, final, GDS and views stages (about 20 min), and the
+first 53 minutes of the top's sign-off, where the run was stopped. The
+top's synthesis to placement (about 15 min) runs beside the tile. The top's
+sign-off took 2 h 30 min with `-j 11` in run top-route-7, so the whole
+command takes about 7 h; it has not yet run to its end in one go. Its
+stages are kept by content, so that `make signoff` again in the same folder
+goes on from the last finished stage.
 
 ## Contents
 
