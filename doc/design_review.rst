@@ -399,8 +399,9 @@ Bench runs are named by their ``+test=`` argument.
      - Fixed in the flow: the floorplan removes the rows and tap cells
        beside the tiles on the west and east edges (948 rows, 1,912 tap
        cells). The top of run ``top-route-8`` has no cell there; its
-       sign-off finds setup met at every corner and four pins over the slew
-       limit at SS by 12.0 ps or less, none of them on the AXI inputs.
+       partial sign-off finds setup met at every corner and four pins over
+       the slew limit at SS by 12.0 ps or less, none of them on the AXI
+       inputs.
      - runs ``top-route-7``, ``top-route-8``
    * - W15
      - The top's global-route stage balances the H-tree's taps after its

@@ -224,5 +224,5 @@ routing. Area is the synthesized cell area.
      - 0 at sign-off
      - -13.5 at SS on 325 endpoints, -13.8 at FF on 69 (sign-off, history units' read registers)
      - 0 at global route
-     - 0 router violations; drc not reached
+     - 0 router violations; drc passed
      - 6,458 (own cells)

@@ -33,8 +33,11 @@ and failed there.
        fails too
    * - flat timing
      - ``make flat_sta``
-     - run ``top-route-7`` with the tile of ``tile-route-10``: FAIL in five
-       of six sessions. Setup at SS -64.3 ps on three tiles' scan inputs
+     - run ``top-route-8`` (both levels from a clean checkout): FAIL in all
+       six sessions, on hold at the history units' read registers (-13.5 ps
+       at SS, -13.8 ps at FF) and at SS in func mode on the tiles' scan
+       inputs (-59.5 ps). Run ``top-route-7`` with the tile of
+       ``tile-route-10``: FAIL in five of six sessions. Setup at SS -64.3 ps on three tiles' scan inputs
        (func); hold at FF -10.3 ps (func) and -11.0 ps (shift), at TT -4.9
        and -6.1 ps, on the ring inputs into ``u_ring_stage1``; shift at SS
        passes. Run ``top-route-2`` with the tile of ``tile-route-3``: FAIL in all six
@@ -57,8 +60,12 @@ and failed there.
    * - clock tree targets
      - ``scripts/check_clock.tcl`` at SS and FF; ``make check_clock`` runs
        it on the final top with its extracted parasitics
-     - on the final top of run ``top-route-7`` (``make check_clock``): tap
-       spread 8.5 ps at SS and 8.2 ps at FF; at SS tile 2's worst port
+     - on the final top of run ``top-route-8`` (``make check_clock``): tap
+       spread 18.5 ps at SS and 18.3 ps at FF, 246 registers outside 30 ps
+       of the mean at SS and 248 at FF, ``axi_clk`` +22.7 ps from ``u_regs``
+       at SS (exit 1 at both corners); every tile's port registers pass. On
+       the final top of run ``top-route-7``: tap spread 8.5 ps at SS and
+       8.2 ps at FF; at SS tile 2's worst port
        register is 31.5 ps from the tile's registers (limit 30, exit 1), and
        every other item passes at SS and FF. Before that: tap spread 5.5 ps
        at SS and 7.1 ps at FF on a trial tree over an
@@ -130,4 +137,6 @@ unknown value can only show as a mismatch. Flat timing first ran on a
 stand-in (the routed tile and a placed top without a tree), where it failed
 as it must. On the first routed top (run ``top-route-2``) it fails on the
 misses that reviews W6 and W7 describe. On run ``top-route-7`` it passes in
-shift mode at SS and fails in the other five sessions.
+shift mode at SS and fails in the other five sessions; on run
+``top-route-8`` it fails in all six, on the hold misses that review W15
+describes.

@@ -212,9 +212,9 @@ Sign-off
 
 ``make signoff`` started ``signoff run signoff/rsd_top.toml -j 11`` at
 06:02, on the GDS above with the tile's passing sign-off folder of the same
-run. The run was stopped at 06:55 UTC (about 53 minutes in), before its
-verdict: drc, routing, clocks, exceptions, constrained, sdc, levels, goals
-and record had not reported. The checks that had reported::
+run. The run was stopped at 07:10 UTC (68 minutes in), before its verdict:
+routing, clocks, exceptions, constrained, sdc, levels, goals and record had
+not reported. The checks that had reported::
 
     PASS  lock, size, design, structure, crossings, equiv, bench, coverage, rtl,
           placement, gatesim, grid, macros, mutants, parasitics, corners, power
@@ -222,6 +222,7 @@ and record had not reported. The checks that had reported::
     OPEN  slack        30 of 36 items passed, 1124 s
     PASS  lvs          7 of 7 items passed, 1515 s
     PASS  ir           2 of 2 items passed, 2022 s
+    PASS  drc          3 of 3 items passed, 4191 s
 
     fail slew/func/SS: 4 pins over; worst place14849/A 0.332 ns (at most 0.32), place15346/A 0.3274 ns (at most 0.32)
     fail slew/shift/SS: 4 pins over; worst place14849/A 0.332 ns (at most 0.32), place15346/A 0.3274 ns (at most 0.32)
@@ -230,7 +231,8 @@ and record had not reported. The checks that had reported::
     fail hold/func/FF: -0.013811 ns (at least 0), u_history3.buffer_complement[216]$_DFF_P_/QN to u_history3.read_word[139]$_DFF_P_/SI; 69 of 19312 endpoints miss, by 0.5454 ns in all
     (and the same three in shift mode)
 
-Setup passes in every mode and corner, where ``top-route-7`` missed by
+drc passes on its 234 windows. Setup passes in every mode and corner,
+where ``top-route-7`` missed by
 9.6 ps on ``scan_in[37]``; the ring inputs meet hold at every corner
 (-10.0 ps on 21 of them in ``top-route-7``); slew misses on 4 pins by up
 to 12.0 ps at SS alone, against 16 up to 612 ps over. The hold misses are
@@ -277,6 +279,31 @@ outside 30 ps at SS, as many as sit behind one history unit's read clock
 gate and as many as miss hold from ``u_history3``'s SRAM at SS; the check
 does not name them.
 
+Flat timing across both levels (``make flat_sta``, both final netlists
+and their SPEF, one session per mode and corner, 2 threads)::
+
+    flat_sta func SS: setup WNS -59.5 ps, TNS -707.0 ps
+    flat_sta func SS: hold WNS -13.5 ps, TNS -1928.4 ps
+    flat_sta func SS: worst setup -59.5 ps, scan_in[21] to u_tile5/u_syndrome.g_delay[4].u_delay_bank.q[14]$_DFF_P_/SI
+    flat_sta func TT: setup WNS 31.8 ps, TNS 0.0 ps
+    flat_sta func TT: hold WNS -0.0 ps, TNS -0.0 ps
+    flat_sta func FF: setup WNS 83.3 ps, TNS 0.0 ps
+    flat_sta func FF: hold WNS -13.8 ps, TNS -549.3 ps
+    flat_sta shift SS: setup WNS 2001.8 ps, TNS 0.0 ps
+    flat_sta shift SS: hold WNS -13.5 ps, TNS -1928.4 ps
+    flat_sta shift TT: hold WNS -0.0 ps, TNS -0.0 ps
+    flat_sta shift FF: hold WNS -13.8 ps, TNS -549.0 ps
+
+Flat timing fails all six sessions on hold, with the figures that sign-off
+reads on the history units' read registers, and in func mode at SS on the
+tiles' scan inputs (-59.5 ps; -64.3 ps in ``top-route-7``), where the
+top's timing with the tile's view passes. On ``top-route-7`` the worst such
+path showed why: the tile's view gives each scan input a scalar setup and
+hold, written without a driver, while at the top the port buffer drives
+42.1 fF across the tile with 210.8 ps of slew, and the first cell inside
+the tile then takes 227.0 ps. The scan shift simulation was not run on this
+top.
+
 The fix after this run
 ----------------------
 
@@ -296,3 +323,19 @@ one session, hold behind the read clock gates reads worse than with one
 corner loaded: the path that reads -24.4 ps with both reads +44.9 ps at
 FF alone, so the step repairs some paths that sign-off would pass. The taps
 read the same before and after it. No top has been routed with it yet.
+
+Open after this run
+-------------------
+
+- Hold at the history units' read registers (review W15), fixed in the
+  flow after this run and not yet built: -13.5 ps at SS, -13.8 ps at FF.
+- Four pins over the slew limit at SS, up to 12.0 ps.
+- The H-tree's taps, 18.5 ps apart at SS on the final top against 10
+  (review W10), with three readings of one tree that disagree; ``axi_clk``
+  22.7 ps from ``u_regs`` at SS.
+- Flat timing on the tiles' scan inputs at SS (-59.5 ps), which the tile's
+  view does not show.
+- The top's sign-off verdict, and a record row: routing, clocks,
+  exceptions, constrained, sdc and levels did not report in this run.
+- ``make signoff`` has not run to its end in one go (about 7 h); the scan
+  shift simulation did not run on this top.

@@ -22,7 +22,8 @@ checkout of commit 2e19d46. It rebuilt the tile, whose final netlist has
 the same md5 as that of run tile-route-10 and which passed sign-off again
 (SIGNOFF PASS: setup +18.3 ps at SS, hold +7.7 ps at FF), and the top,
 which routed without a violation. The top's sign-off run was stopped after
-53 minutes, once electrical, slack and the function checks had reported:
+68 minutes, once electrical, slack, drc, lvs, ir and the function checks
+had reported:
 setup passes at every corner, the ring inputs meet hold, and 4 pins exceed
 the slew limit at SS by up to 12 ps (16 by up to 612 ps in run
 top-route-7). Hold misses by 13.5 ps at SS and 13.8 ps at FF on the read
@@ -30,7 +31,7 @@ registers of two history units: the balance of the H-tree's taps at global
 route ran after hold repair and brought their SRAM's tap earlier than the
 registers'. The flow now repairs hold once more on the balanced taps; no
 top has been built with that yet. The taps spread 18.5 ps on the final top
-(own check, at most 10). lvs and ir pass (0.90% VDD, 0.99% VSS); drc,
+(own check, at most 10). drc, lvs and ir pass (0.90% VDD, 0.99% VSS);
 routing and clocks did not report on this top, and passed on the top of run
 top-route-7. See
 [top-route-8](runs/top-route-8.rst) and [top-route-7](runs/top-route-7.rst).
@@ -75,10 +76,10 @@ uncertainty. The SRAM has a typical Liberty view alone, derated by 10%, so
 figures at the top that rest on it are estimates. The project's own checks
 (four-state reset simulation, scan shift, flat timing, floorplan, scan and
 clock targets) are described with their results in
-[own-checks](runs/own-checks.rst). Flat timing across the routed top of run top-route-7 fails setup at SS by
-64.3 ps on three tiles' scan inputs, which the tile's view gives +6.8 ps,
-and hold at FF by 10.3 ps (func) and 11.0 ps (shift) on the ring inputs that
-sign-off lists; it passes in shift mode at SS.
+[own-checks](runs/own-checks.rst). Flat timing across the routed top of run top-route-8 fails setup at SS by
+59.5 ps on the tiles' scan inputs, which the top reads through the tile's
+view as met, and hold by 13.5 ps at SS and 13.8 ps at FF on the history
+units' read registers that sign-off lists.
 
 ## RTL freeze
 
@@ -123,7 +124,7 @@ stamps hold: 8 for the tile and 12 for the top (`THREADS_rsd_tile`,
 71 min on 8 threads, the tile's sign-off (PASS) beside the top's tree
 (24 min) and global route (31 min), the top's detailed route (104 min on
 12 threads), the swap, final, GDS and views stages (about 20 min), and the
-first 53 minutes of the top's sign-off, where the run was stopped. The
+first 68 minutes of the top's sign-off, where the run was stopped. The
 top's synthesis to placement (about 15 min) runs beside the tile. The top's
 sign-off took 2 h 30 min with `-j 11` in run top-route-7, so the whole
 command takes about 7 h; it has not yet run to its end in one go. Its
