@@ -122,20 +122,6 @@ $(BUILD)/%/stamps/route: $(BUILD)/%/5_1_global_route.odb FORCE
 $(BUILD)/%/5_route.odb: $(BUILD)/%/stamps/route
 	@$(call openroad,5_route,detail_route)
 
-# ECO
-# Hold and setup on the routed database, each corner in a session of its own. The sessions
-# write 5_route.CORNER.spef and the logs 5_eco.*.log. The stage is not yet in the chain to
-# final: its repair path has not completed on a routed database.
-ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl \
-  flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
-
-$(BUILD)/%/stamps/eco: $(BUILD)/%/5_route.odb FORCE
-	$(call stamp,$< $(ECO_SCRIPTS) constraints/$*.func.sdc constraints/$*.func.signoff.sdc constraints/$*.shift.sdc \
-	  $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* eco; $(SETTINGS) $* route; $(SETTINGS) $* layers)
-
-$(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
-	@$(call openroad,5_eco,eco)
-
 # THRESHOLD-VOLTAGE SWAPS
 # Setup misses on the routed database are mended by swapping cells on their paths to the SLVT
 # flavour, which keeps every cell's place and every wire. The first session extracts
@@ -150,9 +136,23 @@ $(BUILD)/%/5_swap.odb: $(BUILD)/%/stamps/swap
 	@$(call openroad,5_swap.extract,eco_extract,STAGE=5_route CORNERS="$(SWAP_CORNERS)")
 	@$(call openroad,5_swap,swap)
 
+# ECO
+# Slew, setup and hold on the routed database after the swaps, each corner in a session of its
+# own. The sessions write 5_swap.CORNER.spef, 5_eco_N.CORNER.spef and the logs 5_eco.*.log. With
+# nothing to fix the stage copies 5_swap.odb.
+ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl \
+  flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
+
+$(BUILD)/%/stamps/eco: $(BUILD)/%/5_swap.odb FORCE
+	$(call stamp,$< $(ECO_SCRIPTS) constraints/$*.func.sdc constraints/$*.func.signoff.sdc constraints/$*.shift.sdc \
+	  $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* eco; $(SETTINGS) $* route; $(SETTINGS) $* layers)
+
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
+	@$(call openroad,5_eco,eco)
+
 # FILL, NETLIST AND PARASITICS
 # The session also writes 6_final.def, 6_final.v and 6_final.CORNER.spef.
-$(BUILD)/%/stamps/final: $(BUILD)/%/5_swap.odb FORCE
+$(BUILD)/%/stamps/final: $(BUILD)/%/5_eco.odb FORCE
 	$(call stamp,$< flow/scripts/final.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* final; $(SETTINGS) $* layers)
 

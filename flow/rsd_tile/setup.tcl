@@ -87,8 +87,10 @@ set swap(hold_margin) 10
 set swap(passes) 4
 
 # ECO
-# Hold is read at FF in both modes and setup at SS in func mode.
-set eco(checks) {{hold func FF} {hold shift FF} {setup func SS}}
+# Slew, setup and hold are read at SS in func mode, and hold at FF in both modes; a round
+# repairs one corner. Slew repair keeps eco(slew_margin) percent below the limit.
+set eco(checks) {{slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}}
+set eco(slew_margin) 5
 set eco(hold_margin) 5
 set eco(max_utilization) 0.70
 # For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores

@@ -172,8 +172,18 @@ set swap(hold_margin) 10
 set swap(passes) 4
 
 # ECO
-# Hold is read at FF in both modes and setup at SS in func mode.
-set eco(checks) {{hold func FF} {hold shift FF} {setup func SS}}
+# The tap spread, slew, setup and hold are read at SS in func mode, and hold at FF in both
+# modes; a round repairs one corner. Slew repair keeps eco(slew_margin) percent below the limit.
+# On the top of run top-route-8 four pins ended up to 12.0 ps over the slew limit at SS and
+# 325 endpoints under 0 of hold at SS (246 of them -13.5 ps, u_history3's SRAM into its read
+# registers), which no stage after the global route had read.
+set eco(checks) {{taps func SS} {slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}}
+set eco(slew_margin) 5
+# The H-tree's tap points are balanced once more on the extracted wires where they spread over
+# more than eco(tap_limit) ps at SS, half the 10 ps of R7, since FF reads them apart too. On
+# the final top of run top-route-8 they spread over 18.5 ps at SS and 18.3 ps at FF, where the
+# global route's own estimate had balanced them to 1.5 ps (review W10).
+set eco(tap_limit) 5
 set eco(hold_margin) 5
 set eco(max_utilization) 0.85
 # For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores

@@ -100,36 +100,56 @@ proc tap_insert {cells} {
   return $buffers
 }
 
+# A size change on estimated parasitics. replace_cell drops the estimate of the net into the
+# changed cell (a session outside the flow on the tile's global route of run top-route-9 read
+# one such net's wire capacitance as 0.45 fF before and 0 after), so that with global-route
+# estimates every size read the trunk's last wire as absent. Runs top-route-8 and top-route-9
+# read their balance as 1.5 ps so; a new estimate of top-route-8's saved global route read
+# 32.0 ps, and its routed top 18.5 ps. Here the nets on both sides of the cell are estimated
+# again. Extracted parasitics survive replace_cell (the same session with the tile's SPEF) and
+# need nothing.
+proc tap_replace {inst cell reestimate} {
+  replace_cell $inst $cell
+  if {$reestimate} {
+    foreach pin [get_pins -of_objects [get_cells $inst]] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {[llength $net]} { est::estimate_parasitic_net $net }
+    }
+  }
+  sta::delays_invalid
+}
+
 # Each round takes, point by point, the size that comes nearest to the latest point's arrival
 # with its fastest size. A size change keeps the buffer's origin, and every size is at most as
-# wide as the inserted one, so nothing is moved or routed again.
-proc tap_size {buffers cells rounds} {
+# wide as the inserted one, so nothing is moved or routed again. REESTIMATE is 1 where the
+# parasitics are estimates.
+proc tap_size {buffers cells rounds reestimate} {
   sta::delays_invalid
   tap_report "before sizing"
   for {set round 1} {$round <= $rounds} {incr round} {
-    set target 0.0
+    # Each point's arrival with each size, the other points as they are
+    set table [dict create]
     foreach point $::tap_points {
       set inst [dict get $buffers $point]
       set now [get_property [get_cells $inst] ref_name]
-      set fastest 1e30
       foreach cell $cells {
-        replace_cell $inst $cell
-        set fastest [expr {min($fastest, [tap_arrival $point])}]
+        tap_replace $inst $cell $reestimate
+        dict set table $point $cell [tap_arrival $point]
       }
-      replace_cell $inst $now
-      set target [expr {max($target, $fastest)}]
+      tap_replace $inst $now $reestimate
+    }
+    set target 0.0
+    foreach point $::tap_points {
+      set target [expr {max($target, [tcl::mathfunc::min {*}[dict values [dict get $table $point]]])}]
     }
     foreach point $::tap_points {
-      set inst [dict get $buffers $point]
       set best {}
-      foreach cell $cells {
-        replace_cell $inst $cell
-        set error [expr {abs([tap_arrival $point] - $target)}]
+      dict for {cell arrival} [dict get $table $point] {
+        set error [expr {abs($arrival - $target)}]
         if {![llength $best] || $error < [lindex $best 0]} { set best [list $error $cell] }
       }
-      replace_cell $inst [lindex $best 1]
+      tap_replace [dict get $buffers $point] [lindex $best 1] $reestimate
     }
-    sta::delays_invalid
     tap_report [format "round %d, aim %.1f ps" $round $target]
   }
   # The supplies come before the mark: global_connect skips cells marked dont_touch, and the

@@ -1,5 +1,7 @@
 source flow/lib/session.tcl
-set task $::env(TASK)
+# TASKS lists the repairs of this session's corner, from taps, slew, setup and hold, in that
+# order.
+set tasks $::env(TASKS)
 set corner $::env(CORNER)
 set stage $::env(STAGE_IN)
 open_stage $stage [list $corner]
@@ -45,7 +47,45 @@ foreach {layer adjustment} $route(adjustments) {
 global_route -start_incremental
 
 set delay_cells 0
-if {$task eq "hold"} {
+foreach task $tasks {
+  if {$task ni {taps slew setup hold}} { error "eco: unknown task $task" }
+}
+# The tap balance comes first of all: it moves the clock at every register of a tap point.
+# The buffers that the global route put in front of each point's tap buffers are sized again,
+# as there, now on extracted wires (flow/$block/taps.tcl). Every size is at most as wide as the
+# one placed, and the resized buffers' nets are routed again below.
+if {"taps" in $tasks} {
+  source flow/$block/taps.tcl
+  set tap_buffers [dict create]
+  foreach point $tap_points {
+    set driver ""
+    foreach iterm [[[sta::sta_to_db_pin [lindex [tap_pins $point] 0]] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
+    }
+    if {![string match clkbuf_tapdelay_$point* $driver]} { error "eco: no tap delay buffer in front of $point ($driver)" }
+    dict set tap_buffers $point $driver
+  }
+  unset_dont_touch [get_cells [dict values $tap_buffers]]
+  tap_size $tap_buffers $route(tap_cells) $route(tap_rounds) 0
+}
+# Slew comes first, since its buffers change the paths that the timing repairs see. repair_design
+# estimates the new nets from their placement (EST-0027), which the next measurement replaces
+# by extraction.
+if {"slew" in $tasks} {
+  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin) \
+    -max_utilization [expr {100 * $eco(max_utilization)}]
+}
+if {"setup" in $tasks} {
+  # Rebuffering and cloning build their nets from global routes, which the routed database
+  # lacks (RSZ-0074), and buffer removal stopped the session with a segmentation fault in its
+  # slew estimate on the routed top (UnbufferMove, run top-route-7), so setup is repaired by
+  # sizing and pin swaps alone.
+  hold_test_inputs
+  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -max_utilization [expr {100 * $eco(max_utilization)}]
+  free_test_inputs
+}
+if {"hold" in $tasks} {
   repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization [expr {100 * $eco(max_utilization)}]
 
   # repair_timing can leave endpoints under the margin (RSZ-0064). Each pass puts one delay cell
@@ -64,17 +104,6 @@ if {$task eq "hold"} {
       incr delay_cells
     }
   }
-} elseif {$task eq "setup"} {
-  # Rebuffering and cloning build their nets from global routes, which the routed database
-  # lacks (RSZ-0074), and buffer removal stopped the session with a segmentation fault in its
-  # slew estimate on the routed top (UnbufferMove, run top-route-7), so setup is repaired by
-  # sizing and pin swaps alone.
-  hold_test_inputs
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal \
-    -max_utilization [expr {100 * $eco(max_utilization)}]
-  free_test_inputs
-} else {
-  error "eco: unknown task $task"
 }
 
 # LEGALIZATION
@@ -142,7 +171,7 @@ set congestion [expr {[string match *GRT-0115* $log] ? "with overflow" : "withou
 save_stage $::env(STAGE_OUT)
 
 puts [format "eco: %s repair at %s, %d cells added (%d delay cells), %d resized, %d moved" \
-  $task $corner [llength $added] $delay_cells [llength $resized] [llength $moved]]
+  [join $tasks {, }] $corner [llength $added] $delay_cells [llength $resized] [llength $moved]]
 puts [format "eco: %d nets to reroute (%d with wires), global route %s" [dict size $touched] $wires $congestion]
 puts [format "eco: before repair, worst setup %.1f ps, worst hold %.1f ps at %s with the flow's constraints" \
   $setup_before $hold_before $corner]

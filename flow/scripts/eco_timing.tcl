@@ -15,29 +15,78 @@ if {![file exists $spef]} { error "eco: $spef is missing" }
 read_spef $spef
 
 # ENDPOINTS UNDER THE LIMIT
-if {$check eq "hold"} {
-  set delay min
-  set limit $eco(hold_margin)
-} elseif {$check eq "setup"} {
-  set delay max
-  set limit 0
-} else {
-  error "eco: unknown check $check"
-}
-set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
-set misses {}
-foreach end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 \
-               -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set slack [get_property $end slack]
-  if {$slack < $limit} { lappend misses [list [get_full_name [get_property $end endpoint]] $slack] }
+# For slew, the pins over their limit, with the limit less the pin's slew as the slack, in ps
+# (the SDC's unit).
+# The report is read line by line, and its count must equal the tool's own count of misses.
+proc slew_misses {name} {
+  set count [sta::max_slew_violation_count]
+  set file $name.slew.txt
+  utl::redirectFileBegin $file
+  report_check_types -max_slew -violators -digits 3
+  utl::redirectFileEnd
+  set misses {}
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {![string match *VIOLATED* $line]} continue
+    if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
+      error "eco: $file: line not understood: $line"
+    }
+    lappend misses [list $pin $slack]
+  }
+  close $handle
+  if {[llength $misses] != $count} {
+    error "eco: $file lists [llength $misses] slew misses, the tool counts $count"
+  }
+  return $misses
 }
 
 set name $build/reports/$stage.eco.$check.$mode.$corner
+if {$check eq "taps"} {
+  # The spread of the clock tree's tap points (the level's own taps.tcl, review W10) against
+  # eco(tap_limit): each point is a miss while the spread exceeds the limit, with the limit less
+  # the spread as its slack.
+  source flow/$block/taps.tcl
+  set limit $eco(tap_limit)
+  set spread [tap_spread]
+  set worst [expr {$limit - $spread}]
+  set misses {}
+  if {$spread > $limit} {
+    foreach point $tap_points { lappend misses [list $point $worst] }
+  }
+  tap_report "$stage at $corner"
+} elseif {$check eq "slew"} {
+  set limit 0
+  set misses [slew_misses $name]
+  set worst 1e30
+  foreach miss $misses { set worst [expr {min($worst, [lindex $miss 1])}] }
+  # With no pin over, the worst slack is that of the pin nearest its limit.
+  if {![llength $misses]} { set worst [sta::max_slew_check_slack] }
+} else {
+  if {$check eq "hold"} {
+    set delay min
+    set limit $eco(hold_margin)
+  } elseif {$check eq "setup"} {
+    set delay max
+    set limit 0
+  } else {
+    error "eco: unknown check $check"
+  }
+  set worst [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+  set misses {}
+  foreach end [find_timing_paths -path_delay $delay -slack_max $limit -group_path_count 100000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set slack [get_property $end slack]
+    if {$slack < $limit} { lappend misses [list [get_full_name [get_property $end endpoint]] $slack] }
+  }
+}
+
 set file [open $name.txt w]
 puts $file [list worst $worst]
 foreach miss $misses { puts $file [list miss {*}$miss] }
 close $file
-report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 > $name.paths.txt
+if {$check in {setup hold}} {
+  report_checks -path_delay $delay -group_path_count 5 -format full_clock_expanded -digits 1 > $name.paths.txt
+}
 
 puts [format "eco: %s %s %s %s, worst slack %.1f ps, %d endpoints under %s ps" \
   $stage $check $mode $corner $worst [llength $misses] $limit]

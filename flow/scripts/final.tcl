@@ -1,5 +1,5 @@
 source flow/lib/session.tcl
-open_stage 5_swap $final(corners)
+open_stage 5_eco $final(corners)
 
 # FILL
 # Each flavour needs fill of its own implant.

@@ -140,7 +140,11 @@ if {[info exists route(tap_cells)]} {
   set tap_buffers [tap_insert $route(tap_cells)]
   end_incremental_route
   estimate_parasitics -global_routing
-  tap_size $tap_buffers $route(tap_cells) $route(tap_rounds)
+  tap_size $tap_buffers $route(tap_cells) $route(tap_rounds) 1
+  # A new estimate of every net, which the repairs below also need: after the sizing alone,
+  # repair_timing stopped with EST-0104 (inconsistent parasitics state, run top-route-9).
+  estimate_parasitics -global_routing
+  tap_report "after sizing, every net estimated again"
   lassign [slacks] setup hold
   puts [format "route: after the tap balance, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 
