@@ -106,14 +106,16 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
 	@$(call openroad,4_cts,cts)
 
 # ROUTING
-# Global route with its repairs, and the detailed route in a session of its own, which starts
-# from the global route's database and its guides.
+# Global route with its repairs (a second session repairs hold on the balanced taps, where a
+# level asks for it), and the detailed route in a session of its own, which starts from the
+# global route's database and its guides.
 $(BUILD)/%/stamps/global_route: $(BUILD)/%/4_cts.odb FORCE
 	$(call stamp,$< flow/scripts/route.tcl flow/scripts/cts_finish.tcl $(wildcard flow/$*/taps.tcl) constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* route; $(SETTINGS) $* layers)
 
 $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/stamps/global_route
 	@$(call openroad,5_1_global_route,route)
+	@$(call openroad,5_1_global_route.hold,route,ROUTE_PART=hold)
 
 $(BUILD)/%/stamps/route: $(BUILD)/%/5_1_global_route.odb FORCE
 	$(call stamp,$< flow/scripts/detail_route.tcl $(FLOW_LIB) $(MACRO_FILES), \

@@ -103,19 +103,16 @@ proc tap_insert {cells} {
 # A size change on estimated parasitics. replace_cell drops the estimate of the net into the
 # changed cell (a session outside the flow on the tile's global route of run top-route-9 read
 # one such net's wire capacitance as 0.45 fF before and 0 after), so that with global-route
-# estimates every size read the trunk's last wire as absent. Runs top-route-8 and top-route-9
-# read their balance as 1.5 ps so; a new estimate of top-route-8's saved global route read
-# 32.0 ps, and its routed top 18.5 ps. Here the nets on both sides of the cell are estimated
-# again. Extracted parasitics survive replace_cell (the same session with the tile's SPEF) and
-# need nothing.
+# estimates every size read the trunk's last wire as absent: run top-route-8 read its balance
+# as 1.5 ps so, where a new estimate of its saved global route read 32.0 ps and its routed top
+# 18.5 ps. Estimating the two nets of the changed cell alone (est::estimate_parasitic_net) still
+# disagreed: 2.2 ps of spread after sizing, 22.9 ps on a new estimate of every net (run
+# top-route-9, first try). Each size is therefore read on a new estimate of every net.
+# Extracted parasitics survive replace_cell (the same session with the tile's SPEF) and need
+# nothing.
 proc tap_replace {inst cell reestimate} {
   replace_cell $inst $cell
-  if {$reestimate} {
-    foreach pin [get_pins -of_objects [get_cells $inst]] {
-      set net [get_nets -quiet -of_objects $pin]
-      if {[llength $net]} { est::estimate_parasitic_net $net }
-    }
-  }
+  if {$reestimate} { estimate_parasitics -global_routing }
   sta::delays_invalid
 }
 

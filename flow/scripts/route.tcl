@@ -1,6 +1,17 @@
 source flow/lib/session.tcl
 source flow/scripts/cts_finish.tcl
-open_stage 4_cts $route(corners)
+# The stage runs in two sessions. The second (ROUTE_PART=hold) repairs hold on the balanced
+# taps, where route(hold_after_taps) is set, on the first one's saved database: in the first
+# session, after the tap sizing, repair_timing stopped with EST-0104 (inconsistent parasitics
+# state), twice in run top-route-9, once after a new estimate of every net, while the same
+# step had run cleanly on the saved global route of run top-route-8.
+set part [expr {[info exists ::env(ROUTE_PART)] ? $::env(ROUTE_PART) : "route"}]
+set hold_after_taps [expr {[info exists route(hold_after_taps)] && $route(hold_after_taps)}]
+if {$part eq "hold" && !$hold_after_taps} {
+  puts "route: no hold repair on the balanced taps"
+  exit
+}
+open_stage [expr {$part eq "hold" ? "5_1_taps" : "4_cts"}] $route(corners)
 read_built_constraints func
 set_parasitics
 
@@ -54,16 +65,10 @@ proc place_repairs {} {
   end_incremental_route
 }
 
-# GLOBAL ROUTE
-# global_route stops with an error on any overflow that its congestion iterations leave.
 foreach {layer adjustment} $route(adjustments) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations $route(congestion_iterations) \
-  -congestion_report_file $build/reports/5_route.congestion.rpt -verbose
-puts "route: global route without overflow"
 
-# REPAIR AFTER GLOBAL ROUTE
 proc slacks {} {
   hold_test_inputs
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -72,6 +77,47 @@ proc slacks {} {
   return [list $setup $hold]
 }
 
+# HOLD ON THE BALANCED TAPS
+# The clock cells stay where they are meanwhile, so that legalising the new buffers leaves the
+# balance as it is.
+if {$part eq "hold"} {
+  source flow/$block/taps.tcl
+  estimate_parasitics -global_routing
+  tap_report "saved global route"
+  lassign [slacks] setup hold
+  puts [format "route: saved global route, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[string match clk* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    }
+  }
+  global_route -start_incremental
+  repair_hold
+  place_repairs
+  foreach inst $held { $inst setPlacementStatus PLACED }
+  estimate_parasitics -global_routing
+  tap_report "after the last hold repair"
+  lassign [slacks] setup hold
+  puts [format "route: after hold repair on the balanced taps (%d clock cells held), worst setup %.1f ps, worst hold %.1f ps" \
+    [llength $held] $setup $hold]
+  hold_test_inputs
+  report_stage 5_1_global_route
+  free_test_inputs
+  save_stage 5_1_global_route
+  file delete $build/5_1_taps.odb
+  exit
+}
+
+# GLOBAL ROUTE
+# global_route stops with an error on any overflow that its congestion iterations leave.
+global_route -congestion_iterations $route(congestion_iterations) \
+  -congestion_report_file $build/reports/5_route.congestion.rpt -verbose
+puts "route: global route without overflow"
+
+# REPAIR AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
 lassign [slacks] setup hold
 puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
@@ -141,35 +187,14 @@ if {[info exists route(tap_cells)]} {
   end_incremental_route
   estimate_parasitics -global_routing
   tap_size $tap_buffers $route(tap_cells) $route(tap_rounds) 1
-  # A new estimate of every net, which the repairs below also need: after the sizing alone,
-  # repair_timing stopped with EST-0104 (inconsistent parasitics state, run top-route-9).
-  estimate_parasitics -global_routing
-  tap_report "after sizing, every net estimated again"
   lassign [slacks] setup hold
   puts [format "route: after the tap balance, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-
-  # route(hold_after_taps), where set, repairs hold once more on the balanced taps. The clock
-  # cells stay where they are meanwhile, so that legalising the new buffers leaves the balance
-  # as it is.
-  if {[info exists route(hold_after_taps)] && $route(hold_after_taps)} {
-    set held {}
-    foreach inst [[ord::get_db_block] getInsts] {
-      if {[$inst getPlacementStatus] ne "PLACED"} continue
-      if {[string match clk* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
-        $inst setPlacementStatus FIRM
-        lappend held $inst
-      }
-    }
-    global_route -start_incremental
-    repair_hold
-    place_repairs
-    foreach inst $held { $inst setPlacementStatus PLACED }
-    estimate_parasitics -global_routing
-    tap_report "after the last hold repair"
-    lassign [slacks] setup hold
-    puts [format "route: after hold repair on the balanced taps (%d clock cells held), worst setup %.1f ps, worst hold %.1f ps" \
-      [llength $held] $setup $hold]
-  }
+}
+# route(hold_after_taps), where set, has the second session repair hold on the balanced taps.
+if {$hold_after_taps} {
+  save_stage 5_1_taps
+  puts "route: saved as 5_1_taps for hold repair on the balanced taps"
+  exit
 }
 hold_test_inputs
 report_stage 5_1_global_route
