@@ -91,6 +91,7 @@ set swap(passes) 4
 # repairs one corner. Slew repair keeps eco(slew_margin) percent below the limit.
 set eco(checks) {{slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}}
 set eco(slew_margin) 5
+set eco(max_rounds) 2
 set eco(hold_margin) 5
 set eco(max_utilization) 0.70
 # For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores

@@ -184,6 +184,11 @@ set eco(slew_margin) 5
 # the final top of run top-route-8 they spread over 18.5 ps at SS and 18.3 ps at FF, where the
 # global route's own estimate had balanced them to 1.5 ps (review W10).
 set eco(tap_limit) 5
+# The top's rounds are not run yet: on the routed tile one round's detailed route, for five
+# hold buffers, took about 20 minutes a pass on 2 threads over the whole block (run
+# top-route-9), which at the top would leave no room for sign-off in the same run. The stage
+# measures and lists what a round would repair.
+set eco(max_rounds) 0
 set eco(hold_margin) 5
 set eco(max_utilization) 0.85
 # For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores

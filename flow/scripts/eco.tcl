@@ -131,6 +131,10 @@ foreach corner $corners {
     }
   }
   if {![llength $tasks]} continue
+  if {$round >= $eco(max_rounds)} {
+    puts "eco: no round at $corner for [join $counts {, }] endpoints: eco(max_rounds) is $eco(max_rounds)"
+    continue
+  }
   incr round
   puts "eco: round $round at $corner, repair of [join $counts {, }] endpoints"
 
@@ -163,5 +167,10 @@ foreach kind $kinds {
     error [format "eco: %s came out worse than before the rounds, %.1f against %.1f ps" $kind $slack $slack_before]
   }
 }
-file rename -force $build/$stage.odb $build/5_eco.odb
+if {$stage eq $input} {
+  file copy -force $build/$input.odb $build/5_eco.odb.tmp
+  file rename -force $build/5_eco.odb.tmp $build/5_eco.odb
+} else {
+  file rename -force $build/$stage.odb $build/5_eco.odb
+}
 puts "eco: $stage saved as 5_eco"
