@@ -147,8 +147,13 @@ set route(wide_layers) {M6 M7}
 # On the global route's wires the H-tree's six tap points spread over 34.3 ps at SS and 39.7 ps
 # at FF, against 10 (run top-route-5, review W10): each point gets a buffer in front of its tap
 # buffers, of the size that brings it nearest to the latest point (flow/rsd_top/taps.tcl).
-set route(tap_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# The hold buffers (HB*, which the kit's dont_use list bars from repair) give the slow end:
+# in run top-route-9 three points stood behind the slowest buffer, BUFx2, and still came
+# 4 to 16 ps before the aim, a spread of 15.6 ps on the global route's wires. The widest
+# cell stays last, since the inserted buffer takes its width.
+set route(tap_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set route(tap_rounds) 2
 # The balance runs after the hold repair and moves the taps against each other. In run
 # top-route-8 it brought column 3 from 370.2 to 349.7 ps and column 2 from 354.1 to 349.2 ps,
