@@ -182,7 +182,10 @@ set swap(passes) 4
 # On the top of run top-route-8 four pins ended up to 12.0 ps over the slew limit at SS and
 # 325 endpoints under 0 of hold at SS (246 of them -13.5 ps, u_history3's SRAM into its read
 # registers), which no stage after the global route had read.
-set eco(checks) {{taps func SS} {slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}}
+# Hold at TT as well: in run top-route-9 one ring input missed it there by 3.0 ps at sign-off
+# (ring_in_data[44], -5.0 ps at FF).
+set eco(checks) {{taps func SS} {slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}
+  {hold func TT}}
 set eco(slew_margin) 5
 # The H-tree's tap points are balanced once more on the extracted wires where they spread over
 # more than eco(tap_limit) ps at SS, half the 10 ps of R7, since FF reads them apart too. On

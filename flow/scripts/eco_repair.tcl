@@ -55,7 +55,8 @@ foreach task $tasks {
 # as there, now on extracted wires (flow/$block/taps.tcl). Every size is at most as wide as the
 # one placed, and the resized buffers' nets are routed again below.
 if {"taps" in $tasks} {
-  source flow/$block/taps.tcl
+  # $block holds the database's block here, so the level's name comes from the environment.
+  source flow/$::env(BLOCK)/taps.tcl
   set tap_buffers [dict create]
   foreach point $tap_points {
     set driver ""
