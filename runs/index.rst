@@ -226,3 +226,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - 0 router violations; drc passed
      - 6,458 (own cells)
+   * - `top-route-9 <top-route-9.rst>`_
+     - rsd_tile and rsd_top by ``make signoff``, restarted twice at the top's global route; tap sizes read on full estimates, hold repaired on the balanced taps, ECO stage measuring
+     - tile GDS and sign-off (pass); top GDS and full sign-off verdict (OPEN: slack, electrical, record); own checks run
+     - -23.3 at global route; met at sign-off (+5.4)
+     - 0 at sign-off
+     - -6.4 at SS on 190 endpoints (u_history4's read registers), -5.0 at FF on 14 (sign-off)
+     - 0 at global route
+     - 0 router violations; drc passed
+     - 6,458 (own cells)

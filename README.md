@@ -16,26 +16,21 @@ pipeline stages and the AXI4-Lite registers.
 
 ![routed top, run top-route-8](runs/img/rsd_top_route8.png)
 
-**Status: the tile is signed off; the top has a GDS and a partial sign-off
-run, with hold misses.** Run top-route-8 ran `make signoff` from a clean
-checkout of commit 2e19d46. It rebuilt the tile, whose final netlist has
-the same md5 as that of run tile-route-10 and which passed sign-off again
-(SIGNOFF PASS: setup +18.3 ps at SS, hold +7.7 ps at FF), and the top,
-which routed without a violation. The top's sign-off run was stopped after
-68 minutes, once electrical, slack, drc, lvs, ir and the function checks
-had reported:
-setup passes at every corner, the ring inputs meet hold, and 4 pins exceed
-the slew limit at SS by up to 12 ps (16 by up to 612 ps in run
-top-route-7). Hold misses by 13.5 ps at SS and 13.8 ps at FF on the read
-registers of two history units: the balance of the H-tree's taps at global
-route ran after hold repair and brought their SRAM's tap earlier than the
-registers'. The flow now repairs hold once more on the balanced taps; no
-top has been built with that yet. The taps spread 18.5 ps on the final top
-(own check, at most 10). drc, lvs and ir pass (0.90% VDD, 0.99% VSS);
-routing and clocks did not report on this top, and passed on the top of run
-top-route-7. See
-[top-route-8](runs/top-route-8.rst) and [top-route-7](runs/top-route-7.rst).
+**Status: the tile is signed off; the top has a GDS and a full sign-off
+verdict, OPEN on hold, slew and the record.** Run top-route-9 ran `make
+signoff` to its end in one folder (restarted twice at the top's global
+route): the tile passed again with the same netlist (setup +18.3 ps at SS,
+hold +7.7 ps at FF), and the top's sign-off passed 27 checks, routing,
+clocks, drc, lvs and ir among them, with setup met at every corner (+5.4
+ps). Hold misses by 6.4 ps at SS on one history unit's read registers and
+by 5.0 ps at FF on one ring input; 56 scan-enable pins exceed the slew
+limit by up to 55 ps. The H-tree's taps spread 14.6 ps at SS (own check,
+at most 10). The flow now has an ECO stage after the swaps that measures
+these on extracted wires; its repair rounds are off at the top, since their
+detailed route takes too long. See [top-route-9](runs/top-route-9.rst).
 Open items stand in `signoff/pending`. The RTL is frozen.
+
+![routed top, run top-route-9](runs/img/rsd_top_route9.png)
 
 ## Targets and measured results
 
@@ -107,7 +102,7 @@ the project's sign-off. The project does not contain or wrap any check that
 | `make rsd_top` | top from RTL to GDS and its hand-off views; it builds the tile as far as it needs it: to placement and the tile's early views (`make views_early-rsd_tile`) for its own synthesis to placement, to the final views for its tree, to the GDS for its own |
 | `make global_route-BLOCK`, `make route-BLOCK` | global route with its repairs (and, at the top, the balance of the H-tree's taps), then the detailed route in a session of its own from the saved global route |
 | `make swap-BLOCK` | the swap stage between routing and `final`: on the extracted routed database, LVT cells on paths under 5 ps of setup at SS become SLVT where they keep 10 ps of hold; no cell moves and no wire changes |
-| `make eco-BLOCK` | the ECO stage on the routed database: hold at FF and setup at SS, one corner a session; not in the chain to `final`, since its detailed route on a routed database routes every net again |
+| `make eco-BLOCK` | the ECO stage between the swaps and `final`: tap spread, slew, setup and hold on extracted wires, one round a corner; with nothing to fix, or with no rounds allowed (the top, `eco(max_rounds)`), it copies the swapped database |
 | `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta`, `check_clock` (tap spread, tiles against their port registers, SRAMs and `axi_clk` on the final top at SS and FF) |
 | `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks; two jobs at a time, so that the top is placed while the tile is routed and the tile is judged while the top is routed |
 
