@@ -119,13 +119,18 @@ set route(corners) {SS FF}
 # reduced as far as the tile's.
 set route(adjustments) {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route(congestion_iterations) 50
-set route(hold_margin) 5
+# Hold repair on the global route's wires keeps 15 ps. With 5, u_history4's SRAM into its read
+# registers, which hang on another tap point, kept +4.8 ps on the estimate and missed by 6.4 ps
+# at sign-off (190 endpoints at SS, run top-route-9): the extracted taps stood up to 20 ps
+# apart from the estimate's, in another order.
+set route(hold_margin) 15
 # The ring inputs lost up to 12 ps of hold at FF between the global route's estimate and the
 # routed wires (worst hold after the tap balance +1.2 ps at global route, -11.2 ps at FF in
 # the final stage, all of it on ring_in_data into u_ring_stage1; sign-off -10.0 ps, run
 # top-route-7). Their setup has half a period to spare. Global-route repair gives them 15 ps
-# more.
-set route(input_hold_margins) {{clk ring_in_* 15}}
+# more; that still left ring_in_data[44] at -5.0 ps at FF and -3.0 ps at TT at sign-off (run
+# top-route-9), so they now get 25.
+set route(input_hold_margins) {{clk ring_in_* 25}}
 set route(max_utilization) 0.85
 # Design repair on the global route's wires (see the route stage). With a margin of 20%, nine
 # pins away from the rows that review W14 removed ended up to 23.6 ps over the slew limit
@@ -154,7 +159,10 @@ set route(wide_layers) {M6 M7}
 set route(tap_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set route(tap_rounds) 2
+# One round: a point's arrival hardly depends on the other points' sizes, and in run
+# top-route-9 the second round chose the same sizes as the first (spread 15.6 ps after each),
+# at twelve seconds a size.
+set route(tap_rounds) 1
 # The balance runs after the hold repair and moves the taps against each other. In run
 # top-route-8 it brought column 3 from 370.2 to 349.7 ps and column 2 from 354.1 to 349.2 ps,
 # and the SRAM of u_history3, on column 3's tap, missed hold into its read registers, on column
@@ -192,11 +200,12 @@ set eco(slew_margin) 5
 # the final top of run top-route-8 they spread over 18.5 ps at SS and 18.3 ps at FF, where the
 # global route's own estimate had balanced them to 1.5 ps (review W10).
 set eco(tap_limit) 5
-# The top's rounds are not run yet: on the routed tile one round's detailed route, for five
-# hold buffers, took about 20 minutes a pass on 2 threads over the whole block (run
-# top-route-9), which at the top would leave no room for sign-off in the same run. The stage
-# measures and lists what a round would repair.
-set eco(max_rounds) 0
+# One round at the top, at the first corner with misses. On the routed tile one round's
+# detailed route, for five hold buffers, took about 20 minutes a pass on 2 threads over the
+# whole block (run top-route-9); on a copy of that run's top, beside its sign-off on 11 of the
+# 15 cores, a round's detailed route on 4 threads had done half its first pass after 55
+# minutes. The round runs on the stage's 12 threads, alone.
+set eco(max_rounds) 1
 set eco(hold_margin) 5
 set eco(max_utilization) 0.85
 # For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores

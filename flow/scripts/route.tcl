@@ -96,13 +96,21 @@ if {$part eq "hold"} {
   }
   global_route -start_incremental
   repair_hold
+  # Design repair again after the hold buffers, with the clock cells still held: in run
+  # top-route-9 this session ended without it, and sign-off found 56 scan-enable pins of one
+  # BUFx24 net in u_history4 up to 55 ps over the slew limit at SS, a net that the first
+  # session's design repair had built and that no later step read for slew.
+  if {[info exists route(slew_margin)]} {
+    repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
+      -max_utilization [expr {100 * $route(max_utilization)}]
+  }
   place_repairs
   foreach inst $held { $inst setPlacementStatus PLACED }
   estimate_parasitics -global_routing
   tap_report "after the last hold repair"
   lassign [slacks] setup hold
-  puts [format "route: after hold repair on the balanced taps (%d clock cells held), worst setup %.1f ps, worst hold %.1f ps" \
-    [llength $held] $setup $hold]
+  puts [format "route: after hold repair on the balanced taps (%d clock cells held), worst setup %.1f ps, worst hold %.1f ps, %d pins over the slew limit" \
+    [llength $held] $setup $hold [sta::max_slew_violation_count]]
   hold_test_inputs
   report_stage 5_1_global_route
   free_test_inputs
@@ -175,7 +183,8 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
   place_repairs
   estimate_parasitics -global_routing
   lassign [slacks] setup hold
-  puts [format "route: after repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
+  puts [format "route: after repair, worst setup %.1f ps, worst hold %.1f ps, %d pins over the slew limit" \
+    $setup $hold [sta::max_slew_violation_count]]
 }
 # route(tap_cells), where set, has the level's own script balance the clock tree's taps on the
 # global route's wires, last of all (flow/rsd_top/taps.tcl, review W10).
