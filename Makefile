@@ -146,8 +146,8 @@ ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco
   flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_swap.odb FORCE
-	$(call stamp,$< $(ECO_SCRIPTS) constraints/$*.func.sdc constraints/$*.func.signoff.sdc constraints/$*.shift.sdc \
-	  $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* eco; $(SETTINGS) $* route; $(SETTINGS) $* layers)
+	$(call stamp,$< $(ECO_SCRIPTS) $(wildcard flow/$*/taps.tcl) constraints/$*.func.sdc constraints/$*.func.signoff.sdc \
+	  constraints/$*.shift.sdc $(FLOW_LIB) $(MACRO_FILES),$(STAGE_TOOLS); $(SETTINGS) $* eco; $(SETTINGS) $* route; $(SETTINGS) $* layers)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/stamps/eco
 	@$(call openroad,5_eco,eco)

@@ -159,9 +159,12 @@ set route(wide_layers) {M6 M7}
 set route(tap_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# One round: a point's arrival hardly depends on the other points' sizes, and in run
-# top-route-9 the second round chose the same sizes as the first (spread 15.6 ps after each),
-# at twelve seconds a size.
+# One round, at twelve seconds a size: in run top-route-9, with BUFx2 as the slowest size, the
+# second round chose the sizes of the first (spread 15.6 ps after each). With the hold buffers
+# among the sizes that no longer holds: in run top-route-10 the round put HB1xp67 in front of
+# column 1 and column 3, each read at the aim of 411.0 ps with the other points as they were,
+# and both came 15 to 16 ps late once every point had its size (spread 23.9 ps), since the
+# points share the trunk's drivers and a small buffer's input unloads them.
 set route(tap_rounds) 1
 # The balance runs after the hold repair and moves the taps against each other. In run
 # top-route-8 it brought column 3 from 370.2 to 349.7 ps and column 2 from 354.1 to 349.2 ps,
@@ -200,6 +203,10 @@ set eco(slew_margin) 5
 # the final top of run top-route-8 they spread over 18.5 ps at SS and 18.3 ps at FF, where the
 # global route's own estimate had balanced them to 1.5 ps (review W10).
 set eco(tap_limit) 5
+# Sizing rounds of the tap balance on extracted wires, where a size is read without a new
+# estimate: after the first round each point is read with the others at their new sizes (see
+# route(tap_rounds)).
+set eco(tap_rounds) 3
 # One round at the top, at the first corner with misses. On the routed tile one round's
 # detailed route, for five hold buffers, took about 20 minutes a pass on 2 threads over the
 # whole block (run top-route-9); on a copy of that run's top, beside its sign-off on 11 of the

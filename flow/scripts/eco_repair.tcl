@@ -67,7 +67,9 @@ if {"taps" in $tasks} {
     dict set tap_buffers $point $driver
   }
   unset_dont_touch [get_cells [dict values $tap_buffers]]
-  tap_size $tap_buffers $route(tap_cells) $route(tap_rounds) 0
+  # eco(tap_rounds), where set, replaces the global route's count of sizing rounds.
+  set rounds [expr {[info exists eco(tap_rounds)] ? $eco(tap_rounds) : $route(tap_rounds)}]
+  tap_size $tap_buffers $route(tap_cells) $rounds 0
 }
 # Slew comes first, since its buffers change the paths that the timing repairs see. repair_design
 # estimates the new nets from their placement (EST-0027), which the next measurement replaces
