@@ -65,6 +65,11 @@ set place(slew_margin) 20
 set place(cap_margin) 20
 set place(setup_margin) 15
 set place(max_utilization) 0.80
+# The fanout limit of design repair. In run top-route-10, without one, a scan-enable net of 105
+# SE pins in u_history4 behind one BUFx24 passed the global route's slew estimate and reached
+# 337 ps on its extracted wires (limit 320 ps), while the other nets of 80 to 103 loads passed.
+# On that routed top a limit of 48 is broken by 100 nets, one of 20 (the tile's) by 441.
+set place(max_fanout) 48
 
 # CLOCK TREE
 set cts(corners) {SS FF}
@@ -137,6 +142,7 @@ set route(max_utilization) 0.85
 # of 320 ps at SS after detailed routing (u_ring_stage2.stored[179] D 343.6 ps, sign-off of
 # run top-route-7).
 set route(slew_margin) 30
+set route(max_fanout) 48
 set route(cap_margin) 20
 # Design repair buffers a net where its wire runs, and the scan nets cross their tiles (review
 # W7): two buffers over a tile lay beyond the legaliser's default reach of 100 rows, 27 um, and

@@ -75,6 +75,10 @@ if {"taps" in $tasks} {
 # estimates the new nets from their placement (EST-0027), which the next measurement replaces
 # by extraction.
 if {"slew" in $tasks} {
+  # The global route's fanout limit, where the level sets one. With the extracted SPEF read,
+  # repair_design found 6 slew misses where the measurement found 32 (round 1 of run
+  # top-route-10): the limit splits the widest nets whatever their parasitics.
+  if {[info exists route(max_fanout)]} { set_max_fanout $route(max_fanout) [current_design] }
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(slew_margin) \
     -max_utilization [expr {100 * $eco(max_utilization)}]
 }

@@ -26,6 +26,16 @@ proc free_test_hold {} {
 }
 free_test_hold
 
+# The fanout limit of a stage's design repair is the flow's own, where the level sets
+# SECTION(max_fanout). The SDC is read again in places, which drops it, so it is set before
+# each repair. A 105-load scan-enable net in u_history4, which the global route's design repair
+# had built behind one BUFx24 and read under its slew margin, reached 337 ps of slew at SS on
+# its extracted wires, where its driver gave 73 ps (limit 320 ps; run top-route-10).
+proc limit_fanout {section} {
+  upvar #0 $section settings
+  if {[info exists settings(max_fanout)]} { set_max_fanout $settings(max_fanout) [current_design] }
+}
+
 # Hold repair at the stage's margin, and at route(input_hold_margins) on some inputs
 proc repair_hold {} {
   global route
@@ -101,6 +111,7 @@ if {$part eq "hold"} {
   # BUFx24 net in u_history4 up to 55 ps over the slew limit at SS, a net that the first
   # session's design repair had built and that no later step read for slew.
   if {[info exists route(slew_margin)]} {
+    limit_fanout route
     repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
       -max_utilization [expr {100 * $route(max_utilization)}]
   }
@@ -139,6 +150,7 @@ set slew_repair [info exists route(slew_margin)]
 if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
   global_route -start_incremental
   if {$slew_repair} {
+    limit_fanout route
     repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
       -max_utilization [expr {100 * $route(max_utilization)}]
     estimate_parasitics -global_routing
