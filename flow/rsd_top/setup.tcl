@@ -213,12 +213,15 @@ set eco(tap_limit) 5
 # estimate: after the first round each point is read with the others at their new sizes (see
 # route(tap_rounds)).
 set eco(tap_rounds) 3
-# One round at the top, at the first corner with misses. On the routed tile one round's
-# detailed route, for five hold buffers, took about 20 minutes a pass on 2 threads over the
-# whole block (run top-route-9); on a copy of that run's top, beside its sign-off on 11 of the
-# 15 cores, a round's detailed route on 4 threads had done half its first pass after 55
-# minutes. The round runs on the stage's 12 threads, alone.
-set eco(max_rounds) 1
+# Two rounds at the top, SS and then FF. On the routed tile one round's detailed route, for five
+# hold buffers, took about 20 minutes a pass on 2 threads over the whole block (run
+# top-route-9); on a copy of that run's top, beside its sign-off on 11 of the 15 cores, a
+# round's detailed route on 4 threads had done half its first pass after 55 minutes. Alone on
+# 12 threads, run top-route-10's one round at SS routed 515 nets again in about 30 minutes (0
+# violations). That round moved column 1 and column 3 about 37 ps earlier at SS to balance the
+# taps and repaired hold at SS alone, which left 51 endpoints under 5 ps of hold at FF (worst
+# -8.0 ps, u_history4's read registers): the second round repairs them.
+set eco(max_rounds) 2
 set eco(hold_margin) 5
 set eco(max_utilization) 0.85
 # For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores
