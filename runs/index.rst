@@ -235,3 +235,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - 0 router violations; drc passed
      - 6,458 (own cells)
+   * - `top-route-10 <top-route-10.rst>`_
+     - rsd_tile and rsd_top by ``make signoff`` on a new machine; hold margin 15 ps at global route, hold buffers among the tap sizes, one ECO round at SS
+     - tile GDS and sign-off (pass); top GDS and full sign-off verdict (OPEN: slack, electrical, record); own checks run
+     - -47.1 at global route; met at sign-off (+1.5)
+     - 0 at sign-off
+     - -4.0 at FF on 2 endpoints (sign-off); met at SS and TT
+     - 0 at global route
+     - 0 router violations, also after the ECO round; drc passed
+     - 82,954 (final stage, 75%)
