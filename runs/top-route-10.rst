@@ -4,14 +4,18 @@ The whole design by ``make signoff``: a 15 ps hold margin at global route, the h
 Run ``top-route-10``: ``make signoff`` in a fresh clone with ``build/`` a
 link to an empty cache folder, on a new machine of the same kind (15 cores,
 48 GB). The tile was built first from 16:37 UTC on commit 1b3b759 with
-``make views-rsd_tile``; the clone was then brought to commit 9088344 and
-``make signoff`` ran from 17:11 to its end in the same folder. The two
-commits in between change the top's global-route and ECO settings, the
-global route's second session and the ECO's tap rounds; the tile's global
+``make views-rsd_tile``, and the top's synthesis to placement beside it
+with ``make place-rsd_top`` from 16:43, on the same commit. The clone was brought to commit
+65fb6f5 during the tile's detailed route, and ``make signoff`` ran from
+17:11 to its end in the same folder. During the top's detailed route the
+clone was brought to commit 9088344, which changes only the ECO stage's
+tap rounds (its script and the top's ECO settings) and the ECO stamp's
+file list in the Makefile; the running make had read the Makefile before,
+so this run's ECO stamp does not hold the tap script. The tile's global
 route ran again (its script had changed) and gave the same database, so
-its detailed route and everything after it were kept. Threads: 8 for the
-tile, 12 for the top. Every session's wall time is in
-``build/BLOCK/logs/times.txt``.
+its detailed route was kept; its ECO stage ran again and found nothing to
+fix. Threads: 8 for the tile, 12 for the top. Every session's wall time is
+in ``build/BLOCK/logs/times.txt``.
 
 What changed against ``top-route-9``
 ------------------------------------
@@ -30,8 +34,8 @@ What changed against ``top-route-9``
 The tile
 --------
 
-Tile from the empty folder in 34 minutes (16:37 to 17:11; detailed route
-about 22 minutes on 8 threads). Its final netlist has the md5 of runs
+Tile from the empty folder to its views in 34 minutes (16:37 to 17:11;
+detailed route about 22 minutes on 8 threads). Its final netlist has the md5 of runs
 ``tile-route-10``, ``top-route-8`` and ``top-route-9``
 (``5e1385811b2728fcc6c89506ea688de8``), its ECO stage found nothing to fix,
 and its sign-off passed with the figures of its recorded row::
