@@ -26,15 +26,20 @@ and failed there.
        rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
        with the tile's of ``tile-route-3``, and that of run
        ``top-route-7`` with the tile's of ``tile-route-10``: ``scan_shift
-       rsd_top: 40 passed, 0 failed, 3407 cycles, verilator``
+       rsd_top: 40 passed, 0 failed, 3407 cycles, verilator``; the same on
+       both levels of run ``top-route-10``
      - one link of chain 2 skipped: ``FAIL chain 2: pattern comes out after
        530 cycles, the report gives 531 flops``; a floating link:
        ``FAIL chain 2: unknown value 'x' at cycle 530``; a missing netlist
        fails too
    * - flat timing
      - ``make flat_sta``
-     - run ``top-route-8`` (both levels from a clean checkout): FAIL in all
-       six sessions, on hold at the history units' read registers (-13.5 ps
+     - run ``top-route-10`` (both levels from a clean checkout): FAIL in
+       three of six sessions. Setup at SS -60.9 ps on the tiles' scan inputs
+       (func, ``scan_in[30]`` to tile 7's first flop of a chain); hold at FF
+       -4.0 ps in func and shift mode, on the two endpoints that sign-off
+       lists; hold +6.3 ps at SS and +4.2 ps at TT. Run ``top-route-8``
+       (both levels from a clean checkout): FAIL in all six sessions, on hold at the history units' read registers (-13.5 ps
        at SS, -13.8 ps at FF) and at SS in func mode on the tiles' scan
        inputs (-59.5 ps). Run ``top-route-7`` with the tile of
        ``tile-route-10``: FAIL in five of six sessions. Setup at SS -64.3 ps on three tiles' scan inputs
@@ -60,7 +65,12 @@ and failed there.
    * - clock tree targets
      - ``scripts/check_clock.tcl`` at SS and FF; ``make check_clock`` runs
        it on the final top with its extracted parasitics
-     - on the final top of run ``top-route-8`` (``make check_clock``): tap
+     - on the final top of run ``top-route-10`` (``make check_clock``): tap
+       spread 24.8 ps at SS and 19.6 ps at FF, 318 registers outside 30 ps
+       of the mean at SS and 246 at FF (exit 1 at both corners); every
+       tile's port registers (worst 28.1 ps, tile 7 at SS), both ring
+       stages, the SRAMs and ``axi_clk`` (-3.5 ps at SS, -17.6 ps at FF)
+       pass. On the final top of run ``top-route-8`` (``make check_clock``): tap
        spread 18.5 ps at SS and 18.3 ps at FF, 246 registers outside 30 ps
        of the mean at SS and 248 at FF, ``axi_clk`` +22.7 ps from ``u_regs``
        at SS (exit 1 at both corners); every tile's port registers pass. On
