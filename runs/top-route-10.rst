@@ -122,8 +122,12 @@ Three findings:
   round reroutes the nets of every resized buffer, among them its input,
   a trunk net: in the two SPEFs ``clknet_trunk_west2b`` grew from 17.3 to
   20.4 fF and ``clknet_tapdelay_ring1`` from 4.2 to 4.8 fF, and ring 1 and
-  column 1 came 21 and 17 ps later than read. The balance on extracted
-  wires holds only where the trunk's wires stay as they are; not mended.
+  column 1 came 21 and 17 ps later than read. A session outside the flow
+  that walked both databases' wires with odb's wire decoder read 807 steps
+  on the rerouted ``clknet_trunk_west2b`` against 196 before, and found
+  ring 1's delay buffer 1.9 um east of its place, where the legaliser put
+  its new size. The balance on extracted wires holds only where the
+  trunk's wires stay as they are; not mended.
 - Slew. The 28 pins are the scan-enable pins of ``u_history4``'s read and
   complement registers: one net of 105 SE pins behind one BUFx24
   (``load_slew18571``, built by the global route's design repair), with
