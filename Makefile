@@ -205,7 +205,7 @@ HANDOFF_BLOCKS := rsd_top
 
 $(BUILD)/%/stamps/views: $(BUILD)/%/$(VIEW_STAGE).odb FORCE
 	$(call stamp,$< $(wildcard $(BUILD)/$*/$(VIEW_STAGE).*.spef) flow/scripts/views.tcl constraints/$*.func.sdc \
-	  $(FLOW_LIB),$(STAGE_TOOLS); echo $(VIEW_STAGE); $(SETTINGS) $* layers)
+	  $(FLOW_LIB),$(STAGE_TOOLS); echo $(VIEW_STAGE); $(SETTINGS) $* layers; $(SETTINGS) $* views)
 
 $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	@for corner in $(CORNERS); do $(call openroad,views.$$corner,views,STAGE=$(VIEW_STAGE) CORNER=$$corner); done
@@ -225,7 +225,7 @@ $(foreach block,$(HANDOFF_BLOCKS),$(eval $(BUILD)/$(block)/views/done: $(BUILD)/
 
 # Early views of a placed block, which the level above reads from synthesis to placement
 $(BUILD)/%/stamps/views_early: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< flow/scripts/views.tcl constraints/$*.func.sdc $(FLOW_LIB),$(STAGE_TOOLS); $(SETTINGS) $* layers)
+	$(call stamp,$< flow/scripts/views.tcl constraints/$*.func.sdc $(FLOW_LIB),$(STAGE_TOOLS); $(SETTINGS) $* layers; $(SETTINGS) $* views)
 
 $(BUILD)/%/views/early/done: $(BUILD)/%/stamps/views_early
 	@for corner in $(CORNERS); do \

@@ -107,3 +107,13 @@ set final(activity) 0.2
 # LAYERS
 set layers(signal) M2-M6
 set layers(clock) M4-M6
+
+# VIEWS
+# Slew at which the views' scalar input arcs are read, and the max_transition that they give
+# each data input pin (see flow/scripts/views.tcl). In run top-route-10 the top's wires gave
+# the tiles' 32 scan inputs 150 to 500 ps of slew at SS, and all other input pins but 24 under
+# 30 ps. On that run's tile the view's setup at scan_in[2] moved by 13.7 ps and its hold by
+# 13.9 ps between an ideal edge and 60 ps, so a pin anywhere from 0 to 40 ps is read within
+# about 5 ps.
+set views(input_transition) 20
+set views(max_transition) 40

@@ -129,10 +129,8 @@ proc clock_buffer {name master x y input} {
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  lappend ::clock_built $inst
   return $output
 }
-set clock_built {}
 
 # SINKS
 # Tiles, gates and flops are sorted by column, the ring stages' cells go to their fence. The
@@ -152,11 +150,28 @@ set flops [dict create]
 set gates [dict create]
 set tile_pins [dict create]
 set sram_pins {}
+# A clock gate is sorted by the mean place of its registers. The tree builder moves each gate
+# to its registers: in run top-route-10 it took u_history4's read gate from 197 to 79 um and
+# u_history3's from 332 to 450 um, away from the column taps that they had been given, and
+# the 120 um wires from those taps made their 246 registers each 60 and 20 ps late once routed.
+proc clock_gate_x {inst} {
+  set xs {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+  if {![llength $xs]} { error "clock: the gate [$inst getName] drives no registers" }
+  return [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+}
+
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   set master [$inst getMaster]
   set box [$inst getBBox]
-  set column [clock_column [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[string match ICG* [$master getName]]} { set x [clock_gate_x $inst] }
+  set column [clock_column $x]
   set point column$column
   if {[$inst getGroup] ne "NULL" && [regexp {^ring_stage(\d)$} [[$inst getGroup] getName] -> ring]} {
     set point ring$ring
@@ -213,30 +228,16 @@ foreach {side sign ring outer inner} {west -1 1 0 1 east 1 2 3 2} {
       [expr {$centre_y - $step / 2}] $level2a
   }
 }
-set trunk_buffers $clock_built
 
-# The trunk is routed wide, best on M6 and M7 above the spine's signals. The rule goes on
-# before any timing, since the estimates follow it.
-# Every net of the trunk gets it: with the rule on the dummy loads' input net alone, the inner
-# columns' taps came 22 ps after the outer ones (run top-cts-2).
-# With the layers' own width the registers' aim rose from 578.8 to 622.0 ps at SS, and before
-# repair hold at FF was worst at -152.6 ps (u_regs.request_seen), against -87.0 ps (run
-# top-route-3 against top-cts-3): a trunk of more wire delay, which the corners do not scale,
-# shrinks less at FF than the small axi_clk tree does.
-# The kit's deck forbids widths that are an even multiple of a layer's minimum on M4 to M7
-# (M4.W.3 to M7.W.3), and the technology's width table allows 0.032, 0.16, 0.288 um and so on
-# on M6 and M7: at twice the width, sign-off's deck found 100 markers along the trunk, and
-# the router 117 rectangles-only markers at its bends and vias on M2, M4 and M5 (run
-# top-route-2). The rule now takes the table's next width, 0.16 um, on M6 and M7, spaced
-# 0.096 um (three times the minimum; the kit's table asks 0.072 um of a wide wire there), and
-# keeps the layers' own width below M6, with double spacing.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M1:M5 *2 M6:M7 0.096 M8:M9 *2}
-set trunk_nets {}
-foreach inst $trunk_buffers {
-  lappend trunk_nets [[[$inst findITerm A] getNet] getName]
-  if {![string match *_load* [$inst getName]]} { lappend trunk_nets [[[$inst findITerm Y] getNet] getName] }
-}
-foreach net [lsort -unique $trunk_nets] { assign_ndr -ndr clock_trunk -net $net }
+# The trunk's nets, and every other clock net that drives no register, are routed on M6 and
+# M7 alone (layers(clock)), so that each branch keeps the same layers through every later
+# route. With the global router's choice of M4 to M7 the east branches went to M4 and M5 and
+# the west ones to M6 and M7 (run top-route-5), and an ECO's reroute took one branch down to
+# M2 to M5 (run top-route-10). The trunk's wide rule and the tree builder's rules are gone:
+# with the nets held to M6 and M7 and both kinds of rule on, the global router stopped on an
+# overflowing usage count (GRT-0228, usage 65439 against 3300), with either kind alone it was
+# still removing overflow after 45 iterations and 10 minutes, and with none it routed cleanly
+# in 93 s (sessions outside the flow on the tree-stage database of run top-route-10).
 
 # TAPS
 # Each tap point has three buffers. One drives the point's flops through the tree builder's
@@ -290,7 +291,7 @@ estimate_parasitics -placement
 # LEAF TREES
 # Only the listed nets get a tree, so the trunk is kept as built. Gated nets must be listed
 # too, or their flops stay on the gate's output.
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list $cts(tree_buffers) \
+clock_tree_synthesis -apply_ndr none -clk_nets $tree_nets -root_buf $cts(root_buffer) -buf_list $cts(tree_buffers) \
   -sink_clustering_enable -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
 
 # Clock nets get wire parasitics only once their clock is propagated.

@@ -153,24 +153,19 @@ set route(max_displacement) {500 250}
 # (run top-route-1). Six passes bound the run, so that it reaches a layout and a sign-off
 # verdict, with the violations that are left counted there.
 set route(end_iteration) 6
-# The clock trunk's rule is wide on M6 and M7 alone (see the tree and route stages).
-set route(wide_layers) {M6 M7}
 # On the global route's wires the H-tree's six tap points spread over 34.3 ps at SS and 39.7 ps
 # at FF, against 10 (run top-route-5, review W10): each point gets a buffer in front of its tap
 # buffers, of the size that brings it nearest to the latest point (flow/rsd_top/taps.tcl).
-# The hold buffers (HB*, which the kit's dont_use list bars from repair) give the slow end:
-# in run top-route-9 three points stood behind the slowest buffer, BUFx2, and still came
-# 4 to 16 ps before the aim, a spread of 15.6 ps on the global route's wires. The widest
-# cell stays last, since the inserted buffer takes its width.
-set route(tap_cells) {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
-  BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-# One round, at twelve seconds a size: in run top-route-9, with BUFx2 as the slowest size, the
-# second round chose the sizes of the first (spread 15.6 ps after each). With the hold buffers
-# among the sizes that no longer holds: in run top-route-10 the round put HB1xp67 in front of
-# column 1 and column 3, each read at the aim of 411.0 ps with the other points as they were,
-# and both came 15 to 16 ps late once every point had its size (spread 23.9 ps), since the
-# points share the trunk's drivers and a small buffer's input unloads them.
+# With the trunk held to M6 and M7 the points spread over 12.8 ps before any such buffer (a
+# session outside the flow on the tree-stage database of run top-route-10), where the tree's
+# own estimate gave 2.9 ps. The hold buffers (HB*) are left out of the sizes: in run
+# top-route-10 one round put HB1xp67 in front of column 1 and column 3, each read at the aim
+# with the other points as they were, and both came 15 to 16 ps late once every point had its
+# size (spread 23.9 ps), since the points share the trunk's drivers and a small buffer's input
+# unloads them. The widest cell stays last, since the inserted buffer takes its width. One
+# round, at twelve seconds a size.
+set route(tap_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set route(tap_rounds) 1
 # The balance runs after the hold repair and moves the taps against each other. In run
 # top-route-8 it brought column 3 from 370.2 to 349.7 ps and column 2 from 354.1 to 349.2 ps,
@@ -204,15 +199,9 @@ set swap(passes) 4
 set eco(checks) {{taps func SS} {slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}
   {hold func TT}}
 set eco(slew_margin) 5
-# The H-tree's tap points are balanced once more on the extracted wires where they spread over
-# more than eco(tap_limit) ps at SS, half the 10 ps of R7, since FF reads them apart too. On
-# the final top of run top-route-8 they spread over 18.5 ps at SS and 18.3 ps at FF, where the
-# global route's own estimate had balanced them to 1.5 ps (review W10).
-set eco(tap_limit) 5
-# Sizing rounds of the tap balance on extracted wires, where a size is read without a new
-# estimate: after the first round each point is read with the others at their new sizes (see
-# route(tap_rounds)).
-set eco(tap_rounds) 3
+# The tap spread is read on the extracted wires and reported against eco(tap_limit), the 10 ps
+# of R7, and never repaired in this stage (see flow/scripts/eco.tcl).
+set eco(tap_limit) 10
 # Two rounds at the top, SS and then FF. On the routed tile one round's detailed route, for five
 # hold buffers, took about 20 minutes a pass on 2 threads over the whole block (run
 # top-route-9); on a copy of that run's top, beside its sign-off on 11 of the 15 cores, a
@@ -247,5 +236,7 @@ set power(tile_mw) 13.38
 
 # LAYERS
 set layers(signal) M2-M7
-set layers(clock) M4-M7
+# Clock nets that drive no register, the H-tree's trunk among them, stay on M6 and M7 (see
+# flow/rsd_top/clock.tcl).
+set layers(clock) M6-M7
 set layers(supply) M9

@@ -85,7 +85,10 @@ proc summary {result} {
 
 set result [measure $input]
 set before $result
-set kinds {taps slew setup hold}
+# The tap spread is measured and reported, never repaired here. Resizing a tap point's buffer
+# had its trunk net routed again: in run top-route-10 the ECO took clknet_trunk_west2b from 196
+# to 807 steps of wire on M2 to M5 and left ring 1 and column 1 21 and 17 ps late.
+set kinds {slew setup hold}
 
 proc any_misses {result} {
   foreach kind $::kinds {
@@ -104,8 +107,7 @@ if {![any_misses $result]} {
 # ROUNDS
 # One round for each corner with misses, in the order of eco(checks), each with one session of
 # repair at that corner alone and one detailed route. Within a round slew comes first, then
-# setup, then hold, so that hold repair sees the paths that the others left; a tap balance,
-# which moves the clock of whole tap points, comes before them all.
+# setup, then hold, so that hold repair sees the paths that the others left.
 set corners {}
 foreach check $eco(checks) {
   set corner [lindex $check 2]

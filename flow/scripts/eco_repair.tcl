@@ -1,6 +1,5 @@
 source flow/lib/session.tcl
-# TASKS lists the repairs of this session's corner, from taps, slew, setup and hold, in that
-# order.
+# TASKS lists the repairs of this session's corner, from slew, setup and hold, in that order.
 set tasks $::env(TASKS)
 set corner $::env(CORNER)
 set stage $::env(STAGE_IN)
@@ -48,28 +47,7 @@ global_route -start_incremental
 
 set delay_cells 0
 foreach task $tasks {
-  if {$task ni {taps slew setup hold}} { error "eco: unknown task $task" }
-}
-# The tap balance comes first of all: it moves the clock at every register of a tap point.
-# The buffers that the global route put in front of each point's tap buffers are sized again,
-# as there, now on extracted wires (flow/$block/taps.tcl). Every size is at most as wide as the
-# one placed, and the resized buffers' nets are routed again below.
-if {"taps" in $tasks} {
-  # $block holds the database's block here, so the level's name comes from the environment.
-  source flow/$::env(BLOCK)/taps.tcl
-  set tap_buffers [dict create]
-  foreach point $tap_points {
-    set driver ""
-    foreach iterm [[[sta::sta_to_db_pin [lindex [tap_pins $point] 0]] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getName] }
-    }
-    if {![string match clkbuf_tapdelay_$point* $driver]} { error "eco: no tap delay buffer in front of $point ($driver)" }
-    dict set tap_buffers $point $driver
-  }
-  unset_dont_touch [get_cells [dict values $tap_buffers]]
-  # eco(tap_rounds), where set, replaces the global route's count of sizing rounds.
-  set rounds [expr {[info exists eco(tap_rounds)] ? $eco(tap_rounds) : $route(tap_rounds)}]
-  tap_size $tap_buffers $route(tap_cells) $rounds 0
+  if {$task ni {slew setup hold}} { error "eco: unknown task $task" }
 }
 # Slew comes first, since its buffers change the paths that the timing repairs see. repair_design
 # estimates the new nets from their placement (EST-0027), which the next measurement replaces

@@ -9,9 +9,43 @@ set parasitics [read_stage_timing $stage func $corner]
 
 # VIEWS_DIR: the folder of the views, build/BLOCK/views unless given (the early views of a
 # placed block go to views/early).
-set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
-file mkdir $views
-write_timing_model -library_name ${block}_$corner -cell_name $block $views/${block}_$corner.lib
+set folder [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
+file mkdir $folder
+
+# INPUT SLEW
+# The view's input arcs are scalars, read at one slew at the pin. Where the level sets
+# views(input_transition), every data input is timed at that slew, and the view gives each data
+# input pin views(max_transition), which the level above must keep to. Timed with an ideal edge
+# at its pins, the tile's view read +1.5 ps of setup at SS from scan_in[30] into tile 7, where
+# flat timing of the same netlists read -60.9 ps, since the top's wire brought 500 ps of slew to
+# the tile's pin (run top-route-10).
+set input_transition ""
+if {[info exists views(input_transition)]} {
+  set input_transition $views(input_transition)
+  set_input_transition $input_transition [all_inputs -no_clocks]
+}
+write_timing_model -library_name ${block}_$corner -cell_name $block $folder/${block}_$corner.lib.tmp
+set handle [open $folder/${block}_$corner.lib.tmp]
+set lines [split [read -nonewline $handle] \n]
+close $handle
+set output {}
+set limited 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  lappend output $line
+  if {$input_transition eq "" || ![regexp {^(\s*)direction : input;$} $line -> indent]} continue
+  if {![regexp {^\s*pin\(} [lindex $lines $index-1]] || [string match "*clock : true;*" [lindex $lines $index+1]]} continue
+  lappend output "${indent}max_transition : $views(max_transition);"
+  incr limited
+}
+if {$input_transition ne "" && !$limited} { error "views: no data input pin found in the view of $block" }
+set handle [open $folder/${block}_$corner.lib w]
+puts $handle [join $output \n]
+close $handle
+file delete $folder/${block}_$corner.lib.tmp
+if {$limited} {
+  puts "views: $block $corner, $limited input pins timed at $input_transition ps of slew and limited to $views(max_transition) ps"
+}
 # The views count the block's internal clock latency into every arc, and the level above aims
 # the block's clock pin earlier by that much. The Liberty has no field for it, so it is written
 # beside the view: the mean arrival of the clock at the block's edge-triggered registers, in ps
@@ -37,7 +71,7 @@ set early_mean [expr {[tcl::mathop::+ {*}$early_arrivals] / double([llength $ear
 # block's clock pin, as its tree balances late arrivals. The second holds the mean early
 # arrival (5% down), so that a check that reads the midpoint of early and late at the level
 # above can read the block's the same way.
-set handle [open $views/${block}_$corner.latency w]
+set handle [open $folder/${block}_$corner.latency w]
 puts $handle [format "# Clock latency inside %s at %s (ps from the clock port, %s): mean, earliest, latest, registers" \
   $block $corner $parasitics]
 puts $handle [format "%.1f %.1f %.1f %d" $mean [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
@@ -55,12 +89,12 @@ puts [format "views: %s %s clock latency %.1f ps on average over %d registers" $
 # on the outline, the two abstracts are the same, and the level above never routes inside a
 # block.
 if {$corner eq [lindex $kit_corners 0]} {
-  write_abstract_lef -bloat_occupied_layers $views/$block.lef.tmp
+  write_abstract_lef -bloat_occupied_layers $folder/$block.lef.tmp
   set die [[ord::get_db_block] getDieArea]
   set unit [[ord::get_db_block] getDbUnitsPerMicron]
   set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($unit)}] [expr {[$die yMin] / double($unit)}] \
     [expr {[$die xMax] / double($unit)}] [expr {[$die yMax] / double($unit)}]]
-  set handle [open $views/$block.lef.tmp]
+  set handle [open $folder/$block.lef.tmp]
   set lines [split [read $handle] \n]
   close $handle
   set inside 0
@@ -76,10 +110,10 @@ if {$corner eq [lindex $kit_corners 0]} {
     lappend output $line
   }
   if {!$count} { error "views: no obstruction in the abstract of $block" }
-  set handle [open $views/$block.lef w]
+  set handle [open $folder/$block.lef w]
   puts -nonewline $handle [join $output \n]
   close $handle
-  file delete $views/$block.lef.tmp
+  file delete $folder/$block.lef.tmp
   puts "views: $block abstract, $count obstructions on the outline $outline"
 }
 puts "views: $block $corner from $stage, $parasitics"
