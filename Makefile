@@ -97,9 +97,11 @@ $(BUILD)/%/3_place.odb: $(BUILD)/%/stamps/place
 	@$(call openroad,3_place,place,VIEWS=early)
 
 # CLOCK TREE
-# The tree also reads the clock latency that each hardened block's views stage writes.
+# The tree also reads the clock latency that each hardened block's views stage writes. The
+# top's own views write one too, which no level reads.
+HARDENED_BLOCKS := rsd_tile
 $(BUILD)/%/stamps/cts: $(BUILD)/%/3_place.odb FORCE
-	$(call stamp,$< $(filter-out $(BUILD)/$*/%,$(wildcard $(BUILD)/*/views/*.latency)) flow/scripts/cts.tcl flow/scripts/cts_finish.tcl flow/scripts/cts_repair.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
+	$(call stamp,$< $(foreach block,$(filter-out $*,$(HARDENED_BLOCKS)),$(wildcard $(BUILD)/$(block)/views/*.latency)) flow/scripts/cts.tcl flow/scripts/cts_finish.tcl flow/scripts/cts_repair.tcl flow/$*/clock.tcl constraints/$*.func.sdc $(FLOW_LIB) $(MACRO_FILES), \
 	  $(STAGE_TOOLS); $(SETTINGS) $* cts; $(SETTINGS) $* layers)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/stamps/cts
