@@ -7,7 +7,8 @@ devices. It is one top level, ``rsd_top``, built in ASAP7 for a 1.125 GHz
 core clock (889 ps). The top holds eight copies of the hardened decode tile
 ``rsd_tile``, one per channel, and a central spine with eight history units,
 their SRAMs, the fabric ring's two pipeline stages and the AXI4-Lite
-registers. Ports and registers are in the interface note.
+registers. Ports and registers are in the interface note, and the
+floorplan and clock tree in the floorplan note.
 
 Code
 ----
@@ -53,18 +54,29 @@ The rank position of device d is the number of devices e with a lower
 score, or with an equal score and e < d. All 190 pairs are compared. The
 candidates are the devices at rank positions 0 to CANDIDATES-1, in that
 order. The rank's mark (from the history) is valid when its valid bit is
-set and its device is below 20. When the mark is valid it takes the last
-candidate slot, so the mark is always tried. If the mark was also ranked in
-an earlier slot, that slot's trial repeats the mark's, and the device ranked
-last is not tried. No record can differ from the plain rule (replace the
-last candidate only when the mark is not among them): a correction without
-a further symbol needs the device that scores 0, which is always in slot 0,
-and both slots of the mark decode alike. The form keeps the comparison with
-the mark out of the first decoder stage.
+set and its device is below 20. A valid mark takes the last candidate slot,
+which keeps the comparison with the mark out of the first decoder stage. If
+the mark was also ranked in an earlier slot, that slot's trial repeats the
+mark's and the device ranked last is not tried. No record differs from that
+of the plain rule, which replaces the last candidate only when the mark is
+not among them. A correction without a further symbol needs the device that
+scores 0, which always holds slot 0, and both slots of the mark decode
+alike.
 
-``CANDIDATES`` is a parameter of ``rsd_tile`` from 2 to 5, and throughput
-and latency do not depend on it. It is set to 2, which gives the cell count
-nearest the plan of 28,000 (the figures are in the run records).
+``CANDIDATES`` is a parameter of ``rsd_tile`` from 2 to 5. Throughput and
+latency do not depend on it. We set it to 2 for these reasons:
+
+- Under the correction rules below, a trial is accepted only for the mark
+  or for the device that scores 0, which always ranks first (design review,
+  row W3). A third slot would add a trial decoder whose result never
+  reaches a record. Without a valid mark, slot 1 tries the device ranked
+  second, and that trial is never accepted either.
+- Each trial decoder costs about 5,600 cells. The tile synthesizes to
+  26,515 cells with two candidates and 33,344 with three (runs
+  ``tile-c2-place`` and ``tile-c3-place``), against the 28,000 that the
+  statement of work estimates.
+- With three candidates the placed tile missed setup by 40.4 ps before
+  repair (run ``tile-c3-place``).
 
 Trial decode
 ~~~~~~~~~~~~
@@ -236,9 +248,9 @@ The buffer has two flags. ``pending`` says that its word is not yet written
 and controls only the SRAM write. ``forward`` is set whenever the buffer
 loads and cleared only by reset. The update stage takes the buffered word
 in place of the read data whenever ``forward`` is set and the ranks match.
-The buffer always holds the newest word of its rank, and every older word
-is in the SRAM before any later read, so every line sees all earlier
-updates of its rank. Forwarding on ``pending`` alone would fail: with a
+The buffer always holds the newest word of its rank, and each older word
+is in the SRAM before any later read, so a line sees all earlier
+updates of its rank. Forwarding on ``pending`` alone would fail. With a
 second line of the rank two cycles later, the first line's word is written
 at t+7, which clears ``pending`` before the second line updates at t+8 from
 data read at t+6.
@@ -271,15 +283,15 @@ the west edge, and stage 2, a quarter from the east edge, drives
 scan flop has only a QN output, so no inverter sits on either side of it.
 Data flops load only on a valid beat, through a clock gate. Valid flops are
 clocked every cycle and reset, since a valid flop behind its own gate would
-never clear and would repeat the last beat. The same rule holds for every
-gated register bank in the design.
+never clear and would repeat the last beat. The same rule holds for all
+gated register banks in the design.
 
 Configuration and AXI4-Lite
 ---------------------------
 
 The AXI4-Lite slave runs on ``axi_clk``. It holds the handshake, its
-request registers and a register on every output. Every register that the
-core uses lives in the ``clk`` domain, so a reset of the AXI domain alone
+request registers and a register on each output. All registers that the
+core uses live in the ``clk`` domain, so a reset of the AXI domain alone
 changes no configuration. Requests go to the ``clk`` domain, and read data
 and responses come back through a ``clk`` holding register to the
 ``axi_clk`` output register, which leaves that hop a full 889 ps. The
@@ -298,7 +310,7 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are synchronous inputs, asserted and released
-on edges of their own clocks. Every flop uses a synchronous reset, since
+on edges of their own clocks. All flops use a synchronous reset, since
 ASAP7's scan flops have no asynchronous one.
 
 ``rst_n`` passes through one register on ``clk``, next to its pin at
@@ -311,7 +323,7 @@ register leaves the whole next cycle for that. The core therefore acts on
 not a synchronizer chain, because a chain would make the first accepting
 cycle uncertain by one and a valid-only port has no ready to cover that.
 
-Inside each unit every valid flop of a pipeline takes the sampled reset
+Inside each unit the valid flops of a pipeline take the sampled reset
 directly, so a line in flight is dropped at the first edge that samples it
 low. Other state, such as the history valid vectors, the write buffer flags
 and the configuration, takes a further registered copy, which releases
@@ -324,8 +336,140 @@ pins, is in the interface note.
 Test
 ----
 
-Every flop is a scan flop (SDFH). Each tile has four chains on ``clk``.
-The top has seven chains on ``clk`` and one on ``axi_clk``. Chains are
-stitched by placement and hold at most about 1,000 flops. Clock gates are
-ICG cells whose test enable is ``scan_en``. While ``test_mode`` is high no
-SRAM is enabled, so scan patterns cannot change the history.
+Every flop is a scan flop (SDFH). Chains are stitched by placement and
+hold at most 1,050 flops. Each tile has four chains on ``clk`` of 531 or
+532 flops. The top has seven chains of 1,029 flops on ``clk`` and one of 72
+on ``axi_clk`` (run ``top-route-10``). The top's chains are folded, so that
+each starts and ends near its ports on the west edge. Clock gates are ICG
+cells whose test enable is ``scan_en``. While ``test_mode`` is high no SRAM
+is enabled, and scan patterns cannot change the history.
+
+Size
+----
+
+The statement of work (section Function) estimates 28,000 cells for the
+tile and 16,000 for the top's own logic. The frozen RTL synthesizes as
+follows (run ``top-route-10``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - estimate
+     - synthesized cells
+     - cell area (um2)
+     - scan flops
+     - clock gates
+   * - ``rsd_tile`` (``CANDIDATES`` = 2)
+     - 28,000
+     - 26,515
+     - 3,754.6
+     - 2,126
+     - 39
+   * - ``rsd_top`` without the tiles and SRAMs
+     - 16,000
+     - 45,528
+     - 6,458.2
+     - 7,275
+     - 18
+
+Sign-off's size check counts 42,940 cells of the top without buffers and
+ties, within its bar of 48,000. Synthesis flattens the top, so the count
+by unit below comes from ``doc/cell_count.py``, which gives each cell the
+unit of the registers that it feeds (``--registers`` breaks one unit down
+further).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - flops and clock gates
+     - other logic
+     - buffers and ties
+     - total
+     - without buffers and ties
+   * - history units (8)
+     - 5,848
+     - 34,102
+     - 2,441
+     - 42,391
+     - 39,950
+   * - ring stages (2)
+     - 1,156
+     - 4
+     - 0
+     - 1,160
+     - 1,160
+   * - AXI4-Lite slave (``u_axi``)
+     - 72
+     - 255
+     - 62
+     - 389
+     - 327
+   * - registers (``u_regs``)
+     - 213
+     - 1,244
+     - 55
+     - 1,512
+     - 1,457
+   * - core reset register and glue
+     - 4
+     - 42
+     - 30
+     - 76
+     - 46
+   * - top
+     - 7,293
+     - 35,647
+     - 2,588
+     - 45,528
+     - 42,940
+
+The estimate was not broken down by unit. Almost all of the difference lies
+in the history units, which hold 39,950 of the 42,940 cells, about 4,990
+each.
+
+- Each line leaks all 20 counters of its rank, and each update tests all
+  20 against the threshold. The update stage therefore holds 20 saturating
+  12-bit subtractors, 20 threshold compares, the search for the lowest
+  device at threshold and the raise of the hit counter, all in one cycle.
+  In ``u_history0``, 4,160 of the 4,535 cells besides its registers feed
+  the write buffer, about 200 for each counter.
+- Each unit registers the whole 246-bit word twice, as read data at t+6
+  and in the write buffer at t+7. With 64 rank valid bits, a 66-bit copy of
+  the configuration terms and 107 flops of pipeline, access and control, a
+  unit holds 729 flops.
+- The ring stages hold 577 flops each (576 data bits and the valid), as
+  the two registered stages require.
+- ``u_regs`` holds the eight 16-bit drop counters with their saturating
+  increments (656 cells), the configuration terms that it computes once for
+  all history units (245 cells) and the read multiplexer of the AXI4-Lite
+  response (225 cells).
+
+The 7,275 scan flops alone are 45% of the estimate and 41% of the
+synthesized cell area.
+
+The flow removes the synthesized buffers and adds its own. The final
+netlist of run ``top-route-10`` holds 70,261 cells besides fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - count
+   * - cells of synthesis (the 42,940 above, 19 buffers on constant outputs)
+     - 42,959
+   * - hold buffers
+     - 13,510
+   * - repair buffers
+     - 7,990
+   * - port buffers
+     - 4,759
+   * - clock tree
+     - 960
+   * - spare cells
+     - 56
+   * - ties and scan buffers
+     - 27
+   * - total
+     - 70,261
