@@ -29,11 +29,10 @@ core, and the core is about twice as wide as it is high:
 The remaining 48% holds the tap cells (0.4% of the core), the tie cells
 of the scan inputs until the chains are stitched, 18 groups of six spare
 gates on a regular grid, the buffers and resized cells of repair, and later
-the clock tree, the scan stitching and hold buffers. A placed utilization
-above 65% is treated as an error, because legalization then costs timing on
-ASAP7.
+the clock tree and the hold buffers. A placed utilization above 65% is
+treated as an error, because legalization then costs timing on ASAP7.
 
-The margin between die and core is 1.35 um (five rows) on every side. No cell
+The margin between die and core is 1.35 um (five rows) on each side. No cell
 may be placed in it. It holds the signal pins and gives the top's wires room
 to reach them.
 
@@ -43,18 +42,21 @@ to reach them.
    * - quantity
      - value
    * - synthesized cell area
-     - 3754.6 um2 (26,515 cells, 2,126 scan flops, 39 clock gates)
+     - 3,754.6 um2
    * - core
-     - 119.394 x 60.480 um (1.97:1, 7221.0 um2)
+     - 119.394 x 60.480 um (1.97:1, 7,220.9 um2)
    * - die
      - 122.094 x 63.180 um
    * - margin, die to core
-     - 1.35 um on every side
+     - 1.35 um on each side
    * - utilization after placement and repair
-     - 53.0%
+     - 52.7% (3,805 um2)
+   * - utilization of the routed tile
+     - 57.7% (4,163 um2)
 
-These values are for the RTL with ``CANDIDATES`` = 2 at the time of writing.
-The floorplan script prints its own derivation on every run.
+The utilizations are those of run ``top-route-10``. The die was fixed at
+RTL freeze and stands as a goal in the tile's sign-off configuration. The
+floorplan script prints its derivation each time it runs.
 
 Pins
 ----
@@ -77,7 +79,7 @@ that is clear of the M5 power straps.
      - ``hist_*``, ``drop_pulse``, ``rst_n``, ``scan_in``, ``clk``,
        ``scan_en``, ``scan_out``, ``mark_*`` (32)
      - 0.576 um apart around the middle of the edge, with ``clk`` in the
-       centre. The group spans about 18 um, and every pin must lie within
+       centre. The group spans about 18 um, and each pin must lie within
        15 um of the centre.
 
 Power grid and taps
@@ -108,14 +110,14 @@ the tile's IR drop (at most 0.5%) is measured from them. Signals are routed
 on M2 to M6, and the clock on M4 to M6. Nothing of the tile is above M6.
 
 Tap cells (``TAPCELL_ASAP7_75t_L``) are placed in a checkerboard with a
-distance of 25 um, and at both ends of every row, so that every cell lies
-within 25 um of a tap in its own row (the rule is 30 um).
+distance of 25 um and at both ends of each row, so that no cell lies more
+than 25 um from a tap in its row (the rule is 30 um).
 
 Port budgets
 ------------
 
 The tile's input and output delays are derived from the top's port budgets,
-which are the specification's limits for ``rsd_top``. Every tile port is
+which are the specification's limits for ``rsd_top``. All tile ports are
 registered inside the tile. All delays count from the mean clock arrival at
 the tile's registers, which the top's clock tree aligns with its own.
 
@@ -123,13 +125,13 @@ the tile's registers, which the top's clock tree aligns with its own.
   wire from it to the tile. A ``BUFx2_ASAP7_75t_L`` at SS takes 30 to 42 ps
   (5% derate included) for 3 to 6 fF, and the wire crosses only the top's
   margin. The budget allows 45 ps.
-- A spine-edge pin is registered in the tile and in the spine, so each side
+- A spine-edge pin is registered in the tile and in the spine, and each side
   gets half the period.
 - ``rst_n`` reaches the tiles from the top's reset register at the west end,
   so the top has a whole cycle for it less the tile's half. ``scan_en`` and
   the scan chains come from the top's own ports, whose budget is half the
   period, and matter only in shift mode at 5 ns.
-- Every minimum delay is 0. The top's minimum budget is 0, and its buffers
+- All minimum delays are 0. The top's minimum budget is 0, and its buffers
   and wires only add to it.
 
 .. list-table::
@@ -161,7 +163,7 @@ the tile's registers, which the top's clock tree aligns with its own.
      - 645
      - 2700
 
-In shift mode the top's budget is 2500 ps for every port, and the same
+In shift mode the top's budget is 2500 ps for all ports, and the same
 additions apply. ``scan_en`` is held at 1 there and has no delay.
 
 The tile's timing views are written without input drivers, since
@@ -182,21 +184,21 @@ port, the clocks, the resets and the test pins are on the west edge too.
 
 Tile c serves channel c. Channels 0 to 3 form the north row from west to
 east, and channels 4 to 7 the south row, each under the tile of its column.
-The south tiles are mirrored (MX), so that every tile's outer edge faces the
+The south tiles are mirrored (MX), so that each tile's outer edge faces the
 block's edge and its spine edge faces the spine.
 
 Outline
 -------
 
-The outline is built from the tile's own LEF and not from the cell area,
-since the tiles fill most of it. The sizes are derived as follows, and the
-floorplan script prints the same steps on every run:
+The outline is built from the tile's LEF and not from the cell area, since
+the tiles fill most of it. The floorplan script derives it as follows and
+prints the same steps on every run:
 
 - Four tiles stand in a row, with a channel between neighbours and a strip of
-  2.16 um on every side of the block, which is the die margin and seven rows.
+  2.16 um on each side of the block, which is the die margin and seven rows.
 - The channel is the widest below 12 um that makes the tile pitch a whole
   number of M5 strap pitches (4.32 um). The top's M5 straps then stand at
-  the same place over every tile, in the gaps that the tile leaves between
+  the same place over each tile, in the gaps that the tile leaves between
   its pins for its own straps.
 - width = 2 x strip + 4 x tile width + 3 x channel
 - spine = width / 2.5 - 2 x (strip + tile height), rounded to whole row
@@ -225,36 +227,36 @@ under the pins and keeps the supply grid off the block's edge.
      - 528.174 / 2.5 - 2 x (2.16 + 63.18) = 80.59 um, 80.46 um in row pairs
    * - die
      - 528.174 x 211.140 um (2.50:1)
-   * - synthesized cells, without the macros
-     - 51,497 (6,786 um2, 7,177 scan flops, 18 clock gates)
    * - macros
      - 74,160 um2, 67% of the core
    * - standard cells after placement, with taps, ties and port buffers
-     - 8,445 um2, 23% of the core outside the macros
+     - 7,547 um2, 20% of the core outside the macros
+   * - standard cells of the final top
+     - 8,794 um2, 24% of the core outside the macros
 
-The values follow the tile's LEF at the time of writing, and the script
-derives them again whenever the tile changes. The spine is set by the
-outline's ratio rather than by the cell area, and it is deeper than the cells
-need. The room is kept for the ring's 577 wires and for the SRAMs' buses.
+The standard-cell areas are those of run ``top-route-10``, and the top's
+cell count by unit is in the specification (Size). Both dies were fixed at
+RTL freeze and stand as goals in the sign-off configurations. The spine is
+set by the outline's ratio rather than by the cell area, and it is deeper
+than the cells need. The room is kept for the ring's 577 wires and for the
+SRAMs' buses.
 
 Edge strips
 -----------
 
 The strips along the north and south edges lie between the block's edge and
-the tiles' outer edges. They hold one buffer for every port, since sign-off
+the tiles' outer edges. They hold one buffer for each port, since sign-off
 wants a buffer at each port, and a tile pin must not stand alone on a port.
 Each codeword and record port is placed straight over the tile pin that it
 feeds, at the same x, so that the port, its buffer and the tile pin line up
 across the strip. ``buffer_ports`` inserts the buffers in the floorplan, and
 global placement puts them in the strip between the two pins.
 
-The west and east edges have no rows beside the tiles. There the strip
-leaves rows 0.81 um wide between the core's edge and the tile's halo, which
-the tile's abstract walls in on M1 to M6, so a cell placed there can leave
-only along the strip. In run ``top-route-7`` 40 AXI input and hold buffers
-went there, and their global routes ran to the north edge and back through
-the first channel (review W14). The floorplan removes those rows and their
-tap cells; beside the spine the rows reach the core's edge.
+The west and east edges have no rows beside the tiles. The strip there would
+leave rows 0.81 um wide between the core's edge and the tile's halo, walled
+in by the tile's abstract on M1 to M6, and a cell placed there could leave
+only along the strip (design review, row W14). The floorplan removes those
+rows and their tap cells. Beside the spine the rows reach the core's edge.
 
 Spine
 -----
@@ -287,21 +289,21 @@ the stage's 577 flops and its clock gate at about a quarter of its rows.
    * - ring stage 2 fence
      - x = 392.094 to 403.920 um (75% of the width)
 
-The ring crosses the SRAMs on M6, since the SRAMs block M1 to M4. Every M6
+The ring crosses the SRAMs on M6, since the SRAMs block M1 to M4. Each M6
 strap pair over an SRAM is kept as a band that signals may not enter on M5
 and M6, 0.128 um wider than the pair on each side, so that the via stacks
 from M7 down to the SRAM's M4 rails keep their room. The bands are routing
 blockages that leave supply nets free.
 
-The AXI4-Lite slave is not fenced. Its 122 pins on the west edge draw it to
-the west end, above the first SRAM. The registers ``u_regs`` settle between
-the AXI slave and the history units, at about x = 200 um.
+The AXI4-Lite slave and the registers ``u_regs`` are not fenced. The
+slave's 122 pins on the west edge draw it to the west end, and ``u_regs``
+settles between the slave and the history units.
 
 Pins
 ----
 
-North and south pins are on M5, west and east pins on M4. Every pin is 0.24
-um deep.
+North and south pins are on M5, west and east pins on M4. Each pin is
+0.24 um deep.
 
 .. list-table::
    :header-rows: 1
@@ -329,9 +331,19 @@ um deep.
 
 A tile's scan pins are on its spine edge, near the middle. The ports of its
 four chains stand on the block's outer edge straight over them, so that each
-connection crosses the tile on M7, about 65 um. From the west edge the east
-tiles' scan outputs had 470 um to run and missed the half-period budget of
-func mode by up to 213 ps at SS (run ``top-cts-3``, review W7).
+connection crosses the tile on M7, about 65 um. With the scan ports on the
+west edge, the east tiles' scan outputs had 470 um to run and missed the
+half-period budget of func mode by up to 213 ps at SS (design review,
+row W7).
+
+The resets and test pins stay on the west edge, where they arrive 444.5 ps
+into the cycle. Buffered wire from them costs about 0.6 ps per um at SS, and
+the farthest tile pins are 500 um away. ``rst_n`` is therefore registered
+once at the west end before it fans out (specification, Resets), and
+``scan_en`` and ``test_mode`` are held at 0 in func mode for setup, as
+sign-off holds them. Placed so, the top met setup at SS with a worst slack
+of +17.1 ps (run ``top-reset-place``), where the trial placement with the pins
+used directly had missed by 130.7 ps (run ``top-place``).
 
 Power grid and taps
 -------------------
@@ -373,113 +385,104 @@ whole spans (24 spans of 8.706 um), so that each strip gets one pair for its
 rows. The M7 straps cross the tiles and join their M6 supply pins. The M5
 straps cross the SRAMs and join their M4 rails. The M6 to M7 cuts are 0.078
 um apart and the M8 to M9 cuts 0.114 um, since closer cuts break the kit's
-via rules. Signals are routed on M2 to M7, the clock on M4 to M7.
+via rules. The tiles draw most of the current, so M8 and M9 take the widest
+straps that the grid generator allows there and M7 pairs of 0.544 um.
+Signals are routed on M2 to M7.
+
+Rows are cut 1.08 um beside each macro and 0.81 um above and below it. A
+row whose rail lay on a macro's edge was out of reach of the M5 straps,
+which stop short of the macro, and was fed only from the channels (design
+review, row W9).
 
 The block is fed at bumps on M9, one per rail every 50 um and a VDD and a
 VSS bump over each SRAM pair. Each bump is given to the drop analysis as
 points every 2 um along the M9 straps under its 16 um pad
-(``scripts/bumps.py``). With M7 to M9 at 0.288 um and 1.6 um on a 10.8 um
-and 21.6 um pitch, the drop estimated on the placed top was 11.9% (VDD).
-The grid above, with the tile's power taken as 45 mW each, gave 3.65% (VDD)
-and 3.69% (VSS) against the top's 2.5%. The SRAMs and the tiles are worst,
-the spine's own cells see at most 2.3%, and lowering the tile's power barely
-changes it, so the path down to the SRAMs' M4 rails is the next to widen.
-The estimate takes each macro's current at one node in its centre, which
-may overstate their drop. These figures are from ``analyze_power_grid`` on
-an earlier placement, not from sign-off.
+(``scripts/bumps.py``). Sign-off reads a static drop of 0.995% on the
+routed top of run ``top-route-10``, against the top's 2.5%. The flow's own
+estimate of the same top, at an input activity of 0.2, reads 2.05% on VDD
+and 1.74% on VSS.
 
 Tap cells (``TAPCELL_ASAP7_75t_L``) are placed in a checkerboard with a
-distance of 25 um and at both ends of every row, also in the short rows
-beside the SRAMs and in the channels between the tiles. Rows keep 1.08 um from the sides of every macro,
-which gives the SRAMs' pin edges room.
-
-Placed timing
--------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage, mode, corner
-     - WNS (ps)
-     - TNS (ps)
-   * - global placement, func, SS
-     - -231.4
-     - -37,973
-   * - placement and repair, func, SS
-     - -130.7
-     - -13,400
-   * - placement and repair, shift, SS
-     - 0
-     - 0
-
-In shift mode OpenSTA passes no clock through a clock gate whose test enable
-is held at 1. The 2,544 register inputs behind the gates and the ring outputs
-that they drive are therefore not timed there.
-
-Most failing paths start at ``rst_n``, ``scan_en`` or ``test_mode``. Each of
-them arrives 444.5 ps into the cycle and must cross the block from the west
-edge to the far tiles, the far SRAMs, the far history units and the
-registers. The placed top gives about 0.6 ps per um of buffered wire from these pins
-at SS. The slack at the tiles' ``scan_en`` pins falls from +121 ps at tile 0,
-110 um from the pin, to -131 ps at tile 7, 500 um away, and crosses zero at
-about 310 um. The 200 ps that the tile's budget allows for this distribution
-is therefore not enough beyond the first column. ``rst_n`` also reaches 180
-registers of ``u_regs`` through 13 levels of their request logic (-68 ps),
-and ``test_mode`` reaches the far SRAMs' chip enables (-53 ps at channel 7's).
-
-The other failing paths are the history update stage, from ``use_ram`` and
-``use_buffer`` through the leak and the counter update to the write buffer.
-They miss by up to 31 ps in unit 2, 20 ps in unit 0, 13 ps in unit 4 and 8 ps
-in units 5 and 7. Their depth is about 21 gates, and their slack moves by some
-30 ps from one placement to the next.
-
-With ``rst_n``, ``scan_en`` and ``test_mode`` on the north edge over the
-channel between tiles 1 and 2, and every other setting the same, the flow
-placed the top with every path met (worst +15 ps at SS after repair). The
-farthest tile pin is then about 350 um from these pins.
-
-The pins stay on the west edge. ``rst_n`` now goes through one register
-at the west end before it fans out (specification, Resets), and the flow
-holds ``scan_en`` and ``test_mode`` at 0 in func mode for setup, as sign-off
-does. The next placement met every path at SS with a worst slack of
-+17.1 ps, and the history update stage ended at +17.7 ps (run
-``top-reset-place``).
+distance of 25 um and at both ends of each row, also in the short rows
+beside the SRAMs and in the channels between the tiles.
 
 Clock tree
 ----------
 
-``flow/rsd_top/clock.tcl`` builds the top's ``clk`` tree by query from the
-floorplan; the tree builder makes only the leaf trees below its taps.
+``flow/rsd_top/clock.tcl`` builds the top's ``clk`` tree from the
+floorplan, finding the tiles, the SRAMs and the ring fences by query. The
+script places the trunk and the tap cells itself, and the tree builder makes
+only the leaf trees below the taps.
 
 - ``clk`` runs from its west pin along the spine's centre line, unloaded,
-  with a repeater every branch length, to the spine's centre. From there an
-  H-tree of equal branches and equal buffers reaches six tap points: the
-  four columns and the two ring fences. Its nets take a wide rule on M6 and
-  M7 (0.16 um, the width table's step above the minimum) and double spacing
-  below.
-- Each tap point has three buffers: one for the leaf tree of its registers,
-  one for its clock gates and one for the column's two tiles, each of which
-  has a buffer of its own by its pin. A ring point's third buffer is a
-  dummy load, so that all six see the same load.
-- The tiles' views count the tile's internal clock latency into every arc,
-  so each tile's pin is aimed earlier than the registers by the mean clock
-  arrival at the tile's registers, which the tile's views stage writes
-  beside each view (293.4 ps at SS in run ``tile-route-9``).
+  to the middle of the block, with a repeater every branch length
+  (66.96 um, half the tile pitch).
+- From the middle an H-tree of equal branches and equal buffers reaches six
+  tap points: the four columns (``column0`` to ``column3``) and the two ring
+  fences (``ring1``, ``ring2``). On each side one node feeds the outer
+  column and two dummy loads, and the other feeds the ring point and the
+  inner column, so that all six points see the same wire, cells and load.
+  The trunk's cells are fixed next to their points and kept from repair.
+- The trunk is routed on the upper layers with a wide rule.
+- Each tap point has three tap buffers. One drives the leaf tree of the
+  point's registers, one its clock gates, and one the column's two tiles,
+  each of which has a buffer of its own by its clock pin. A ring point's
+  third buffer is a dummy load.
+- The tree builder makes a leaf tree on each register tap, each clock
+  gate's output and the ``axi_clk`` root.
+- Each group of sinks is balanced by delay buffers in front of it. A group
+  is a tap's registers, a clock gate's registers, a tile or an SRAM. The
+  leaves within each tree are brought to its latest leaf first, then all
+  groups to a common aim 15 ps above the latest group, and the last buffers
+  of each group take the sizes that come nearest to it.
+- The tiles' views count the tile's internal clock latency into every arc.
+  Each tile's pin is therefore aimed earlier than the registers by the mean
+  clock arrival at the tile's registers, which the tile's views stage writes
+  beside each view (293.7 ps at SS in run ``top-route-10``).
 - Every SRAM input asks 50 ps of hold. Each SRAM hangs on its column's tile
   net through a buffer of its own and is aimed ``cts(sram_lead)`` = 110 ps
-  before the registers at SS: its write, address and control paths had at
-  least 494 ps of setup slack on a trial tree, and its read data, registered
-  a cycle later, gains the lead.
-- Groups (each tap's registers, each clock gate's registers, each tile and
-  each SRAM) are balanced by delay buffers in front of them, to an aim a
-  little above the latest group; leaves within a tree first.
+  before the registers at SS. Its write, address and control paths had at
+  least 494 ps of setup slack on a trial tree (run ``top-route-7``), and its
+  read data, registered a cycle later, gains the lead.
 - ``axi_clk`` has a root buffer by its pin and a leaf tree at the west end,
   delayed to meet the mean of the ``clk`` registers in ``u_regs``.
-- After the global route, each tap point gets one more buffer, sized on the
-  global route's wires so that the six points meet (review W10).
+- After the global route each tap point gets one more buffer in front of
+  its three tap buffers, sized on the global route's wires so that the six
+  points meet (design review, row W10). The ECO stage sizes these buffers
+  again on extracted wires when the points spread over more than 5 ps at
+  SS.
 
-``scripts/check_clock.tcl`` (``make check_clock``) holds the result to the
-targets: tap spread within 10 ps at SS and FF, the registers within 30 ps of
-their mean, each tile's port registers within 20 ps of the tile's on
-average, the SRAMs from their lead back to the mean, and ``axi_clk``
-within 20 ps of ``u_regs``.
+``scripts/check_clock.tcl`` (``make check_clock``) holds the final top to
+the targets below, at SS and FF on extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - target
+     - run ``top-route-10``, SS
+   * - tap spread
+     - within 10 ps at SS and FF
+     - 24.8 ps (19.6 ps at FF), fails
+   * - ``clk`` registers
+     - within 30 ps of their mean
+     - 318 of 7,203 outside, from -32.4 to +62.2 ps, fails
+   * - each tile's port registers
+     - within 20 ps of the tile's registers on average, each within 30 ps
+     - all tiles pass, worst register 28.1 ps (tile 7)
+   * - ring stages
+     - within 30 ps of the registers' mean
+     - pass
+   * - SRAMs
+     - from ``cts(sram_lead)`` and the 30 ps window before it back to the
+       registers' mean
+     - -116.3 to -95.5 ps from the mean, pass
+   * - ``axi_clk`` registers
+     - within 20 ps of those of ``u_regs``
+     - -3.5 ps, pass
+
+The tap buffers of that run were sized to a spread of 6.0 ps on the swapped
+top's extracted wires, but the ECO round then routed the resized buffers'
+nets again, a trunk net among them, and moved two points by 17 and 21 ps.
+Sign-off's clocks check passes on the same top (clock skew 94.7 ps, port
+skew 15.6 ps).
