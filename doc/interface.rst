@@ -1,8 +1,10 @@
 Toroweap-RSD interface
 ======================
 
-This note gives everything that is seen at the ports and registers of
-``rsd_top`` and of its hardened tile ``rsd_tile``. The behaviour behind it
+``rsd_top`` has a codeword input and a record output for each of its eight
+channels, the two ends of the fabric ring, an AXI4-Lite slave, two clocks,
+two resets and 40 scan chains. Its hardened tile ``rsd_tile`` has the ports
+of one channel and those toward the spine. The behaviour behind the ports
 (decoding, history and ring) is in the specification.
 
 Clocks and resets
@@ -66,8 +68,8 @@ Codewords in (c = 0 to 7)
 
 A line is two codewords in consecutive cycles, the first with
 ``cw<c>_first`` set and the second with it clear, both with the same rank.
-The port has no ready signal and accepts a codeword in every cycle, so a
-channel may send a new line every two cycles. Line-level framing rules:
+The port has no ready signal and accepts a codeword in every cycle, and a
+channel may send a new line every two cycles. Lines are framed as follows:
 
 - A first codeword opens a line. If the next cycle carries a second codeword
   of the same rank, the line is complete and is decoded.
@@ -227,8 +229,8 @@ Configuration writes
 ~~~~~~~~~~~~~~~~~~~~
 
 ``THRESHOLD``, ``INCREMENT`` and ``LEAK`` are kept in the ``clk`` domain.
-The write response is returned only once the new value is in use at every
-history unit. A line whose history update starts after the response is
+The write response is returned only once the new value is in use at all
+history units. A line whose history update starts after the response is
 returned uses the new value. A line updated between the write's address
 handshake and its response may use either value.
 
@@ -236,12 +238,12 @@ History accesses
 ~~~~~~~~~~~~~~~~
 
 A ``HIST`` access goes through the channel's history pipeline as a
-pseudo-line of its rank, so it is ordered after every line of the channel
-that was updated before it and before every later one. It needs a gap in the
+pseudo-line of its rank. It is therefore ordered after all lines of the
+channel that were updated before it and before all later ones. It needs a gap in the
 channel's lines: the pseudo-line is placed only where no line's second
 codeword was on ``cw<c>_*`` in three consecutive cycles, that is, where two
 lines are at least four cycles apart. Such a gap occurs whenever the channel
-runs below full rate. DDR5 refresh gives one in every real stream.
+runs below full rate, and DDR5 refresh gives one in any real stream.
 
 - A read returns the complete field, as every earlier line left it.
 - A write replaces the complete field. The other fields of the word are
@@ -281,8 +283,8 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are synchronous and may be asserted alone. The
-block registers ``rst_n`` once where it enters and every part of the core
-acts on that copy, so the core follows ``rst_n`` exactly one cycle late. In
+block registers ``rst_n`` once where it enters and all parts of the core
+act on that copy, so the core follows ``rst_n`` exactly one cycle late. In
 the rules below ``rst_n`` is low in cycles n to m and high in cycles n-1 and
 m+1.
 
@@ -300,7 +302,7 @@ Core reset (``rst_n`` low):
   and ``THRESHOLD``, ``INCREMENT``, ``LEAK`` and ``DROP<c>`` return to their
   reset values.
 - If ``rst_n`` is low in cycle k, the core answers SLVERR at the end of
-  cycle k+1 to every access to a core register (every register but ``ID``)
+  cycle k+1 to each access to a core register (any register but ``ID``)
   that the slave handed to it by the start of cycle k+1 and that it has not
   answered yet. Whether a write answered so had an effect is of no
   consequence, because the reset clears everything that it could have
@@ -321,14 +323,15 @@ AXI reset (``axi_rst_n`` low):
   the ready signals stay low until that access has completed.
 
 When the two resets are low together for at least two ``clk`` cycles, as
-at power-up, every valid and ready output is defined once both have risen,
+at power-up, all valid and ready outputs are defined once both have risen,
 whatever state the flops started in.
 
 Tile ports
 ----------
 
 ``rsd_tile`` is hardened and placed eight times. Its ports are the
-channel's codeword and record ports without the channel number, and these.
+channel's codeword and record ports without the channel number, and the
+following.
 
 .. list-table::
    :header-rows: 1
@@ -381,5 +384,5 @@ channel's codeword and record ports without the channel number, and these.
      - out
      - registered, high for one cycle for each dropped line
 
-Every tile port is registered inside the tile, and the spine registers
-every signal from a tile.
+All tile ports are registered inside the tile, and the spine registers
+each signal from a tile.
