@@ -85,8 +85,8 @@ channel may send a new line every two cycles. Lines are framed as follows:
 Correction records out (c = 0 to 7)
 -----------------------------------
 
-Each complete line gives exactly one record. It leaves exactly 14 cycles
-after the line's second codeword was on the input port: if the second
+Each complete line gives exactly one record, which leaves exactly 14 cycles
+after the line's second codeword was on the input port. If the second
 codeword is on ``cw<c>_*`` in cycle t, ``rec<c>_valid`` is high in cycle
 t+14. Records leave in line order.
 
@@ -239,10 +239,10 @@ History accesses
 
 A ``HIST`` access goes through the channel's history pipeline as a
 pseudo-line of its rank. It is therefore ordered after all lines of the
-channel that were updated before it and before all later ones. It needs a gap in the
-channel's lines: the pseudo-line is placed only where no line's second
-codeword was on ``cw<c>_*`` in three consecutive cycles, that is, where two
-lines are at least four cycles apart. Such a gap occurs whenever the channel
+channel that were updated before it and before all later ones. It needs a
+gap in the channel's lines. The pseudo-line is placed only where no line's
+second codeword was on ``cw<c>_*`` in three consecutive cycles, that is,
+where two lines are at least four cycles apart. Such a gap occurs whenever the channel
 runs below full rate, and DDR5 refresh gives one in any real stream.
 
 - A read returns the complete field, as every earlier line left it.
@@ -348,7 +348,7 @@ following.
      - 1
      - in
      - the top's registered copy of its ``rst_n``. The tile acts on this
-       pin without delay: it ignores codewords in a cycle in which the pin
+       pin without delay. It ignores codewords in a cycle in which the pin
        is low and clears its valid flops at the edge that samples it low.
    * - ``scan_in``, ``scan_out``
      - 4
