@@ -385,8 +385,9 @@ whole spans (24 spans of 8.706 um), so that each strip gets one pair for its
 rows. The M7 straps cross the tiles and join their M6 supply pins. The M5
 straps cross the SRAMs and join their M4 rails. The M6 to M7 cuts are 0.078
 um apart and the M8 to M9 cuts 0.114 um, since closer cuts break the kit's
-via rules. The tiles draw most of the current, so M8 and M9 take the widest
-straps that the grid generator allows there and M7 pairs of 0.544 um.
+via rules. Because the tiles draw most of the current, M8 and M9 take the
+widest straps that the grid generator allows there, and M7 pairs of
+0.544 um.
 Signals are routed on M2 to M7.
 
 Rows are cut 1.08 um beside each macro and 0.81 um above and below it. A

@@ -13,7 +13,7 @@ floorplan and clock tree in the floorplan note.
 Code
 ----
 
-Each channel gangs two 40-bit subchannels of x4 devices, so a 64-byte line
+Each channel gangs two 40-bit subchannels of x4 devices, and a 64-byte line
 arrives as two codewords of 320 bits. A codeword has 40 symbols of
 GF(2^8), with field polynomial x^8+x^4+x^3+x^2+1 (0x11D) and alpha = 0x02.
 Symbol i is bits 8i+7 to 8i of the codeword and has locator X_i = alpha^i.
@@ -120,7 +120,7 @@ Rule 2 covers the marked device plus one further symbol per codeword, and
 the mark is always a candidate. An accepted correction changes at most
 three symbols of a codeword, and two accepted corrections of the same
 syndromes would differ by a codeword of weight six or less. With distance
-9 they are equal, so the order above only fixes the reported class and
+9 they are equal, and the order above only fixes the reported class and
 device.
 
 The record's entries for codeword k are Y_a at symbol 2d (entry 0), Y_b at
@@ -173,8 +173,8 @@ during cycle t+n.
 
 The record latency is therefore 14 cycles for every line, within the 16
 that the read buffer allows, which leaves two cycles for later closure.
-Lines may follow every second cycle, so the tile takes one codeword per
-cycle (36 GB/s at 1.125 GHz and 32 bytes).
+Lines may follow every second cycle, which is one codeword per cycle
+(36 GB/s at 1.125 GHz and 32 bytes).
 
 History and marks
 -----------------
@@ -213,8 +213,8 @@ Each line of rank r updates word r once, in line order:
 The line's record uses the mark as it was before the line's own update. A
 counter left above the threshold while a mark is set therefore commits on
 the rank's first line after software clears the mark. ``THRESHOLD`` resets
-to zero, which disables marking, so lines that arrive before software
-programs it cannot mark a healthy device.
+to zero, which disables marking. Lines that arrive before software
+programs it therefore cannot mark a healthy device.
 
 Pipeline
 ~~~~~~~~
@@ -240,16 +240,16 @@ Pipeline
      - mark input register in the tile
 
 A read always takes the SRAM port. The buffered word is written in the
-first cycle without a read. Requests are at least two cycles apart, so the
-write happens within two cycles of the buffer loading, and the buffer never
-holds two words.
+first cycle without a read. Because requests are at least two cycles
+apart, the write happens within two cycles of the buffer loading, and the
+buffer never holds two words.
 
 The buffer has two flags. ``pending`` says that its word is not yet written
 and controls only the SRAM write. ``forward`` is set whenever the buffer
 loads and cleared only by reset. The update stage takes the buffered word
 in place of the read data whenever ``forward`` is set and the ranks match.
 The buffer always holds the newest word of its rank, and each older word
-is in the SRAM before any later read, so a line sees all earlier
+is in the SRAM before any later read. A line therefore sees all earlier
 updates of its rank. Forwarding on ``pending`` alone would fail. With a
 second line of the rank two cycles later, the first line's word is written
 at t+7, which clears ``pending`` before the second line updates at t+8 from
@@ -279,8 +279,9 @@ Fabric ring
 The 576-bit ring crosses the spine west to east in exactly two cycles.
 Stage 1 registers ``ring_in_*`` about a quarter of the block's width from
 the west edge, and stage 2, a quarter from the east edge, drives
-``ring_out_*`` directly. Stage 2 holds the beat's complement, because the
-scan flop has only a QN output, so no inverter sits on either side of it.
+``ring_out_*`` directly. Stage 2 holds the beat's complement. The scan flop
+has only a QN output, and storing the complement leaves no inverter on
+either side of the stage.
 Data flops load only on a valid beat, through a clock gate. Valid flops are
 clocked every cycle and reset, since a valid flop behind its own gate would
 never clear and would repeat the last beat. The same rule holds for all
@@ -374,8 +375,8 @@ follows (run ``top-route-10``).
      - 18
 
 Sign-off's size check counts 42,940 cells of the top without buffers and
-ties, within its bar of 48,000. Synthesis flattens the top, so the count
-by unit below comes from ``doc/cell_count.py``, which gives each cell the
+ties, within its bar of 48,000. Because synthesis flattens the top, the
+count by unit below comes from ``doc/cell_count.py``, which gives each cell the
 unit of the registers that it feeds (``--registers`` breaks one unit down
 further).
 
