@@ -212,7 +212,7 @@ named by their ``+test=`` argument.
        to M7 (``M4.W.3`` to ``M7.W.3``) and its bend rule, with 100 markers
        along the trunk.
      - moderate
-     - The trunk's rule takes widths that the technology's width table
+     - The trunk takes only widths that the technology's width table
        allows.
      - runs ``top-route-2`` and ``top-route-4``, sign-off ``drc`` passes
        from run ``top-route-7`` on
@@ -229,9 +229,9 @@ named by their ``+test=`` argument.
        each trunk net's layers. On the global route's wires the six taps
        spread over 34.3 ps at SS against 10.
      - serious
-     - Each tap point gets a buffer sized on the global route's wires, and
-       the ECO stage sizes it again on extracted wires. Open, because the
-       ECO's reroute of the resized buffers' nets moves the points again.
+     - The trunk's nets are held to the upper layers, and each tap point
+       gets a buffer sized on the global route's wires. Open until a top
+       run shows it.
      - runs ``top-route-5`` to ``top-route-10``. The own clock check reads
        24.8 ps at SS and 19.6 ps at FF on the final top of run
        ``top-route-10``.

@@ -424,11 +424,14 @@ only the leaf trees below the taps.
   column and two dummy loads, and the other feeds the ring point and the
   inner column, so that all six points see the same wire, cells and load.
   The trunk's cells are fixed next to their points and kept from repair.
-- The trunk is routed on the upper layers with a wide rule.
+- The trunk's nets are routed on the upper layers alone, so that each
+  branch keeps the same layers through every later route.
 - Each tap point has three tap buffers. One drives the leaf tree of the
   point's registers, one its clock gates, and one the column's two tiles,
   each of which has a buffer of its own by its clock pin. A ring point's
-  third buffer is a dummy load.
+  third buffer is a dummy load. A clock gate hangs on the point nearest the
+  mean place of its registers, because the tree builder moves each gate to
+  its registers.
 - The tree builder makes a leaf tree on each register tap, each clock
   gate's output and the ``axi_clk`` root.
 - Each group of sinks is balanced by delay buffers in front of it. A group
@@ -449,9 +452,8 @@ only the leaf trees below the taps.
   delayed to meet the mean of the ``clk`` registers in ``u_regs``.
 - After the global route each tap point gets one more buffer in front of
   its three tap buffers, sized on the global route's wires so that the six
-  points meet (design review, row W10). The ECO stage sizes these buffers
-  again on extracted wires when the points spread over more than 5 ps at
-  SS.
+  points meet (design review, row W10). The ECO stage reads the spread on
+  extracted wires and reports it.
 
 ``scripts/check_clock.tcl`` (``make check_clock``) holds the final top to
 the targets below, at SS and FF on extracted wires.
@@ -482,8 +484,11 @@ the targets below, at SS and FF on extracted wires.
      - within 20 ps of those of ``u_regs``
      - -3.5 ps, pass
 
-The tap buffers of that run were sized to a spread of 6.0 ps on the swapped
-top's extracted wires, but the ECO round then routed the resized buffers'
-nets again, a trunk net among them, and moved two points by 17 and 21 ps.
-Sign-off's clocks check passes on the same top (clock skew 94.7 ps, port
-skew 15.6 ps).
+In that run the ECO stage still sized the tap buffers, to a spread of
+6.0 ps on the swapped top's extracted wires. Its reroute of the resized
+buffers' nets took a trunk branch to lower layers and moved two points by
+17 and 21 ps, which is why the trunk is now held to the upper layers and
+the ECO stage no longer sizes the taps. The tree builder had also moved the
+read gates of ``u_history4`` and ``u_history3`` about 120 um from the taps
+that they hung on, and their registers came 62 and 18 ps late. Sign-off's clocks check passes on the same top
+(clock skew 94.7 ps, port skew 15.6 ps).
