@@ -251,7 +251,7 @@ named by their ``+test=`` argument.
        after them read the platform's clock wire (51.4 ohm/um). At FF 6,686
        endpoints fell under the hold margin where M5 leaves 4,029.
      - serious
-     - ``set_parasitics`` takes M5 for clock wires in every session of both
+     - ``set_parasitics`` takes M5 for clock wires in every stage of both
        levels.
      - run ``top-route-7`` and its sign-off
    * - W13
