@@ -183,18 +183,43 @@ def feeding_registers(cells, units, unit):
             if "?" in reached:
                 continue
             if not reached:
-                registers[name] = "other units"
+                registers[name] = "outside the unit"
             else:
                 registers[name] = reached.pop() if len(reached) == 1 else "several registers"
             changed = True
-    counts = collections.Counter()
-    for name in own:
-        if not name.startswith(unit + "."):
-            counts[registers.get(name, "unresolved")] += 1
+    # The fan-in of a register counts every cell whose outputs reach it, also through others.
+    reaching = {}
+
+    def reached_by(name):
+        if name not in reaching:
+            found = set()
+            cell_type, pins = cells[name]
+            for pin, nets in pins.items():
+                if not is_output(cell_type, pin):
+                    continue
+                for net in nets:
+                    for sink, sink_pin in sinks[net]:
+                        if units.get(sink) != unit:
+                            continue
+                        if sink.startswith(unit + "."):
+                            if sink_pin not in ("SE", "SI"):
+                                found.add(registers[sink])
+                        else:
+                            found |= reached_by(sink)
+            reaching[name] = found
+        return reaching[name]
+
+    alone = collections.Counter()
+    fan_in = collections.Counter()
+    logic = [name for name in own if not name.startswith(unit + ".")]
+    for name in logic:
+        alone[registers.get(name, "unresolved")] += 1
+        fan_in.update(reached_by(name))
     print(f"cell_count: cells of {unit} that are not registers, by the register that they feed")
-    for register, count in counts.most_common():
-        print(f"{register:34s}{count:8d}")
-    print(f"{'all':34s}{sum(counts.values()):8d}")
+    print(f"{'register':34s}{'alone':>8s}{'fan-in':>8s}")
+    for register in sorted(set(alone) | set(fan_in), key=lambda register: -max(alone[register], fan_in[register])):
+        print(f"{register:34s}{alone[register]:8d}{fan_in[register]:8d}")
+    print(f"{'all':34s}{len(logic):8d}")
 
 
 def kind_of(cell_type):

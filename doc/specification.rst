@@ -434,8 +434,8 @@ each.
   20 against the threshold. The update stage therefore holds 20 saturating
   12-bit subtractors, 20 threshold compares, the search for the lowest
   device at threshold and the raise of the hit counter, all in one cycle.
-  In ``u_history0``, 4,160 of the 4,535 cells besides its registers feed
-  the write buffer, about 200 for each counter.
+  In ``u_history0``, 4,092 of the 4,535 cells besides its registers lie in
+  the fan-in of the write buffer, about 200 for each counter.
 - Each unit registers the whole 246-bit word twice, as read data at t+6
   and in the write buffer at t+7. With 64 rank valid bits, a 66-bit copy of
   the configuration terms and 107 flops of pipeline, access and control, a
