@@ -187,6 +187,7 @@ def feeding_registers(cells, units, unit):
             else:
                 registers[name] = reached.pop() if len(reached) == 1 else "several registers"
             changed = True
+
     # The fan-in of a register counts every cell whose outputs reach it, also through others.
     reaching = {}
 
