@@ -376,7 +376,7 @@ follows (run ``top-route-10``).
 
 Sign-off's size check in run ``top-route-10`` counts 42,940 cells of the
 top without buffers and ties, within its bar of 48,000. Because synthesis flattens the top, the
-count by unit below comes from ``doc/cell_count.py``, which gives each cell the
+count by unit below comes from ``scripts/cell_count.py``, which gives each cell the
 unit of the registers that it feeds (``--registers`` breaks one unit down
 further).
 
