@@ -199,7 +199,7 @@ $(eval $(call timing_rules,6_final))
 # TIMING VIEWS
 # Each Liberty comes from a session with its corner alone: with several loaded, every view
 # gets the slow corner's clock-to-output. The top's hand-off views also hold its layout,
-# netlist, parasitics and SDC.
+# netlist, parasitics and SDC (see HAND-OFF SDC).
 VIEW_STAGE ?= 6_final
 HANDOFF_BLOCKS := rsd_top
 
@@ -216,12 +216,37 @@ $(BUILD)/%/views/done: $(BUILD)/%/stamps/views
 	  cp $(BUILD)/$*/6_final.gds $(BUILD)/$*/views/$*.gds; \
 	  cp $(BUILD)/$*/6_final.v $(BUILD)/$*/views/$*.v; \
 	  for corner in $(CORNERS); do cp $(BUILD)/$*/6_final.$$corner.spef $(BUILD)/$*/views/$*.$$corner.spef; done; \
-	  cp constraints/$*.func.sdc constraints/$*.shift.sdc $(BUILD)/$*/views/; \
 	  echo "views: $* hand-off views in $(BUILD)/$*/views"; \
 	fi
 	@touch $@
 
 $(foreach block,$(HANDOFF_BLOCKS),$(eval $(BUILD)/$(block)/views/done: $(BUILD)/$(block)/6_final.gds))
+
+# HAND-OFF SDC
+# The project's SDC measures its port budgets with the sign-off command's Tcl, which an
+# integrator does not have. For each mode and corner a first session resolves every budget on
+# the final netlist and its SPEF to a plain delay from the clock port (views/BLOCK.MODE.CORNER.sdc),
+# and a second reads that file on the views' netlist and holds every port to the slack that the
+# project's SDC gave it.
+VIEWS_SDC_THREADS ?= 4
+VIEWS_SDC_func = constraints/$*.func.sdc constraints/$*.func.signoff.sdc
+VIEWS_SDC_shift = constraints/$*.shift.sdc
+
+$(BUILD)/%/stamps/views_sdc: $(BUILD)/%/views/done FORCE
+	$(call stamp,$(BUILD)/$*/6_final.v $(wildcard $(BUILD)/$*/6_final.*.spef) flow/scripts/views_sdc.tcl $(VIEWS_SDC_func) \
+	  $(VIEWS_SDC_shift) flow/lib/kit.tcl flow/lib/settings.tcl flow/$*/setup.tcl $(MACRO_FILES),sta -version; md5sum /opt/signoff/sdc.tcl)
+
+$(BUILD)/%/views/sdc.done: $(BUILD)/%/stamps/views_sdc
+	@mkdir -p $(BUILD)/$*/logs
+	@rm -f $(BUILD)/$*/views/$*.func.sdc $(BUILD)/$*/views/$*.shift.sdc
+	@$(foreach mode,func shift,for corner in $(CORNERS); do for part in write check; do \
+	  name=views_sdc.$(mode).$$corner.$$part; log=$(BUILD)/$*/logs/$$name.log; echo "$$name: $*"; start=$$(date +%s); \
+	  BLOCK=$* BUILD_DIR=$(BUILD)/$* MODE=$(mode) CORNER=$$corner PART=$$part SDC="$(VIEWS_SDC_$(mode))" \
+	  sta -no_init -no_splash -threads $(VIEWS_SDC_THREADS) -exit flow/scripts/views_sdc.tcl > $$log 2>&1 \
+	  || { grep "^views_sdc" $$log || tail -5 $$log; exit 1; }; \
+	  echo "$$name $$(date -u +%FT%TZ) $$(( $$(date +%s) - start )) s" >> $(BUILD)/$*/logs/times.txt; \
+	  grep "^views_sdc" $$log; done; done;)
+	@touch $@
 
 # Early views of a placed block, which the level above reads from synthesis to placement
 $(BUILD)/%/stamps/views_early: $(BUILD)/%/3_place.odb FORCE
@@ -289,6 +314,7 @@ final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.timing
 	@cat $(BUILD)/$*/reports/6_final.timing
 gds-%: $(BUILD)/%/6_final.gds ;
 views-%: $(BUILD)/%/views/done ;
+$(foreach block,$(HANDOFF_BLOCKS),$(eval views-$(block): $(BUILD)/$(block)/views/sdc.done))
 views_early-%: $(BUILD)/%/views/early/done ;
 picture-%: $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_final.png ;
 slvt-%: $(BUILD)/%/6_final.odb
