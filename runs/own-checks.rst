@@ -108,6 +108,30 @@ and failed there.
        registers on average (tile 5's worst register 31.1 ps, over 30;
        exit 1), where the late figure alone gave 24.7 to 37.0 ps on the
        trial tree.
+   * - hand-off SDC
+     - ``make views-rsd_top`` (``flow/scripts/views_sdc.tcl``)
+     - run ``top-route-10``: six files, func and shift at SS, TT and FF,
+       each read back on the views' netlist with every one of the 4,834
+       ports within 0.005 ps of the slack that the project's SDC gives it
+       (7 min 48 s)
+     - the func SDC without its ``ring_in_*`` budgets: ``views_sdc: rsd_top
+       func SS: FAIL, ring_in_valid has no min input delay, so its budget
+       cannot be resolved``; a written SDC with the ``cw*`` max input delay
+       10 ps lower: ``FAIL, slack differs by 10.004 ps at cw7_data[76]``
+   * - view read-back
+     - ``make readback``
+     - run ``top-route-10``: the abstract and each corner's Liberty agree
+       on all 4,836 pins and link around the wrapper; against flat timing
+       with the project's derates the Liberty's arcs differ by up to
+       159.3 ps (SS, setup at ``scan_en``), since ``write_timing_model``
+       leaves the derates out; without them only the tiles' 32 scan inputs
+       differ by more than 5 ps at inputs (up to 57.8 ps at SS), the late
+       clock to output by at most 8.2 ps, and the early clock to output,
+       which the view does not hold apart, by up to 42.2 ps (5 min 25 s)
+     - a Liberty without the pin ``cw0_data[7]``: ``readback SS: FAIL,
+       cw0_data[7] is in the abstract and not in the Liberty (1 in all)``;
+       without ``ring_in_valid``: ``FAIL, read_liberty: 1 warnings``
+       (ORD-2002)
    * - bump map
      - ``scripts/bumps.py``
      - 42 VDD and 39 VSS bumps, each fed at points along the M9 straps under

@@ -1,7 +1,8 @@
 # PROJECT CHECKS
-# Reset simulation of the RTL, scan shift through the final netlists and flat timing across
-# the hierarchy. Each result file holds the check's own lines and is kept only when it passes.
-.PHONY: checks reset_x scan_shift flat_sta check_clock
+# Reset simulation of the RTL, scan shift through the final netlists, flat timing across the
+# hierarchy and the read-back of the top's views. Each result file holds the check's own lines
+# and is kept only when it passes.
+.PHONY: checks reset_x scan_shift flat_sta check_clock readback
 
 CHECKS ?= $(BUILD)/checks
 SCAN_SHIFT_JOBS ?= 4
@@ -70,10 +71,30 @@ $(CHECKS)/check_clock.%.txt: $(CHECKS)/stamps/check_clock
 	@mv $@.log $@.done.log
 	@cat $@
 
+# VIEW READ-BACK
+# The top's hand-off views as an integrator reads them: the abstract and the Liberty around a
+# wrapper in OpenROAD, then the Liberty's port arcs against flat timing of the final netlists,
+# one corner a session.
+$(CHECKS)/stamps/readback: FORCE
+	$(call stamp,$(wildcard $(BUILD)/rsd_top/views/rsd_top.lef $(BUILD)/rsd_top/views/rsd_top_*.lib \
+	  $(BUILD)/rsd_tile/6_final.v $(BUILD)/rsd_top/6_final.v $(BUILD)/rsd_t*/6_final.*.spef) \
+	  scripts/readback_views.tcl tb/rsd_top_wrapper.v flow/lib/kit.tcl,openroad -version; sta -version)
+
+$(CHECKS)/readback/%.txt: $(CHECKS)/stamps/readback
+	@mkdir -p $(dir $@)
+	@echo "readback: rsd_top $*"
+	@CORNER=$* PART=view BUILD_ROOT=$(BUILD) openroad -no_init -no_splash -exit scripts/readback_views.tcl \
+	  > $@.view.log 2>&1 || { grep "^readback" $@.view.log || tail -5 $@.view.log; exit 1; }
+	@CORNER=$* PART=flat BUILD_ROOT=$(BUILD) sta -no_init -no_splash -threads $(FLAT_STA_THREADS) -exit \
+	  scripts/readback_views.tcl > $@.flat.log 2>&1 || { grep "^readback" $@.flat.log || tail -5 $@.flat.log; exit 1; }
+	@grep -h "^readback" $@.view.log $@.flat.log | grep -v ": done$$" > $@
+	@cat $@
+
 # TARGETS
 check_clock: $(CHECKS)/check_clock.SS.txt $(CHECKS)/check_clock.FF.txt
 reset_x: $(CHECKS)/reset_x.txt
 scan_shift: $(CHECKS)/scan_shift.rsd_tile.txt $(CHECKS)/scan_shift.rsd_top.txt
 scan_shift-%: $(CHECKS)/scan_shift.%.txt ;
 flat_sta: $(addprefix $(CHECKS)/flat_sta/,$(addsuffix .txt,$(FLAT_STA_RUNS)))
-checks: reset_x scan_shift flat_sta check_clock
+readback: $(addprefix $(CHECKS)/readback/,$(addsuffix .txt,$(CORNERS)))
+checks: reset_x scan_shift flat_sta check_clock readback

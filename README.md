@@ -102,11 +102,11 @@ the project's sign-off. The project does not contain or wrap any check that
 |---|---|
 | `make ci` | the test command: `signoff` lock, design, bench, mutants and coverage, synthesis, floorplan and global placement of the tile with its stop checks, `signoff --early` on both levels, the floorplan checks and the four-state reset simulation |
 | `make rsd_tile` | tile from RTL to GDS, with timing reports, timing views per corner and the SLVT share |
-| `make rsd_top` | top from RTL to GDS and its hand-off views; it builds the tile as far as it needs it: to placement and the tile's early views (`make views_early-rsd_tile`) for its own synthesis to placement, to the final views for its tree, to the GDS for its own |
+| `make rsd_top` | top from RTL to GDS and its hand-off views, with an SDC for each mode and corner whose port budgets are plain delays; it builds the tile as far as it needs it: to placement and the tile's early views (`make views_early-rsd_tile`) for its own synthesis to placement, to the final views for its tree, to the GDS for its own |
 | `make global_route-BLOCK`, `make route-BLOCK` | global route with its repairs (and, at the top, the balance of the H-tree's taps), then the detailed route in a session of its own from the saved global route |
 | `make swap-BLOCK` | the swap stage between routing and `final`: on the extracted routed database, LVT cells on paths under 5 ps of setup at SS become SLVT where they keep 10 ps of hold; no cell moves and no wire changes |
 | `make eco-BLOCK` | the ECO stage between the swaps and `final`: tap spread, slew, setup and hold on extracted wires, one round a corner, at most `eco(max_rounds)` rounds (the tile 2, the top 2 since commit c9ac8f9; top-route-10 ran one); with nothing to fix it copies the swapped database |
-| `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta`, `check_clock` (tap spread, tiles against their port registers, SRAMs and `axi_clk` on the final top at SS and FF) |
+| `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta`, `check_clock` (tap spread, tiles against their port registers, SRAMs and `axi_clk` on the final top at SS and FF), `readback` (the top's abstract and Liberty read around a wrapper, and the Liberty's port arcs against flat timing at SS, TT and FF) |
 | `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks; two jobs at a time, so that the top is placed while the tile is routed and the tile is judged while the top is routed |
 
 `build/` holds every result and is never committed. Make it a link to a cache
