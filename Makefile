@@ -316,7 +316,7 @@ final-%: $(BUILD)/%/6_final.odb $(BUILD)/%/reports/6_final.timing
 	@cat $(BUILD)/$*/reports/6_final.timing
 gds-%: $(BUILD)/%/6_final.gds ;
 views-%: $(BUILD)/%/views/done ;
-$(foreach block,$(HANDOFF_BLOCKS),$(eval views-$(block): $(BUILD)/$(block)/views/sdc.done))
+handoff-%: $(BUILD)/%/views/sdc.done ;
 views_early-%: $(BUILD)/%/views/early/done ;
 picture-%: $(BUILD)/%/reports/3_place.png $(BUILD)/%/reports/6_final.png ;
 slvt-%: $(BUILD)/%/6_final.odb
@@ -327,7 +327,9 @@ rsd_tile: $(BUILD)/rsd_tile/reports/constraints.txt place-rsd_tile cts-rsd_tile 
 
 # The top builds the tile as far as it needs it: to placement for its own placement, to the
 # final views for its tree, to the GDS for its own.
-rsd_top: place-rsd_top cts-rsd_top final-rsd_top gds-rsd_top views-rsd_top picture-rsd_top
+# The hand-off SDC is no input of the top's sign-off, which starts without it.
+TOP_BUILT := place-rsd_top cts-rsd_top final-rsd_top gds-rsd_top views-rsd_top picture-rsd_top
+rsd_top: $(TOP_BUILT) handoff-rsd_top
 
 # CONTINUOUS INTEGRATION
 # Synthesis, floorplan and global placement of the tile, with every check that stops a stage.
@@ -370,11 +372,11 @@ SIGNOFF_JOBS_rsd_tile ?= 3
 SIGNOFF_JOBS_rsd_top ?= 11
 signoff-rsd_tile: rsd_tile
 	-signoff run signoff/rsd_tile.toml -j $(SIGNOFF_JOBS_rsd_tile)
-signoff-rsd_top: rsd_top signoff-rsd_tile
+signoff-rsd_top: $(TOP_BUILT) signoff-rsd_tile
 	-signoff run signoff/rsd_top.toml -j $(SIGNOFF_JOBS_rsd_top)
 
 signoff:
-	$(MAKE) --no-print-directory -j2 signoff-rsd_tile signoff-rsd_top
+	$(MAKE) --no-print-directory -j3 signoff-rsd_tile signoff-rsd_top handoff-rsd_top
 	$(MAKE) --no-print-directory -k checks
 
 clean-%:
