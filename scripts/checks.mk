@@ -1,7 +1,7 @@
 # PROJECT CHECKS
 # Reset simulation of the RTL, scan shift through the final netlists and flat timing across
 # the hierarchy. Each result file holds the check's own lines and is kept only when it passes.
-.PHONY: checks reset_x scan_shift flat_sta check_clock
+.PHONY: checks reset_x scan_shift flat_sta view_flat check_clock
 
 CHECKS ?= $(BUILD)/checks
 SCAN_SHIFT_JOBS ?= 4
@@ -10,6 +10,7 @@ SCAN_SHIFT_SIMULATOR_rsd_tile ?= icarus
 SCAN_SHIFT_SIMULATOR_rsd_top ?= verilator
 FLAT_STA_THREADS ?= 4
 FLAT_STA_RUNS := $(foreach mode,func shift,$(foreach corner,$(CORNERS),$(mode).$(corner)))
+VIEW_FLAT_THREADS ?= 4
 RESET_X_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/rsd_top.json'))['files']))")
 
 # RESET SIMULATION
@@ -55,6 +56,29 @@ $(CHECKS)/flat_sta/%.txt: $(CHECKS)/stamps/flat_sta
 	@grep "^flat_sta" $@.log > $@
 	@grep -v ": worst " $@
 
+# VIEWS AGAINST FLAT TIMING
+# Every tile pin's worst setup and hold, timed once with the tile's views and once flat. Each
+# mode and corner takes two sta sessions, the view's and then the flat one, which compares.
+$(CHECKS)/stamps/view_flat: FORCE
+	$(call stamp,$(wildcard $(BUILD)/rsd_tile/6_final.v $(BUILD)/rsd_top/6_final.v $(BUILD)/rsd_t*/6_final.*.spef \
+	  $(BUILD)/rsd_tile/views/rsd_tile_*.lib) scripts/view_flat.tcl constraints/rsd_top.func.sdc \
+	  constraints/rsd_top.shift.sdc flow/lib/kit.tcl,sta -version; md5sum /opt/signoff/sdc.tcl)
+
+view_flat_session = MODE=$(basename $*) CORNER=$(subst .,,$(suffix $*)) SIDE=$(1) BUILD_ROOT=$(BUILD) \
+  OUT=$(CHECKS)/view_flat sta -no_init -no_splash -threads $(VIEW_FLAT_THREADS) -exit scripts/view_flat.tcl
+
+$(CHECKS)/view_flat/%.view.pins: $(CHECKS)/stamps/view_flat
+	@mkdir -p $(dir $@)
+	@$(call view_flat_session,view) > $(CHECKS)/view_flat/$*.view.log 2>&1 \
+	  || { grep "^view_flat" $(CHECKS)/view_flat/$*.view.log || tail -5 $(CHECKS)/view_flat/$*.view.log; exit 1; }
+	@grep "^view_flat" $(CHECKS)/view_flat/$*.view.log
+
+$(CHECKS)/view_flat/%.txt: $(CHECKS)/view_flat/%.view.pins
+	@$(call view_flat_session,flat) > $@.log 2>&1 \
+	  || { grep "^view_flat" $@.log | grep -v ": pin \|: bus " || tail -5 $@.log; exit 1; }
+	@grep "^view_flat" $@.log > $@
+	@grep -v ": pin \|: bus " $@
+
 # CLOCK TREE TARGETS
 # The H-tree's tap spread, the tiles against their port registers, the SRAMs and axi_clk, on
 # the final top with its extracted parasitics, at SS and FF.
@@ -76,4 +100,5 @@ reset_x: $(CHECKS)/reset_x.txt
 scan_shift: $(CHECKS)/scan_shift.rsd_tile.txt $(CHECKS)/scan_shift.rsd_top.txt
 scan_shift-%: $(CHECKS)/scan_shift.%.txt ;
 flat_sta: $(addprefix $(CHECKS)/flat_sta/,$(addsuffix .txt,$(FLAT_STA_RUNS)))
-checks: reset_x scan_shift flat_sta check_clock
+view_flat: $(addprefix $(CHECKS)/view_flat/,$(addsuffix .txt,$(FLAT_STA_RUNS)))
+checks: reset_x scan_shift flat_sta view_flat check_clock
