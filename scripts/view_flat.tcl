@@ -121,8 +121,13 @@ proc load_constraints {} {
   quiet [list read_sdc [need constraints/rsd_top.$mode.sdc]]
   set_propagated_clock [all_clocks]
 
-  # The shift workaround of flat timing: scan_en is freed and the flops' own SE pins held at
-  # 1, inside the tiles only where they are flat.
+  # A pin's slack in OpenSTA leaves out the reconvergence credit that a path adds (47.0 ps of
+  # hold into u_tile1/rst_n at SS, run top-route-10), so both sessions time without it. The two
+  # share the clock path up to the tile's clock pin, so the credit is the same in both.
+  sta::set_crpr_enabled 0
+
+  # The shift workaround of flat timing: scan_en is freed and the flops' own SE pins are held
+  # at 1. With the views, only the top's own flops are held, and the tiles keep their arcs.
   if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*" *] -filter "name == SE"]
@@ -178,35 +183,39 @@ proc flat_pins {} {
   set rows {}
   foreach tile $tiles {
     foreach pin [get_pins -of_objects [get_cells $tile]] {
+      set class [get_property $pin direction]
       set setup {}
       set hold {}
       foreach load [tile_loads $pin $tile] {
+        if {[sta::is_clock $load]} { set class "clock" }
         lappend setup [get_property $load slack_max]
         lappend hold [get_property $load slack_min]
       }
-      lappend rows [list [get_full_name $pin] [get_property $pin direction] \
-        [slack_ps [worst $setup]] [slack_ps [worst $hold]]]
+      lappend rows [list [get_full_name $pin] $class [slack_ps [worst $setup]] [slack_ps [worst $hold]]]
     }
   }
   return $rows
 }
 
-# Every pin that the loads give no slack, and the worst few of each side and direction, are
-# timed again with find_timing_paths through the hierarchical pin. A difference stops the run.
+# Every pin without a slack, and the worst pin of each bus on each check, are timed again with
+# find_timing_paths through the pin. A difference stops the run.
 proc cross_check {rows} {
+  array set worst_row {}
   set chosen {}
-  foreach direction {input output} {
+  foreach row $rows {
+    if {[lindex $row 1] ni {input output}} continue
+    set bus [regsub {\[\d+\]$} [lindex [split [lindex $row 0] /] end] ""]
     foreach column {2 3} {
-      set timed {}
-      foreach row $rows {
-        if {[lindex $row 1] eq $direction && [lindex $row $column] ne "none"} { lappend timed $row }
+      set value [lindex $row $column]
+      if {$value eq "none"} {
+        lappend chosen [list $row $column]
+      } elseif {![info exists worst_row($bus,$column)] || $value < [lindex $worst_row($bus,$column) $column]} {
+        set worst_row($bus,$column) $row
       }
-      foreach row [lrange [lsort -real -index $column $timed] 0 2] { lappend chosen [list $row $column] }
     }
   }
-  foreach row $rows {
-    if {[lindex $row 2] eq "none"} { lappend chosen [list $row 2] }
-    if {[lindex $row 3] eq "none"} { lappend chosen [list $row 3] }
+  foreach key [lsort [array names worst_row]] {
+    lappend chosen [list $worst_row($key) [lindex [split $key ,] end]]
   }
   set differences {}
   foreach item $chosen {
@@ -223,7 +232,7 @@ proc cross_check {rows} {
 
 # COMPARISON
 proc compare {view_rows flat_rows} {
-  global label bound
+  global bound
   array set flat {}
   foreach row $flat_rows { set flat([lindex $row 0]) $row }
   set pairs {}
@@ -247,12 +256,12 @@ proc compare {view_rows flat_rows} {
     if {![info exists flat($name)]} { error "$name is in the view but not in the flat netlist" }
     lassign $flat($name) - direction flat_setup flat_hold
     unset flat($name)
-    if {$class eq "clock"} {
+    if {$class eq "clock" && $direction eq "clock"} {
       incr clocks
       lappend lines "pin $name clock, not compared"
       continue
     }
-    if {$class ne $direction} { error "$name is an $class in the view and an $direction flat" }
+    if {$class ne $direction} { error "$name is $class in the view and $direction flat" }
     set pair [list $name $class]
     set pin_misses {}
     foreach check {setup hold} view [list $view_setup $view_hold] flat_value [list $flat_setup $flat_hold] {
@@ -292,7 +301,7 @@ proc compare {view_rows flat_rows} {
   if {!$compared(input) || !$compared(output)} { error "no input or no output pin timed in both" }
 
   set summary {}
-  lappend summary [format "%d tile pins: %d input and %d output checks timed in both, %d clock pins, %d unconnected view pins, %d pins unconstrained in both, %d checks timed on one side" \
+  lappend summary [format "%d tile pins, slacks without reconvergence credit: %d input and %d output checks timed in both, %d clock pins, %d unconnected view pins, %d pins unconstrained in both, %d checks timed on one side" \
     [llength $view_rows] $compared(input) $compared(output) $clocks $unconnected $unconstrained $one_sided]
   foreach class {input output} {
     foreach check {setup hold} {
@@ -327,21 +336,19 @@ set status [catch {
   load_constraints
   if {![finite [worst_slack -max]]} { error "no constrained path" }
 
-  if {$side eq "view"} {
-    set rows [view_pins]
-    write_table $out/$mode.$corner.view.pins $rows
-    puts "$label: view session, [llength $rows] tile pins, [expr {[clock seconds] - $started}] s in all"
-  } else {
-    set loaded [clock seconds]
-    set rows [flat_pins]
-    write_table $out/$mode.$corner.flat.pins $rows
-    set read [clock seconds]
-    lassign [cross_check $rows] checked differences
-    if {[llength $differences]} {
-      error "find_timing_paths through the tile pins differs from their loads on [llength $differences] of $checked checks, first [lindex $differences 0]"
-    }
-    puts [format "%s: flat session, %d tile pins read from their loads in %d s, %d checks confirmed with find_timing_paths in %d s, %d s in all" \
-      $label [llength $rows] [expr {$read - $loaded}] $checked [expr {[clock seconds] - $read}] [expr {[clock seconds] - $started}]]
+  set loaded [clock seconds]
+  set rows [expr {$side eq "view" ? [view_pins] : [flat_pins]}]
+  set read [clock seconds]
+  lassign [cross_check $rows] checked differences
+  foreach difference $differences { puts "$label: pin $difference" }
+  if {[llength $differences]} {
+    error "find_timing_paths through the tile pins differs from the pin slacks on [llength $differences] of $checked checks, first [lindex $differences 0]"
+  }
+  write_table $out/$mode.$corner.$side.pins $rows
+  puts [format "%s: %s session, %d tile pins read in %d s, %d checks confirmed with find_timing_paths in %d s, %d s in all" \
+    $label $side [llength $rows] [expr {$read - $loaded}] $checked [expr {[clock seconds] - $read}] [expr {[clock seconds] - $started}]]
+
+  if {$side eq "flat"} {
     lassign [compare [read_table $out/$mode.$corner.view.pins] $rows] summary lines pairs failed
     set handle [open $out/$mode.$corner.pairs.txt w]
     puts $handle "# pin, direction, setup view, flat, view - flat, hold view, flat, view - flat (ps)"
