@@ -1,6 +1,7 @@
 # PROJECT CHECKS
-# Reset simulation of the RTL, scan shift through the final netlists and flat timing across
-# the hierarchy. Each result file holds the check's own lines and is kept only when it passes.
+# Reset simulation of the RTL, scan shift through the final netlists, flat timing across the
+# hierarchy and the tile's views against it. Each result file holds the check's own lines and
+# is kept only when it passes.
 .PHONY: checks reset_x scan_shift flat_sta view_flat check_clock
 
 CHECKS ?= $(BUILD)/checks
