@@ -52,6 +52,18 @@ and failed there.
      - a missing tile netlist: ``flat_sta func SS: FAIL, missing
        build/rsd_tile/6_final.v``; the placed top without a clock tree:
        ``FAIL, negative or missing: setup, hold``
+   * - tile views against flat timing
+     - ``make -k -j2 view_flat``
+     - run ``top-route-10``: FAIL in all six sessions. The views read the
+       2,560 ``cw_data`` pins 6.7 to 23.1 ps looser than flat timing on
+       setup and 7.9 to 21.8 ps on hold, and ``u_tile7/scan_in[2]`` at
+       +1.8 ps where flat timing reads -60.9 ps (see Tile views against flat
+       timing)
+     - the top's SPEF missing: ``view_flat func SS: FAIL, missing
+       .../rsd_top/6_final.SS.spef``; the tile's FF view read as its SS
+       view: ``largest setup disagreement on an output +270.9 ps at
+       u_tile7/hist_valid (view 338.1, flat 67.2 ps)``, 3,696 pins over
+       10 ps (every output), exit 1
    * - floorplan and scan targets
      - ``make place-BLOCK`` (``scripts/check_block.tcl``)
      - PASS at the top after placement, with eight traced chains of 1,029
@@ -150,3 +162,117 @@ misses that reviews W6 and W7 describe. On run ``top-route-7`` it passes in
 shift mode at SS and fails in the other five sessions; on run
 ``top-route-8`` it fails in all six, on the hold misses that review W15
 describes.
+
+Tile views against flat timing
+------------------------------
+
+The top reads each tile as its Liberty view, in which an input carries
+scalar setup and hold constraints and an output a delay table over load.
+``make view_flat`` measures that model against the tile's netlist at every
+pin of the eight tile instances. For each mode and corner one sta session
+times the top with the tile's view of the corner, and a second one times it
+flat, with the tile's final netlist and a copy of its SPEF in each instance.
+Both read the top's final netlist, SPEF and SDC as flat timing does. A pin's
+figure is the worst setup and hold slack of the paths through it. The
+disagreement is the view's slack less the flat one, so a positive figure
+means that the view is optimistic.
+
+With the view a tile pin is a leaf pin and has a slack of its own. Flat,
+OpenSTA gives a hierarchical pin no slack, so an input takes the worst slack
+of its loads inside the tile and an output that of its loads outside. A
+pin's slack leaves out the clock reconvergence credit that a path report
+adds (47.0 ps of hold into ``u_tile1/rst_n`` at SS in run ``top-route-10``),
+so both sessions time without it. The credit is the same in both, because
+they share the clock path up to the tile's clock pin, but the slacks in the
+check's lines read low on paths between registers and are not the design's
+timing. Each session times every pin without a slack, and the worst pin of
+each bus on each check, again with ``find_timing_paths -through`` and stops
+if the two differ by more than 0.1 ps. A call takes about 0.1 s flat on that
+run, so every pin this way would add about 12 minutes to a session.
+
+A pin fails when its two slacks differ by more than 10 ps on either check,
+or when only one session times it. 10 ps is the hold margin that the top's
+tree and the swaps keep, so a larger error can pass a pin with the views
+that misses flat. The clock pins, the VDD and VSS pins that the view lists
+and the netlists leave open, and the pins that neither session times
+(``scan_en``, ``rec_fix_pos[0]`` and ``rec_fix_pos[18]`` of every tile) are
+listed and not compared. The flat session writes every pin's pair to
+``build/checks/view_flat/MODE.CORNER.pairs.txt``.
+
+On run ``top-route-10`` every session fails. That run's tile views were
+written before their inputs were timed at 20 ps of slew (commit eca7b7e).
+The table gives the largest disagreement of each kind and the pins over 10
+ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - inputs, setup (ps)
+     - inputs, hold (ps)
+     - outputs, setup (ps)
+     - outputs, hold (ps)
+     - pins over 10 ps (inputs, outputs)
+   * - func, SS
+     - +70.2, ``u_tile1/scan_in[1]``
+     - -35.9, ``u_tile7/scan_in[2]``
+     - +9.2, ``u_tile5/hist_rank[1]``
+     - +23.2, ``u_tile2/scan_out[3]``
+     - 2,712, 222
+   * - func, TT
+     - +58.4, ``u_tile7/scan_in[1]``
+     - -21.7, ``u_tile7/scan_in[2]``
+     - +8.9, ``u_tile5/hist_rank[1]``
+     - +13.4, ``u_tile1/scan_out[3]``
+     - 2,712, 16
+   * - func, FF
+     - +50.2, ``u_tile7/scan_in[2]``
+     - +16.2, ``u_tile2/cw_rank[1]``
+     - +12.2, ``u_tile5/hist_rank[1]``
+     - +9.8, ``u_tile3/scan_out[3]``
+     - 2,712, 1
+   * - shift, SS
+     - +71.4, ``u_tile1/scan_in[1]``
+     - -39.8, ``u_tile7/scan_in[2]``
+     - -9.2, ``u_tile5/rec_rank[4]``
+     - +27.1, ``u_tile2/scan_out[3]``
+     - 2,712, 940
+   * - shift, TT
+     - +62.7, ``u_tile7/scan_in[1]``
+     - -27.3, ``u_tile7/scan_in[2]``
+     - +8.9, ``u_tile5/hist_rank[1]``
+     - +18.8, ``u_tile3/scan_out[3]``
+     - 2,712, 66
+   * - shift, FF
+     - +54.9, ``u_tile7/scan_in[2]``
+     - -16.2, ``u_tile7/scan_in[3]``
+     - +12.2, ``u_tile5/hist_rank[1]``
+     - +14.4, ``u_tile0/scan_out[3]``
+     - 2,712, 17
+
+Every timed input of every tile is over the bound in every session. At SS in
+func mode the views give the 2,560 ``cw_data`` pins 18.7 to 22.0 ps more
+setup slack and 17.9 to 21.8 ps more hold slack than flat timing, and at FF
+6.7 to 8.4 ps and 12.5 to 14.2 ps. Both checks are loose by about half the
+spread of the tile's own clock latency. Flat timing clocks the register of
+``cw_data[100]`` in tile 3 242.4 ps after the tile's clock pin for setup and
+280.7 ps after it for hold, at SS, and arcs that take one latency between
+the two would read both checks about 19 ps loose.
+
+The scan inputs differ most on setup, +43.9 to +70.2 ps at SS in func mode,
+and their hold differs the other way, since the slow edge that the top's
+wire brings to the pin also delays the early path inside the tile. In func
+mode at SS flat timing misses setup on 39 tile inputs, 24 scan inputs and 15
+codeword inputs (``cw_rank[1]`` of seven tiles, ``cw_rank[3]`` of six,
+``u_tile7/cw_rank[5]`` and ``u_tile3/cw_first``). The worst codeword input
+is ``u_tile3/cw_rank[1]`` at -26.1 ps, which the view reads at +4.8 ps.
+These paths start at the top's ports, which take no reconvergence credit, so
+their flat figures are the design's timing (``scan_in[30]`` and
+``cw3_rank[1]`` give -60.9 and -26.1 ps in a path report as well). No tile
+pin has negative setup slack with the views. The outputs agree within 12.2
+ps on setup, and those over the bound are over it on hold (all 940 in shift
+mode at SS).
+
+The view session took 83 to 121 s and the flat one 297 to 357 s on 4
+threads, and ``make -k -j2 view_flat`` took 22 minutes beside other runs on
+the machine. Every session fails, so ``-k`` is needed for all six to run.

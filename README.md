@@ -72,8 +72,8 @@ Bench figures come from `signoff run signoff/rsd_top.toml --only
 design,bench,mutants,coverage`. Timing includes 5% OCV and 27 ps of setup
 uncertainty. The SRAM has a typical Liberty view alone, derated by 10%, so
 figures at the top that rest on it are estimates. The project's own checks
-(four-state reset simulation, scan shift, flat timing, floorplan, scan and
-clock targets) are described with their results in
+(four-state reset simulation, scan shift, flat timing, tile views against
+flat timing, floorplan, scan and clock targets) are described with their results in
 [own-checks](runs/own-checks.rst). Flat timing across the routed top of run top-route-10 fails setup at SS
 by 60.9 ps on the tiles' scan inputs, which the top reads through the
 tile's view as met, and hold by 4.0 ps at FF on the two endpoints that
@@ -106,7 +106,7 @@ the project's sign-off. The project does not contain or wrap any check that
 | `make global_route-BLOCK`, `make route-BLOCK` | global route with its repairs (and, at the top, the balance of the H-tree's taps), then the detailed route in a session of its own from the saved global route |
 | `make swap-BLOCK` | the swap stage between routing and `final`: on the extracted routed database, LVT cells on paths under 5 ps of setup at SS become SLVT where they keep 10 ps of hold; no cell moves and no wire changes |
 | `make eco-BLOCK` | the ECO stage between the swaps and `final`: tap spread, slew, setup and hold on extracted wires, one round a corner, at most `eco(max_rounds)` rounds (the tile 2, the top 2 since commit c9ac8f9; top-route-10 ran one); with nothing to fix it copies the swapped database |
-| `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta`, `check_clock` (tap spread, tiles against their port registers, SRAMs and `axi_clk` on the final top at SS and FF) |
+| `make checks` | the project's own checks: `reset_x`, `scan_shift`, `flat_sta`, `view_flat` (every tile pin's setup and hold with the tile's views against flat timing), `check_clock` (tap spread, tiles against their port registers, SRAMs and `axi_clk` on the final top at SS and FF) |
 | `make signoff` | every level rebuilt to GDS and judged by `signoff`, then the own checks; two jobs at a time, so that the top is placed while the tile is routed and the tile is judged while the top is routed |
 
 `build/` holds every result and is never committed. Make it a link to a cache
