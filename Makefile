@@ -117,7 +117,6 @@ $(BUILD)/%/stamps/global_route: $(BUILD)/%/4_cts.odb FORCE
 
 $(BUILD)/%/5_1_global_route.odb: $(BUILD)/%/stamps/global_route
 	@$(call openroad,5_1_global_route,route)
-	@$(call openroad,5_1_global_route.hold,route,ROUTE_PART=hold)
 
 $(BUILD)/%/stamps/route: $(BUILD)/%/5_1_global_route.odb FORCE
 	$(call stamp,$< flow/scripts/detail_route.tcl $(FLOW_LIB) $(MACRO_FILES), \
@@ -145,7 +144,7 @@ $(BUILD)/%/5_swap.odb: $(BUILD)/%/stamps/swap
 # own. The sessions write 5_swap.CORNER.spef, 5_eco_N.CORNER.spef and the logs 5_eco.*.log. With
 # nothing to fix the stage copies 5_swap.odb.
 ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_extract.tcl flow/scripts/eco_timing.tcl \
-  flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl
+  flow/scripts/eco_repair.tcl flow/scripts/eco_route.tcl flow/scripts/clock_balance.tcl
 
 $(BUILD)/%/stamps/eco: $(BUILD)/%/5_swap.odb FORCE
 	$(call stamp,$< $(ECO_SCRIPTS) $(wildcard flow/$*/taps.tcl) constraints/$*.func.sdc constraints/$*.func.signoff.sdc \

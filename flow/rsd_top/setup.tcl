@@ -142,7 +142,6 @@ set route(max_utilization) 0.85
 # of 320 ps at SS after detailed routing (u_ring_stage2.stored[179] D 343.6 ps, sign-off of
 # run top-route-7).
 set route(slew_margin) 30
-set route(max_fanout) 48
 set route(cap_margin) 20
 # Design repair buffers a net where its wire runs, and the scan nets cross their tiles (review
 # W7): two buffers over a tile lay beyond the legaliser's default reach of 100 rows, 27 um, and
@@ -153,30 +152,11 @@ set route(max_displacement) {500 250}
 # (run top-route-1). Six passes bound the run, so that it reaches a layout and a sign-off
 # verdict, with the violations that are left counted there.
 set route(end_iteration) 6
-# On the global route's wires the H-tree's six tap points spread over 34.3 ps at SS and 39.7 ps
-# at FF, against 10 (run top-route-5, review W10): each point gets a buffer in front of its tap
-# buffers, of the size that brings it nearest to the latest point (flow/rsd_top/taps.tcl).
-# With the trunk held to M6 and M7 the points spread over 12.8 ps before any such buffer (a
-# session outside the flow on the tree-stage database of run top-route-10), where the tree's
-# own estimate gave 2.9 ps. The hold buffers (HB*) are left out of the sizes: in run
-# top-route-10 one round put HB1xp67 in front of column 1 and column 3, each read at the aim
-# with the other points as they were, and both came 15 to 16 ps late once every point had its
-# size (spread 23.9 ps), since the points share the trunk's drivers and a small buffer's input
-# unloads them. The widest cell stays last, since the inserted buffer takes its width. One
-# round, at twelve seconds a size.
-set route(tap_cells) {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
-  BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set route(tap_rounds) 1
-# The balance runs after the hold repair and moves the taps against each other. In run
-# top-route-8 it brought column 3 from 370.2 to 349.7 ps and column 2 from 354.1 to 349.2 ps,
-# and the SRAM of u_history3, on column 3's tap, missed hold into its read registers, on column
-# 2's, by 13.5 ps at SS once routed (246 endpoints; 2.1 ps of hold after the repair at global
-# route, -5.4 ps after the balance). Hold is repaired once more on the balanced taps, with the
-# clock cells held in place: on that run's saved global route, a session outside the flow that
-# ran the step with SS and FF loaded, as the stage loads them, held 928 clock cells and took the
-# worst hold from -24.4 to +4.4 ps with 674 buffers; setup went from -18.8 to -17.2 ps, and the
-# taps read the same before and after.
-set route(hold_after_taps) 1
+# The H-tree's taps get no sizing after routing. With the trunk held to M6 and M7 its six points
+# spread over 6.3 ps on the global route's wires and 4.5 ps at SS on the routed, swapped top,
+# and the clk registers lay within 18.8 ps of their mean (run top-route-11). Each point's
+# sized buffer, there balanced to 4.4 ps, read 12.2 ps again once the database was saved and
+# opened, and was left out.
 
 # THRESHOLD-VOLTAGE SWAPS
 # Setup at SS on the routed database, with a margin for the difference between the flow's
@@ -196,12 +176,19 @@ set swap(passes) 4
 # registers), which no stage after the global route had read.
 # Hold at TT as well: in run top-route-9 one ring input missed it there by 3.0 ps at sign-off
 # (ring_in_data[44], -5.0 ps at FF).
-set eco(checks) {{taps func SS} {slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}
+set eco(checks) {{taps func SS} {balance func SS} {slew func SS} {setup func SS} {hold func SS} {hold func FF} {hold shift FF}
   {hold func TT}}
 set eco(slew_margin) 5
 # The tap spread is read on the extracted wires and reported against eco(tap_limit), the 10 ps
 # of R7, and never repaired in this stage (see flow/scripts/eco.tcl).
 set eco(tap_limit) 10
+# The axi_clk registers are brought to u_regs' on the extracted wires where they stand more than
+# eco(balance_limit) ps apart at SS, by BUFx4 cells in front of the axi_clk tree or by taking out
+# the tree stage's delay buffers (see flow/scripts/clock_balance.tcl); the own clock check allows
+# 20 ps.
+set eco(balance_clock) {axi_clk clkbuf_axi_root u_regs.*}
+set eco(balance_buffer) BUFx4_ASAP7_75t_L
+set eco(balance_limit) 10
 # Two rounds at the top, SS and then FF. On the routed tile one round's detailed route, for five
 # hold buffers, took about 20 minutes a pass on 2 threads over the whole block (run
 # top-route-9); on a copy of that run's top, beside its sign-off on 11 of the 15 cores, a

@@ -75,7 +75,7 @@ proc worst {result kind} {
 
 proc summary {result} {
   set parts {}
-  foreach kind {taps slew hold setup} {
+  foreach kind {taps balance slew hold setup} {
     if {![llength [worst $result $kind]]} continue
     lassign [worst $result $kind] slack corner mode
     lappend parts [format "worst %s %.1f ps at %s (%s)" $kind $slack $corner $mode]
@@ -88,7 +88,7 @@ set before $result
 # The tap spread is measured and reported, never repaired here. Resizing a tap point's buffer
 # had its trunk net routed again: in run top-route-10 the ECO took clknet_trunk_west2b from 196
 # to 807 steps of wire on M2 to M5 and left ring 1 and column 1 21 and 17 ps late.
-set kinds {slew setup hold}
+set kinds {balance slew setup hold}
 
 proc any_misses {result} {
   foreach kind $::kinds {
@@ -107,7 +107,8 @@ if {![any_misses $result]} {
 # ROUNDS
 # One round for each corner with misses, in the order of eco(checks), each with one session of
 # repair at that corner alone and one detailed route. Within a round slew comes first, then
-# setup, then hold, so that hold repair sees the paths that the others left.
+# setup, then hold, so that hold repair sees the paths that the others left. A clock balance,
+# which moves every register of its clock, comes before them all.
 set corners {}
 foreach check $eco(checks) {
   set corner [lindex $check 2]

@@ -1,5 +1,6 @@
 source flow/lib/session.tcl
-# TASKS lists the repairs of this session's corner, from slew, setup and hold, in that order.
+# TASKS lists the repairs of this session's corner, from balance, slew, setup and hold, in that
+# order.
 set tasks $::env(TASKS)
 set corner $::env(CORNER)
 set stage $::env(STAGE_IN)
@@ -47,7 +48,13 @@ global_route -start_incremental
 
 set delay_cells 0
 foreach task $tasks {
-  if {$task ni {slew setup hold}} { error "eco: unknown task $task" }
+  if {$task ni {balance slew setup hold}} { error "eco: unknown task $task" }
+}
+if {"balance" in $tasks} {
+  source flow/scripts/clock_balance.tcl
+  lassign [balance_clock] steps deficit
+  puts [format "eco: %s balanced with %+d buffers, %.1f ps from %s on the extracted wires, new nets unextracted" \
+    [lindex $eco(balance_clock) 0] $steps $deficit [lindex $eco(balance_clock) 2]]
 }
 # Slew comes first, since its buffers change the paths that the timing repairs see. repair_design
 # estimates the new nets from their placement (EST-0027), which the next measurement replaces

@@ -54,6 +54,17 @@ if {$check eq "taps"} {
     foreach point $tap_points { lappend misses [list $point $worst] }
   }
   tap_report "$stage at $corner"
+} elseif {$check eq "balance"} {
+  # A second clock against its reference registers (eco(balance_clock)): one miss, named after
+  # the clock, while the two stand more than eco(balance_limit) ps apart.
+  source flow/scripts/clock_balance.tcl
+  set limit $eco(balance_limit)
+  set deficit [balance_deficit]
+  set worst [expr {$limit - abs($deficit)}]
+  set misses {}
+  if {$worst < 0} { lappend misses [list [lindex $eco(balance_clock) 0] $worst] }
+  puts [format "eco: %s at %s, %s registers %.1f ps before %s" $stage $corner [lindex $eco(balance_clock) 0] \
+    $deficit [lindex $eco(balance_clock) 2]]
 } elseif {$check eq "slew"} {
   set limit 0
   set misses [slew_misses $name]

@@ -1,17 +1,6 @@
 source flow/lib/session.tcl
 source flow/scripts/cts_finish.tcl
-# The stage runs in two sessions. The second (ROUTE_PART=hold) repairs hold on the balanced
-# taps, where route(hold_after_taps) is set, on the first one's saved database: in the first
-# session, after the tap sizing, repair_timing stopped with EST-0104 (inconsistent parasitics
-# state), twice in run top-route-9, once after a new estimate of every net, while the same
-# step had run cleanly on the saved global route of run top-route-8.
-set part [expr {[info exists ::env(ROUTE_PART)] ? $::env(ROUTE_PART) : "route"}]
-set hold_after_taps [expr {[info exists route(hold_after_taps)] && $route(hold_after_taps)}]
-if {$part eq "hold" && !$hold_after_taps} {
-  puts "route: no hold repair on the balanced taps"
-  exit
-}
-open_stage [expr {$part eq "hold" ? "5_1_taps" : "4_cts"}] $route(corners)
+open_stage 4_cts $route(corners)
 read_built_constraints func
 set_parasitics
 
@@ -87,49 +76,6 @@ proc slacks {} {
   return [list $setup $hold]
 }
 
-# HOLD ON THE BALANCED TAPS
-# The clock cells stay where they are meanwhile, so that legalising the new buffers leaves the
-# balance as it is.
-if {$part eq "hold"} {
-  source flow/$block/taps.tcl
-  estimate_parasitics -global_routing
-  tap_report "saved global route"
-  lassign [slacks] setup hold
-  puts [format "route: saved global route, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[string match clk* [$inst getName]] || [string match ICG* [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus FIRM
-      lappend held $inst
-    }
-  }
-  global_route -start_incremental
-  repair_hold
-  # Design repair again after the hold buffers, with the clock cells still held: in run
-  # top-route-9 this session ended without it, and sign-off found 56 scan-enable pins of one
-  # BUFx24 net in u_history4 up to 55 ps over the slew limit at SS, a net that the first
-  # session's design repair had built and that no later step read for slew.
-  if {[info exists route(slew_margin)]} {
-    limit_fanout route
-    repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
-      -max_utilization [expr {100 * $route(max_utilization)}]
-  }
-  place_repairs
-  foreach inst $held { $inst setPlacementStatus PLACED }
-  estimate_parasitics -global_routing
-  tap_report "after the last hold repair"
-  lassign [slacks] setup hold
-  puts [format "route: after hold repair on the balanced taps (%d clock cells held), worst setup %.1f ps, worst hold %.1f ps, %d pins over the slew limit" \
-    [llength $held] $setup $hold [sta::max_slew_violation_count]]
-  hold_test_inputs
-  report_stage 5_1_global_route
-  free_test_inputs
-  save_stage 5_1_global_route
-  file delete $build/5_1_taps.odb
-  exit
-}
-
 # GLOBAL ROUTE
 # global_route stops with an error on any overflow that its congestion iterations leave.
 global_route -congestion_iterations $route(congestion_iterations) \
@@ -192,30 +138,24 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
       $added [llength $kept]]
     foreach name $kept { puts "route: no delay cell at $name" }
   }
+  # Design repair again after the hold and setup buffers: in run top-route-9 sign-off found 56
+  # scan-enable pins of one BUFx24 net in u_history4 up to 55 ps over the slew limit at SS, a
+  # net that design repair had built before the hold buffers and that no later step read.
+  if {$slew_repair} {
+    limit_fanout route
+    repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
+      -max_utilization [expr {100 * $route(max_utilization)}]
+  }
   place_repairs
   estimate_parasitics -global_routing
   lassign [slacks] setup hold
   puts [format "route: after repair, worst setup %.1f ps, worst hold %.1f ps, %d pins over the slew limit" \
     $setup $hold [sta::max_slew_violation_count]]
 }
-# route(tap_cells), where set, has the level's own script balance the clock tree's taps on the
-# global route's wires, last of all (flow/rsd_top/taps.tcl, review W10).
-if {[info exists route(tap_cells)]} {
+# The spread of the level's clock tree taps, where it has them (flow/$block/taps.tcl)
+if {[file exists flow/$block/taps.tcl]} {
   source flow/$block/taps.tcl
   tap_report "global route"
-  global_route -start_incremental
-  set tap_buffers [tap_insert $route(tap_cells)]
-  end_incremental_route
-  estimate_parasitics -global_routing
-  tap_size $tap_buffers $route(tap_cells) $route(tap_rounds) 1
-  lassign [slacks] setup hold
-  puts [format "route: after the tap balance, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
-}
-# route(hold_after_taps), where set, has the second session repair hold on the balanced taps.
-if {$hold_after_taps} {
-  save_stage 5_1_taps
-  puts "route: saved as 5_1_taps for hold repair on the balanced taps"
-  exit
 }
 hold_test_inputs
 report_stage 5_1_global_route
