@@ -244,3 +244,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - 0 router violations, also after the ECO round; drc passed
      - 82,954 (final stage, 75%)
+   * - `top-route-11 <top-route-11.rst>`_
+     - rsd_top on the tile of top-route-10; trunk held to M6 and M7, gates on their registers' tap, fanout limit 48 at placement and global route, two ECO rounds
+     - swapped top; stopped in the ECO stage (slew -794.9 ps after its rounds); tile sign-off passed
+     - -260.1 at global route; -201.7 on the swapped top (extracted)
+     - not recorded
+     - -18.1 at FF on the swapped top; +1.7 at FF after the ECO's second round
+     - 0 at global route
+     - 256 after the detailed route's six passes; 0 after each ECO round
+     - not recorded
