@@ -253,3 +253,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - 256 after the detailed route's six passes; 0 after each ECO round
      - not recorded
+   * - `top-route-12 <top-route-12.rst>`_
+     - rsd_top from the global route on, on the tree of top-route-11, commit 25b401c, stage scripts outside make; no fanout limit at global route, one global-route session, axi_clk balanced in the ECO
+     - final top and GDS; own clock check passes at SS and FF; partial sign-off (slack, electrical open)
+     - -769.5 at global route; -362.9 at sign-off (10 ring-input endpoints)
+     - -1,383 at sign-off
+     - -9.8 at SS on 4 endpoints (sign-off)
+     - 0 at global route
+     - 0 after the detailed route and after each ECO round
+     - 82,664 (final stage, 74%)

@@ -102,19 +102,19 @@ Global route (2,638 s and 199 s)
     route: after repair, worst setup -706.2 ps, worst hold 8.1 ps, 131 pins over the slew limit
     route: after hold repair on the balanced taps (936 clock cells held), worst setup -260.1 ps, worst hold 15.0 ps, 0 pins over the slew limit
 
-Design repair with the fanout limit made setup 94 ps worse, and the
-repairs after it did not recover. The worst paths on the saved global
-route are 45 ring inputs into ``u_ring_stage1`` (-257.4 ps,
-``ring_in_data[236]``) and the scan inputs of ``u_tile4`` (-189.5 ps):
-on ``ring_in_data[236]``, which runs 130 um from the west edge to the ring
-fence, design repair had put three long-wire buffers at (0, 67), (54, 1)
-and (125, 38) um, the second on the die's bottom strip and the third in
-the channel between tiles 4 and 5, and the path took 546 ps. The same
-global route on the same tree without the fanout limit left setup at
--69.2 ps after design repair (a session outside the flow), so 25b401c
-keeps the limit at placement only. The tiles' new 40 ps input limit is not
-the cause: with the views of ``top-route-10`` the first session gave the
-same -163.4 ps.
+Design repair with the fanout limit made setup 94 ps worse; the same global
+route on the same tree without the limit left setup at -69.2 ps after
+design repair (run ``top-route-12``), so commit 25b401c keeps the limit at
+placement only. The tiles' new 40 ps input limit is not the cause: with the
+views of ``top-route-10`` the first session gave the same -163.4 ps. The
+larger loss came after the hold and setup repair, once their cells were
+legalized and routed, and ``top-route-12`` shows it without the fanout limit
+too. The worst paths on the saved global route are 45 ring inputs into
+``u_ring_stage1`` (-257.4 ps, ``ring_in_data[236]``) and the scan inputs of
+``u_tile4`` (-189.5 ps). ``ring_in_data[236]`` runs 130 um from the west edge
+to the ring fence, and its path held five hold buffers and three long-wire
+buffers at (0, 67), (54, 1) and (125, 38) um, the second on the die's bottom
+strip and the third in the channel between tiles 4 and 5: 546 ps in all.
 
 Detailed route, swap and ECO
 ----------------------------

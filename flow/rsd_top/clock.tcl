@@ -571,8 +571,12 @@ dict for {point tap} $tap_points {
     set inst [$iterm getInst]
     if {![string match ICG* [[$inst getMaster] getName]]} continue
     set gated [[[$inst findITerm GCLK] getNet] getName]
+    set lead 0
+    foreach entry $cts(gate_leads) {
+      if {[string match [lindex $entry 0] [$inst getName]]} { set lead [lindex $entry 1] }
+    }
     dict set groups [$inst getName] [list [clock_flop_pins $gated] [get_pins [$inst getName]/CLK] \
-      [clock_location $inst] 0]
+      [clock_location $inst] [expr {-$lead}]]
     lappend trees $gated
   }
   # Each tile is delayed at its own buffer, so that no delay buffer drives the long wire.

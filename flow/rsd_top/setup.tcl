@@ -90,6 +90,15 @@ set cts(delay_buffer) BUFx4_ASAP7_75t_L
 # platform's clock wire estimate); 110 ps adds about 18 ps at FF.
 set cts(sram_buffer) BUFx8_ASAP7_75t_L
 set cts(sram_lead) 110
+# Gates whose registers are aimed that many ps before the others at SS. On the tree of run
+# top-route-11, 569 of the 577 ring inputs had under the global route's 25 ps of hold at FF
+# (worst 10.1 ps), and that route's hold buffers crowded the west end of the spine: its repaired
+# nets went round tile 4 by the die's bottom strip, and setup fell to -769.5 ps (run
+# top-route-12). With u_ring_stage1 aimed 20 ps early the same global route ended at -17.4 ps of
+# setup, +8.3 ps of hold and no slew miss, with 5,006 hold buffers against 1,275 (a session
+# outside the flow), most of them where the spine has room. 20 ps keeps the stage
+# inside the own clock check's 30 ps window.
+set cts(gate_leads) {{u_ring_stage1.u_data_gate.u_icg 20}}
 set cts(delay_step) 20
 set cts(trim_buffers) {
   BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L

@@ -14,13 +14,15 @@ pipeline stages and the AXI4-Lite registers.
 
 **Status: not signed off.** The tile passes sign-off (run top-route-11,
 the netlist of tile-route-10). The top's last full sign-off verdict is
-SIGNOFF OPEN from run top-route-10, on commit 9088344: hold at FF -4.0 ps on
-2 endpoints, slew on 28 scan-enable pins, and the record. Run top-route-11
-(commit eca7b7e) rebuilt the top's clock tree by its structure and
-stopped in its ECO stage. Its H-tree's taps came within 4.5 ps at SS and its
-registers within 18.8 ps of their mean on the routed top. Its setup broke
-at the global route's design repair, whose fanout limit is removed in commit
-25b401c, not built yet. Open items stand in `signoff/pending`. The RTL is frozen.
+SIGNOFF OPEN from run top-route-10 (commit 9088344). Runs top-route-11 and
+top-route-12 rebuilt the top's clock tree by its structure: on the final top
+of top-route-12 (commit 25b401c, stages run outside make) the own clock check
+passes at SS and FF, with the taps within 8.8 ps and every clk register
+within 22.6 ps of the mean. Setup there misses by 362.9 ps on ring inputs,
+whose hold buffers crowd the west end of the spine; aiming ring stage 1
+20 ps early (now in the flow, built only to global route) brought setup at
+global route from -769.5 to -17.4 ps. Open items stand in `signoff/pending`.
+The RTL is frozen.
 
 ## Targets and measured results
 
@@ -31,7 +33,7 @@ earlier runs are in the [run table](runs/index.rst).
 |---|---|---|---|
 | core clock, tile | 889 ps at SS 0.63 V 100 C | setup +18.3 ps at SS, hold +7.7 ps at FF (sign-off PASS) | top-route-11, recorded in tile-route-10 |
 | core clock, top | 889 ps | setup +1.5 ps at SS, hold -4.0 ps at FF on 2 endpoints (sign-off OPEN) | [top-route-10](runs/top-route-10.rst) |
-| core clock, top, clock tree by its structure | 889 ps | setup -201.7 ps at SS on 45 endpoints of the swapped top, ring inputs and tile 4's scan inputs (flow, extracted) | [top-route-11](runs/top-route-11.rst) |
+| core clock, top, clock tree by its structure | 889 ps | setup -362.9 ps at SS on 10 ring-input endpoints, hold -9.8 ps at SS on 4 (partial sign-off) | [top-route-12](runs/top-route-12.rst) |
 | throughput per channel | 1 codeword per cycle | 1000 codewords per 1000 cycles | bench `workload` |
 | record latency | at most 16 cycles, fixed | 14 cycles on every line | bench `workload` |
 | ring latency | exactly 2 cycles | 2 cycles on every beat | bench `workload` |
@@ -40,11 +42,11 @@ earlier runs are in the [run table](runs/index.rst).
 | outline | tile 7,640 to 7,790 um2, top 110,400 to 112,630 um2 | tile 122.094 x 63.180 um (7,713.9 um2), top 528.174 x 211.140 um (111,518.7 um2, 2.50:1) | top-route-11 |
 | channels between tiles | at most 12 um | 11.83 um | top-route-11 |
 | scan chains | about 1,000 flops each | tile 4 of 531 to 532; top 7 of 1,029 on `clk`, 1 of 72 on `axi_clk`; shift simulation passes all 40 chains of the top and 4 of the tile | top-route-10 |
-| H-tree tap spread | within 10 ps at SS and FF | 4.5 ps at SS, 5.2 ps at FF on the swapped top (extracted, own clock check) | [top-route-11](runs/top-route-11.rst) |
-| clk registers about their mean | within 30 ps | -18.3 to +18.8 ps at SS, -11.6 to +10.5 ps at FF, on the swapped top | [top-route-11](runs/top-route-11.rst) |
-| tiles' port registers | within 30 ps of the tile's registers | worst 19.7 ps at SS on the swapped top | [top-route-11](runs/top-route-11.rst) |
-| `axi_clk` against `u_regs` | within 20 ps | -79.0 ps at SS, -66.9 ps at FF on the swapped top (fails) | [top-route-11](runs/top-route-11.rst) |
-| top detailed route | no violations | 256 after six passes, 0 after each ECO round (top-route-11); 0 in top-route-10 | [top-route-11](runs/top-route-11.rst) |
+| H-tree tap spread | within 10 ps at SS and FF | 8.8 ps at SS and FF on the final top (extracted, own clock check) | [top-route-12](runs/top-route-12.rst) |
+| clk registers about their mean | within 30 ps | -19.6 to +22.6 ps at SS, -13.6 to +16.9 ps at FF, on the final top | [top-route-12](runs/top-route-12.rst) |
+| tiles' port registers | within 30 ps of the tile's registers | worst 21.6 ps at SS on the final top | [top-route-12](runs/top-route-12.rst) |
+| `axi_clk` against `u_regs` | within 20 ps | +12.9 ps at SS, -17.6 ps at FF on the final top, after the ECO's balance | [top-route-12](runs/top-route-12.rst) |
+| top detailed route | no violations | 0 after the detailed route and after each ECO round | [top-route-12](runs/top-route-12.rst) |
 | SLVT share | at most 28% | 0.3% in the tile; 1.2% of the top's logic cells in top-route-8 | [tile-route-10](runs/tile-route.rst) |
 | static IR drop | 0.5% tile, 2.5% top | tile 0.076%; top 0.90% VDD, 0.995% VSS (sign-off) | top-route-10 |
 | power | no limit; each SRAM counted at 3 mW | top 188.25 mW at SS in the `workload` bench (sign-off) | top-route-10 |
@@ -106,10 +108,10 @@ Wall time of each stage of the top, on a machine of 15 cores with the top on
 | tile to GDS and views, 8 threads, beside the top's synthesis to placement | 34 min | not rebuilt |
 | synthesis to placement | 15 min | 9 min |
 | clock tree | 566 s | 638 s |
-| global route and its repairs | 2,809 s and 221 s, two sessions | 2,638 s and 199 s, two sessions |
-| detailed route | 2,148 s | 1,096 s |
+| global route and its repairs | 2,809 s and 221 s, two sessions | 2,638 s and 199 s, two sessions; top-route-12 1,934 s, one session |
+| detailed route | 2,148 s | 1,096 s; top-route-12 829 s |
 | extraction and swaps | 205 s | 111 s |
-| ECO stage | 3,078 s, one round | 2,107 s, two rounds, stopped |
+| ECO stage | 3,078 s, one round | 2,107 s, two rounds, stopped; top-route-12 2,262 s, two rounds |
 | final, GDS and views | about 4 min | not run |
 | sign-off, `-j 11` | 4,979 s | not run |
 
