@@ -105,21 +105,19 @@ if {![any_misses $result]} {
 }
 
 # ROUNDS
-# One round for each corner with misses, in the order of eco(checks), each with one session of
-# repair at that corner alone and one detailed route. Within a round slew comes first, then
-# setup, then hold, so that hold repair sees the paths that the others left. A clock balance,
-# which moves every register of its clock, comes before them all.
-set corners {}
-foreach check $eco(checks) {
-  set corner [lindex $check 2]
-  if {$corner ni $corners} { lappend corners $corner }
-}
-set stage $input
-set round 0
-foreach corner $corners {
+# Each round repairs one corner in one session at that corner alone, then routes the changed
+# nets once and measures again. A round takes the first corner, in the order of eco(checks),
+# that has misses and no round yet; once each such corner has had its round, the first with
+# misses again. Within a round slew comes first, then setup, then hold, so that hold repair
+# sees the paths that the others left. A clock balance, which moves every register of its
+# clock, comes before them all and brings hold repair at its corner into the round: in run
+# top-route-12 the balance of the SS round put axi_clk 12.9 ps after u_regs once extracted,
+# and 4 endpoints u_regs to u_axi missed hold at SS by up to 9.8 ps, which the FF round did
+# not read.
+proc round_tasks {result corner} {
   set tasks {}
   set counts {}
-  foreach kind $kinds {
+  foreach kind $::kinds {
     set pins {}
     dict for {check values} $result {
       lassign $check check_kind mode check_corner
@@ -133,12 +131,37 @@ foreach corner $corners {
       lappend counts "[llength $pins] $kind"
     }
   }
-  if {![llength $tasks]} continue
+  if {"balance" in $tasks && "hold" ni $tasks} { lappend tasks hold }
+  return [list $tasks $counts]
+}
+
+set corners {}
+foreach check $eco(checks) {
+  set corner [lindex $check 2]
+  if {$corner ni $corners} { lappend corners $corner }
+}
+set stage $input
+set round 0
+set repaired {}
+while 1 {
+  set open {}
+  foreach corner $corners {
+    lassign [round_tasks $result $corner] tasks counts
+    if {[llength $tasks]} { lappend open $corner }
+  }
+  if {![llength $open]} break
+  set fresh [lmap corner $open { if {$corner in $repaired} continue; set corner }]
+  set corner [lindex [if {[llength $fresh]} { set fresh } else { set open }] 0]
+  lassign [round_tasks $result $corner] tasks counts
   if {$round >= $eco(max_rounds)} {
-    puts "eco: no round at $corner for [join $counts {, }] endpoints: eco(max_rounds) is $eco(max_rounds)"
-    continue
+    foreach corner $open {
+      lassign [round_tasks $result $corner] tasks counts
+      puts "eco: no round at $corner for [join $counts {, }] endpoints: eco(max_rounds) is $eco(max_rounds)"
+    }
+    break
   }
   incr round
+  lappend repaired $corner
   puts "eco: round $round at $corner, repair of [join $counts {, }] endpoints"
 
   run_session $round.repair eco_repair [list TASKS $tasks CORNER $corner STAGE_IN $stage STAGE_OUT 5_eco_${round}_placed]
