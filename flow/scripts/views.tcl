@@ -25,27 +25,6 @@ if {[info exists views(input_transition)]} {
   set_input_transition $input_transition [all_inputs -no_clocks]
 }
 write_timing_model -library_name ${block}_$corner -cell_name $block $folder/${block}_$corner.lib.tmp
-set handle [open $folder/${block}_$corner.lib.tmp]
-set lines [split [read -nonewline $handle] \n]
-close $handle
-set output {}
-set limited 0
-for {set index 0} {$index < [llength $lines]} {incr index} {
-  set line [lindex $lines $index]
-  lappend output $line
-  if {$input_transition eq "" || ![regexp {^(\s*)direction : input;$} $line -> indent]} continue
-  if {![regexp {^\s*pin\(} [lindex $lines $index-1]] || [string match "*clock : true;*" [lindex $lines $index+1]]} continue
-  lappend output "${indent}max_transition : $views(max_transition);"
-  incr limited
-}
-if {$input_transition ne "" && !$limited} { error "views: no data input pin found in the view of $block" }
-set handle [open $folder/${block}_$corner.lib w]
-puts $handle [join $output \n]
-close $handle
-file delete $folder/${block}_$corner.lib.tmp
-if {$limited} {
-  puts "views: $block $corner, $limited input pins timed at $input_transition ps of slew and limited to $views(max_transition) ps"
-}
 # The views count the block's internal clock latency into every arc, and the level above aims
 # the block's clock pin earlier by that much. The Liberty has no field for it, so it is written
 # beside the view: the mean arrival of the clock at the block's edge-triggered registers, in ps
@@ -81,6 +60,98 @@ puts $handle [format "%.1f %.1f %.1f %d" $early_mean [tcl::mathfunc::min {*}$ear
   [tcl::mathfunc::max {*}$early_arrivals] [llength $early_arrivals]]
 close $handle
 puts [format "views: %s %s clock latency %.1f ps on average over %d registers" $block $corner $mean [llength $arrivals]]
+
+# DERATES
+# write_timing_model leaves the SDC's derates out of its arcs, and the level above derates
+# only the view's delay arcs: flat timing of the routed top read the tile's 2,560 codeword
+# inputs 18.7 to 22.0 ps worse on setup and 17.9 to 21.8 ps worse on hold at SS than the
+# views did (own check view_flat, run top-route-10). Each data input's setup and hold arcs are
+# raised by what the derates take from its slack, per edge, with the input launched at the
+# edge of its clock's port; the derates are then off for the rest of the session.
+set slack_kinds {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+set launches {}
+foreach port [all_inputs -no_clocks] {
+  set path [lindex [find_timing_paths -from $port -path_delay max] 0]
+  if {$path eq "" || [get_property $path startpoint_clock] eq ""} continue
+  dict lappend launches [get_name [get_property $path startpoint_clock]] $port
+}
+dict for {clock ports} $launches {
+  set_input_delay 0 -clock [get_clocks $clock] $ports
+}
+set derated {}
+dict for {clock ports} $launches {
+  foreach port $ports {
+    dict set derated [get_full_name $port] [lmap kind $slack_kinds { get_property $port $kind }]
+  }
+}
+set_timing_derate -early -cell_delay -net_delay 1.0
+set_timing_derate -late -cell_delay -net_delay 1.0
+set raises {}
+set largest 0.0
+dict for {name slacks} $derated {
+  set raise {}
+  foreach kind $slack_kinds value $slacks {
+    set plain [get_property [get_ports $name] $kind]
+    if {[string is double -strict $value] && [string is double -strict $plain] && abs($value) < 1e20} {
+      set value [expr {$plain - $value}]
+      if {$value < 0} { set value 0.0 }
+      set largest [expr {max($largest, $value)}]
+    } else {
+      set value 0.0
+    }
+    lappend raise $value
+  }
+  dict set raises $name $raise
+}
+if {![dict size $raises]} { error "views: no clocked data input in $block" }
+
+set handle [open $folder/${block}_$corner.lib.tmp]
+set lines [split [read -nonewline $handle] \n]
+close $handle
+set output {}
+set limited 0
+set raised {}
+set pin ""
+set type ""
+set edge ""
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set type ""
+  } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+  } elseif {[regexp {^\s*(rise|fall)_constraint\(} $line -> edge]} {
+  } elseif {$edge ne "" && [regexp {^\s*values\(} $line]} {
+    if {![regexp {^(\s*values\()(.*)(\);)$} $line -> head body tail]} { error "views: table line not understood: $line" }
+    set offsets {setup_rising 0 recovery_rising 0 hold_rising 2 removal_rising 2}
+    if {![dict exists $offsets $type]} { error "views: constraint arc of type '$type' at $pin not understood" }
+    set offset [dict get $offsets $type]
+    if {![dict exists $raises $pin]} { error "views: no derate raise for the constrained pin $pin" }
+    set raise [lindex [dict get $raises $pin] [expr {$offset + ($edge eq "fall")}]]
+    set line $head[join [lmap part [split $body \"] {
+      if {[regexp {^[-0-9.,\s]+$} $part] && [regexp {[0-9]} $part]} {
+        join [lmap value [split $part ,] { format %.5f [expr {[string trim $value] + $raise}] }] ,
+      } else { set part }
+    }] \"]$tail
+    dict set raised $pin 1
+    set edge ""
+  }
+  lappend output $line
+  if {$input_transition eq "" || ![regexp {^(\s*)direction : input;$} $line -> indent]} continue
+  if {![regexp {^\s*pin\(} [lindex $lines $index-1]] || [string match "*clock : true;*" [lindex $lines $index+1]]} continue
+  lappend output "${indent}max_transition : $views(max_transition);"
+  incr limited
+}
+if {![dict size $raised]} { error "views: no setup or hold arc found in the view of $block" }
+puts [format "views: %s %s, setup and hold arcs of %d inputs raised by the derates, by up to %.1f ps" \
+  $block $corner [dict size $raised] $largest]
+if {$input_transition ne "" && !$limited} { error "views: no data input pin found in the view of $block" }
+set handle [open $folder/${block}_$corner.lib w]
+puts $handle [join $output \n]
+close $handle
+file delete $folder/${block}_$corner.lib.tmp
+if {$limited} {
+  puts "views: $block $corner, $limited input pins timed at $input_transition ps of slew and limited to $views(max_transition) ps"
+}
 
 # The abstract's obstructions cover the block's whole outline on every layer that it
 # occupies. write_abstract_lef bloats them to the box of the shapes on each layer, which grows
