@@ -238,3 +238,8 @@ set layers(signal) M2-M7
 # flow/rsd_top/clock.tcl).
 set layers(clock) M6-M7
 set layers(supply) M9
+
+# VIEWS
+# Each input's clock, for the derates that the views fold into the input arcs: the AXI4-Lite
+# ports, axi_rst_n and chain 39 run on axi_clk, every other input on clk.
+set views(input_clocks) {{axi_clk {s_axi_* axi_rst_n {scan_in\[39\]}}} {clk *}}

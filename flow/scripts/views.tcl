@@ -69,11 +69,27 @@ puts [format "views: %s %s clock latency %.1f ps on average over %d registers" $
 # raised by what the derates take from its slack, per edge, with the input launched at the
 # edge of its clock's port; the derates are then off for the rest of the session.
 set slack_kinds {slack_max_rise slack_max_fall slack_min_rise slack_min_fall}
+# views(input_clocks) names each input's clock, {clock patterns} a pair, the first match taken;
+# a level with one clock needs none.
 set launches {}
 foreach port [all_inputs -no_clocks] {
-  set path [lindex [find_timing_paths -from $port -path_delay max] 0]
-  if {$path eq "" || [get_property $path startpoint_clock] eq ""} continue
-  dict lappend launches [get_name [get_property $path startpoint_clock]] $port
+  set name [get_full_name $port]
+  if {[info exists views(input_clocks)]} {
+    set clock ""
+    foreach pair $views(input_clocks) {
+      lassign $pair candidate patterns
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} { set clock $candidate; break }
+      }
+      if {$clock ne ""} break
+    }
+    if {$clock eq ""} { error "views: no clock in views(input_clocks) for the input $name" }
+  } elseif {[llength [all_clocks]] == 1} {
+    set clock [get_name [all_clocks]]
+  } else {
+    error "views: $block has [llength [all_clocks]] clocks and no views(input_clocks)"
+  }
+  dict lappend launches $clock $port
 }
 dict for {clock ports} $launches {
   set_input_delay 0 -clock [get_clocks $clock] $ports
