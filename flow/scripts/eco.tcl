@@ -182,14 +182,17 @@ puts "eco: after, [summary $result]"
 
 # VERDICT
 # What the rounds leave is listed, and sign-off judges it. The stage fails only where a kind's
-# worst slack came out worse than before the rounds.
+# worst slack came out worse than before the rounds by more than the reports' 0.1 ps: in run
+# top-route-13 the same shift-mode hold endpoint read -12.2 ps before and after the rounds, a
+# little less after them in the last digits, and the stage stopped.
+set noise 0.1
 foreach kind $kinds {
   set left [llength [misses $result $kind]]
   lassign [worst $result $kind] slack corner mode
   lassign [worst $before $kind] slack_before
   if {![llength $slack]} continue
   puts [format "eco: %d %s endpoints left under the limit, worst %.1f ps at %s (%s)" $left $kind $slack $corner $mode]
-  if {$slack < $slack_before && $slack < 0} {
+  if {$slack < $slack_before - $noise && $slack < 0} {
     error [format "eco: %s came out worse than before the rounds, %.1f against %.1f ps" $kind $slack $slack_before]
   }
 }
