@@ -10,8 +10,8 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set part $::env(PART)
 set sdc_files $::env(SDC)
-set views $build/views
-set output $views/$block.$mode.$corner.sdc
+set folder $build/views
+set output $folder/$block.$mode.$corner.sdc
 set slacks $build/reports/views_sdc.$mode.$corner.slack
 set label "views_sdc: $block $mode $corner"
 
@@ -205,8 +205,8 @@ proc copied_sections {file} {
 }
 
 set status [catch {
-  set netlist [expr {$part eq "write" ? "$build/6_final.v" : "$views/$block.v"}]
-  set spef [expr {$part eq "write" ? "$build/6_final.$corner.spef" : "$views/$block.$corner.spef"}]
+  set netlist [expr {$part eq "write" ? "$build/6_final.v" : "$folder/$block.v"}]
+  set spef [expr {$part eq "write" ? "$build/6_final.$corner.spef" : "$folder/$block.$corner.spef"}]
   open_design $netlist $spef
 
   if {$part eq "write"} {
