@@ -392,11 +392,14 @@ views and the kit's SRAM view.
 
 The Liberty views have these limits (run ``top-route-10``):
 
-- The arcs hold no derate. ``write_timing_model`` leaves out the 5% that
-  the SDC puts on every cell and wire and the 10% on the SRAMs, so the chip
-  must add its own when it times the view. On the top timed with the
-  tiles' views at SS, ``ring_out_valid`` reads 960.0 ps from the view,
-  962.8 ps without derates and 1011.0 ps with them.
+- Setup and hold at the inputs hold the project's derates (5% on every
+  cell and wire, 10% on the SRAMs): ``write_timing_model`` leaves them out,
+  and the views stage raises each input's values by what they take from its
+  slack. The clock-to-output arcs hold none, so the chip derates them when
+  it times the view, as it does its own cells. On the top of run
+  ``top-route-10`` timed with the tiles' views at SS, ``ring_out_valid``
+  read 960.0 ps from the view, 962.8 ps without derates and 1011.0 ps with
+  them.
 - Each output has one clock-to-output arc, the late one, which a hold check
   at the receiving side also reads. The early paths are up to 42.2 ps
   faster at SS, 29.6 ps at TT and 22.5 ps at FF, before derates.
@@ -411,16 +414,19 @@ The Liberty views have these limits (run ``top-route-10``):
   netlists, flat timing places the window of their scan inputs earlier
   than the view does, by up to 47.5 ps for setup and 57.8 ps for hold at
   SS.
-- The block is not signed off. Hold misses at FF by 4.0 ps on two
-  endpoints in both modes, and 28 scan-enable pins of one net exceed the
-  slew limit at SS by up to 17 ps.
+- The block is not signed off (run ``top-route-13``): setup misses by
+  0.35 ps at SS on two endpoints between ``u_axi`` and ``u_regs``; hold,
+  slew and capacitance pass.
+- The tiles enter the view through their own, whose outputs hold one
+  clock-to-output arc, the late path: hold at the tiles' outputs reads up
+  to 29.7 ps loose at SS in the views against flat timing.
 
 ``make readback`` reads the views as the chip would: the abstract and the
 Liberty in OpenROAD around a wrapper that places ``rsd_top``, then each
 port's arcs against flat timing of the same netlists with the tiles' final
 netlists and SPEF, one corner at a time. The table gives the largest
 difference, the view's arc less the flat one, first with the project's
-derates on the flat side and then without them (run ``top-route-10``). A
+derates on the flat side and then without them (run ``top-route-13``). A
 negative figure at setup or at the late clock to output, or a positive one
 at the early clock to output, is an optimistic view.
 
@@ -433,24 +439,25 @@ at the early clock to output, is an optimistic view.
      - clock to output, late (ps)
      - clock to output, early (ps)
    * - SS
-     - -159.3 (``scan_en``), -47.5 (``scan_in[5]``)
-     - -48.0 (``cw1_valid``), +57.8 (``scan_in[30]``)
-     - -57.6 (``scan_out[5]``), -8.2 (``rec1_fix_valid[4]``)
-     - +92.1 (``scan_out[7]``), +42.2 (``scan_out[23]``)
+     - +6.6 (``cw5_rank[1]``), +88.2 (``scan_en``)
+     - -6.9 (``cw5_rank[1]``), +48.6 (``scan_in[5]``)
+     - -58.9 (``scan_out[5]``), -8.0 (``rec7_fix_valid[4]``)
+     - +90.0 (``scan_out[7]``), +38.8 (``scan_out[7]``)
    * - TT
-     - -131.1 (``scan_en``), -44.6 (``scan_in[29]``)
-     - -36.1 (``cw1_valid``), +39.3 (``scan_in[30]``)
-     - -43.3 (``scan_out[5]``), -5.5 (``rec1_fix_valid[4]``)
-     - +67.1 (``scan_out[7]``), +29.6 (``scan_out[7]``)
+     - +6.2 (``cw5_rank[1]``), +68.4 (``scan_en``)
+     - -6.3 (``cw5_rank[1]``), +36.8 (``scan_in[5]``)
+     - -44.5 (``scan_out[5]``), -5.4 (``rec0_fix_valid[4]``)
+     - +67.0 (``scan_out[7]``), +28.3 (``scan_out[7]``)
    * - FF
-     - -116.1 (``scan_en``), -41.3 (``scan_in[30]``)
-     - -29.3 (``cw1_rank[1]``), +25.5 (``scan_in[15]``)
-     - -35.1 (``scan_out[5]``), -4.2 (``rec1_fix_valid[4]``)
-     - +52.6 (``scan_out[7]``), +22.5 (``scan_out[3]``)
+     - +5.5 (``cw5_rank[1]``), +56.0 (``scan_en``)
+     - -5.4 (``cw5_rank[1]``), +29.5 (``scan_in[5]``)
+     - -36.4 (``scan_out[5]``), -4.2 (``rec7_fix_valid[4]``)
+     - +53.7 (``scan_out[7]``), +22.3 (``scan_out[7]``)
 
-Without derates only the tiles' 32 scan inputs differ by more than 5 ps at
-the inputs, and 24 outputs at SS (15 at TT, none at FF) in their late clock
-to output. The views were written in func mode with the test inputs
+With the derates the input values agree within 6.9 ps; without them
+every input differs, by the derates that its values now hold. The late
+clock to output differs by more than 5 ps without derates at 24 outputs at
+SS (14 at TT, none at FF). The views were written in func mode with the test inputs
 free, so they time ``scan_en`` as data. The chip holds it at 0 in func
 mode, where the figure at ``scan_en`` does not apply. None of the largest
 differences has an SRAM on its path, so none is an estimate.

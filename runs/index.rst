@@ -262,3 +262,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - 0 after the detailed route and after each ECO round
      - 82,664 (final stage, 74%)
+   * - `top-route-13 <top-route-13.rst>`_
+     - rsd_tile and rsd_top by ``make signoff`` from a clean checkout of 66870ac, continued from the ECO stage on faa521f (release 1.0); ring stage 1 aimed 20 ps early, derates in the tile views' input arcs, three ECO rounds with the budgets read on extracted wires
+     - tile GDS and sign-off (pass); top GDS, views and full sign-off verdict; own checks run
+     - -31.1 at global route; -0.35 at sign-off (2 endpoints)
+     - -0.46 at sign-off
+     - met at every corner and mode (sign-off)
+     - 0 at global route
+     - 0 router violations, also after each ECO round; drc passed
+     - 82,746 (final stage, 74%)

@@ -16,13 +16,15 @@ and failed there.
    * - four-state reset
      - ``make reset_x``
      - PASS: 29, 15, 10 and 5 checks in the runs power_up, alone, core and
-       axi, 48 s
+       axi, 48 s (run ``top-route-13`` and before)
      - the RTL before the reset-safe AXI handshake: ``reset_x power_up: 11
        passed, 18 failed``, first ``FAIL power_up: s_axi_awready defined, 183
        samples, first at 15 ns: x``
    * - scan shift
      - ``make scan_shift-rsd_tile``, ``make scan_shift-rsd_top``
-     - tile, runs ``tile-route-1`` and ``tile-route-8``: ``scan_shift
+     - run ``top-route-13``: ``scan_shift rsd_tile: 4 passed, 0 failed,
+       1916 cycles, icarus`` and ``scan_shift rsd_top: 40 passed, 0 failed,
+       3407 cycles, verilator``. Before: tile, runs ``tile-route-1`` and ``tile-route-8``: ``scan_shift
        rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
        with the tile's of ``tile-route-3``, and that of run
        ``top-route-7`` with the tile's of ``tile-route-10``: ``scan_shift
@@ -34,7 +36,13 @@ and failed there.
        fails too
    * - flat timing
      - ``make flat_sta``
-     - run ``top-route-10`` (both levels from a clean checkout): FAIL in
+     - run ``top-route-13`` (both levels from a clean checkout): FAIL in
+       one of six sessions, func at SS: setup -6.9 ps from ``ring_in_valid``
+       to the clock gate of ``u_ring_stage1`` and -0.3 ps from ``u_axi`` to
+       ``u_regs`` (flat timing counts the port budgets from a register that
+       may sit in a tile, sign-off with the tiles as views from one of the
+       top's own); hold at FF +1.3 ps in func and +2.2 ps in shift mode.
+       Run ``top-route-10`` (both levels from a clean checkout): FAIL in
        three of six sessions. Setup at SS -60.9 ps on the tiles' scan inputs
        (func, ``scan_in[30]`` to tile 7's first flop of a chain); hold at FF
        -4.0 ps in func and shift mode, on the two endpoints that sign-off
@@ -54,7 +62,11 @@ and failed there.
        ``FAIL, negative or missing: setup, hold``
    * - tile views against flat timing
      - ``make -k -j2 view_flat``
-     - run ``top-route-10``: FAIL in all six sessions. The views read the
+     - run ``top-route-13``: FAIL in all six sessions, on the tiles'
+       outputs alone (956 pins over 10 ps at SS in func mode, 18 at FF):
+       their hold reads up to 29.7 ps loose at SS (``u_tile1/scan_out[3]``)
+       and 15.3 ps at FF. The inputs agree within 7.7 ps (see Derates in the
+       views). Run ``top-route-10``: FAIL in all six sessions. The views read the
        2,560 ``cw_data`` pins 6.7 to 23.1 ps looser than flat timing on
        setup and 7.9 to 21.8 ps on hold, and ``u_tile7/scan_in[2]`` at
        +1.8 ps where flat timing reads -60.9 ps (see Tile views against flat
@@ -77,7 +89,13 @@ and failed there.
    * - clock tree targets
      - ``scripts/check_clock.tcl`` at SS and FF; ``make check_clock`` runs
        it on the final top with its extracted parasitics
-     - on the final top of run ``top-route-10`` (``make check_clock``): tap
+     - on the final top of run ``top-route-13`` (``make check_clock``): tap
+       spread 17.7 ps at SS and 14.9 ps at FF (exit 1 at both corners);
+       ``axi_clk`` +2.5 ps from ``u_regs`` at SS and -24.1 ps at FF (over
+       20 at FF); the clk registers -25.4 to +28.3 ps at SS and -14.1 to
+       +18.0 ps at FF, every tile's port registers (worst 22.4 ps, tile 6
+       at SS), both ring stages and the SRAMs pass. On the final top of
+       run ``top-route-10`` (``make check_clock``): tap
        spread 24.8 ps at SS and 19.6 ps at FF, 318 registers outside 30 ps
        of the mean at SS and 246 at FF (exit 1 at both corners); every
        tile's port registers (worst 28.1 ps, tile 7 at SS), both ring
@@ -132,7 +150,13 @@ and failed there.
        10 ps lower: ``FAIL, slack differs by 10.004 ps at cw7_data[76]``
    * - view read-back
      - ``make readback``
-     - run ``top-route-10``: the abstract and each corner's Liberty agree
+     - run ``top-route-13``: the abstract and each corner's Liberty agree
+       on all 4,836 pins and link around the wrapper; with the derates now
+       in the input arcs, setup and hold at the inputs differ from flat
+       timing by at most 6.9 ps at SS (``cw5_rank[1]``) with the project's
+       derates; the clock to output, which holds none, differs by up to
+       58.9 ps late and 90.0 ps early (``scan_out[5]`` and ``scan_out[7]``,
+       SS, derated). Run ``top-route-10``: the abstract and each corner's Liberty agree
        on all 4,836 pins and link around the wrapper; against flat timing
        with the project's derates the Liberty's arcs differ by up to
        159.3 ps (SS, setup at ``scan_en``), since ``write_timing_model``
@@ -300,3 +324,50 @@ mode at SS).
 The view session took 83 to 121 s and the flat one 297 to 357 s on 4
 threads, and ``make -k -j2 view_flat`` took 22 minutes beside other runs on
 the machine. Every session fails, so ``-k`` is needed for all six to run.
+
+Derates in the views
+~~~~~~~~~~~~~~~~~~~~
+
+The codeword inputs' gap was the SDC's derates: ``write_timing_model``
+writes the same Liberty with and without them (two sessions on the routed
+tile of run ``top-route-11``, identical files), while the top derates only
+the view's delay arcs, not its setup and hold values. Since commit 66870ac
+the views stage raises each data input's setup and hold values by what the
+derates take from its slack, per edge, with the input launched at its
+clock's edge (``flow/scripts/views.tcl``). On the tile of ``top-route-11``
+that is 18 to 29 ps at SS (340 inputs) and up to 16.6 ps at FF.
+
+``scripts/view_flat.tcl`` with views so written, on the final top of run
+``top-route-12`` (sessions outside make, func mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - inputs, setup (ps)
+     - inputs, hold (ps)
+     - outputs, setup (ps)
+     - outputs, hold (ps)
+     - pins over 10 ps (inputs, outputs)
+   * - SS
+     - -6.3, ``u_tile1/mark_device[0]``
+     - +6.8, ``u_tile1/mark_device[3]``
+     - -11.1, ``u_tile1/rec_rank[4]``
+     - +28.6, ``u_tile3/scan_out[3]``
+     - 0, 946
+   * - FF
+     - -5.4, ``u_tile1/mark_device[3]``
+     - +5.4, ``u_tile1/mark_device[1]``
+     - +13.5, ``u_tile5/hist_rank[1]``
+     - +13.8, ``u_tile2/scan_out[3]``
+     - 0, 18
+
+The 2,560 ``cw_data`` pins now agree within -1.4 to +3.0 ps at SS. The
+outputs still fail on hold: a Liberty output has one clock-to-output arc,
+which ``write_timing_model`` fills with the late path, and the top's early
+derate applies to that. At a 4 fF load on the tile alone at SS, without
+derates, ``scan_out[3]`` arrives at 442.6 ps late and 411.9 ps early; the
+view's early figure is 0.95 x 442.6 = 420.5 ps where flat timing reads
+391.3 ps, 29.2 ps apart. One table cannot hold both figures, so the view
+stays optimistic for hold at the tile's outputs by up to 29 ps at SS and
+14 ps at FF, and flat timing (``flat_sta``) is the check that reads them.
