@@ -86,6 +86,19 @@ proc read_built_constraints {mode} {
   set_propagated_clock [all_clocks]
 }
 
+# The budgets' reference is a register clocked near the mean arrival, which the SDC picks when
+# it is read (at_mean_arrival); sign-off reads the SPEF, then the SDC, then the SPEF again. Read
+# before any parasitics, the SDC picked its register on cell delays alone: the ECO's hold check
+# at FF counted the top's codeword inputs from registers clocked at 448.2 ps in func mode and
+# 430.5 ps in shift mode, where the one that the SDC picks on the extracted wires is clocked at
+# 435.9 ps, and read cw7_data[90] at +5.5 and -12.2 ps (swapped top of run top-route-13). Once
+# its parasitics are in, a session reads the SDC again and then the parasitics again (LOAD),
+# since a load set after them is timed wrongly until they are read again.
+proc budgets_on_parasitics {mode load} {
+  read_built_constraints $mode
+  uplevel 1 $load
+}
+
 # The platform estimates clock wires at 51.4 ohm/um, where M5, on which the clock trees are
 # built and judged, has 19.3 (set_wire_rc -clock -layer M5 in each level's clock.tcl). The
 # repairs and reports after the tree had read the platform's figure: on the top's tree of run
@@ -110,11 +123,14 @@ proc read_stage_timing {stage mode corner} {
   }
   set_parasitics
   set spef $::build/$stage.$corner.spef
+  set built [expr {$stage ni {2_floorplan 3_1_global_place 3_place}}]
   if {[file exists $spef]} {
     read_spef $spef
+    if {$built} { budgets_on_parasitics $mode [list read_spef $spef] }
     return "extracted parasitics"
   }
   estimate_parasitics -placement
+  if {$built} { budgets_on_parasitics $mode {estimate_parasitics -placement} }
   return "placement parasitics"
 }
 

@@ -9,6 +9,7 @@ source flow/$block/clock.tcl
 
 read_built_constraints func
 estimate_parasitics -placement
+budgets_on_parasitics func {estimate_parasitics -placement}
 
 # Hold from scan_en and test_mode is left out of repair: with a minimum delay of 0 against the
 # late gated flops, their paths stop hold repair (RSZ-0064) before it reaches the port and
@@ -44,6 +45,7 @@ if {[info exists cts(repair_sessions)]} {
   repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}]
   if {[info exists cts(input_hold_margins)]} {
     read_built_constraints func
+    estimate_parasitics -placement
     foreach name {scan_en test_mode} {
       if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
     }

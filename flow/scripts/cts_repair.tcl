@@ -9,6 +9,7 @@ open_stage $::env(STAGE_IN) [list $corner]
 read_built_constraints func
 set_parasitics
 estimate_parasitics -placement
+budgets_on_parasitics func {estimate_parasitics -placement}
 
 # As in cts.tcl: hold from scan_en and test_mode is left out of repair.
 foreach name {scan_en test_mode} {
@@ -22,6 +23,7 @@ if {$task eq "hold"} {
   repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization [expr {100 * $cts(max_utilization)}] {*}$options
   if {[info exists cts(input_hold_margins)]} {
     read_built_constraints func
+    estimate_parasitics -placement
     foreach name {scan_en test_mode} {
       if {[llength [get_ports -quiet $name]]} { set_false_path -hold -from [get_ports $name] }
     }

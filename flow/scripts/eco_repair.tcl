@@ -14,9 +14,7 @@ set_parasitics
 set spef $build/$stage.$corner.spef
 if {![file exists $spef]} { error "eco: $spef is missing" }
 read_spef $spef
-# As in eco_timing.tcl: the SDC again on the extracted wires, then the SPEF again.
-read_built_constraints func
-read_spef $spef
+budgets_on_parasitics func [list read_spef $spef]
 
 # As in route.tcl: hold from scan_en and test_mode is left out of repair.
 foreach name {scan_en test_mode} {

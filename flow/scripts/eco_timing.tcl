@@ -13,16 +13,7 @@ set_parasitics
 set spef $build/$stage.$corner.spef
 if {![file exists $spef]} { error "eco: $spef is missing" }
 read_spef $spef
-# The budgets' reference is a register clocked near the mean arrival, which the SDC picks when
-# it is read (at_mean_arrival); sign-off reads the SPEF, then the SDC, then the SPEF again. Read
-# before the SPEF, the SDC picked its register on cell delays alone: on the swapped top of run
-# top-route-13 the hold check at FF counted the codeword inputs from registers clocked at 448.2
-# ps in func mode and 430.5 ps in shift mode, where the one picked on the extracted wires is
-# clocked at 435.9 ps, and read cw7_data[90] at +5.5 and -12.2 ps of hold. So the SDC is read
-# again once the SPEF is in, and the SPEF after it, since a load set after the SPEF is timed
-# wrongly until it is read again.
-read_built_constraints $mode
-read_spef $spef
+budgets_on_parasitics $mode [list read_spef $spef]
 
 # ENDPOINTS UNDER THE LIMIT
 # For slew, the pins over their limit, with the limit less the pin's slew as the slack, in ps

@@ -32,6 +32,7 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
   if {[info exists route(input_hold_margins)]} {
     read_built_constraints func
+    estimate_parasitics -global_routing
     free_test_hold
   }
 }
@@ -84,6 +85,7 @@ puts "route: global route without overflow"
 
 # REPAIR AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
+budgets_on_parasitics func {estimate_parasitics -global_routing}
 lassign [slacks] setup hold
 puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 # Repair runs when setup misses, or when hold has less than its margin left: on one scan input

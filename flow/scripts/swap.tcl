@@ -12,6 +12,7 @@ set_parasitics
 set spef $build/5_route.[lindex $swap(corners) 0].spef
 if {![file exists $spef]} { error "swap: $spef is missing" }
 read_spef $spef
+budgets_on_parasitics func [list read_spef $spef]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
