@@ -83,6 +83,15 @@ proc summary {result} {
   return [join $parts ", "]
 }
 
+# With nothing to fix, the stage's database is a copy of its input. The copy keeps the input's
+# date, which left 5_eco.odb older than its stamp and had make run the tile's ECO stage again
+# at every call (run top-route-13), so it is dated now.
+proc copy_input {} {
+  file copy -force $::build/$::input.odb $::build/5_eco.odb.tmp
+  file mtime $::build/5_eco.odb.tmp [clock seconds]
+  file rename -force $::build/5_eco.odb.tmp $::build/5_eco.odb
+}
+
 set result [measure $input]
 set before $result
 # The tap spread is measured and reported, never repaired here. Resizing a tap point's buffer
@@ -98,8 +107,7 @@ proc any_misses {result} {
 }
 
 if {![any_misses $result]} {
-  file copy -force $build/$input.odb $build/5_eco.odb.tmp
-  file rename -force $build/5_eco.odb.tmp $build/5_eco.odb
+  copy_input
   puts "eco: nothing to fix, [summary $result]"
   exit
 }
@@ -197,8 +205,7 @@ foreach kind $kinds {
   }
 }
 if {$stage eq $input} {
-  file copy -force $build/$input.odb $build/5_eco.odb.tmp
-  file rename -force $build/5_eco.odb.tmp $build/5_eco.odb
+  copy_input
 } else {
   file rename -force $build/$stage.odb $build/5_eco.odb
 }
