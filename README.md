@@ -30,6 +30,12 @@ H-tree's tap spread (17.7 ps at SS against 10) and `axi_clk` at FF in
 views' hold at the tiles' outputs in `view_flat`. Each open item stands in
 `signoff/pending`. The RTL is frozen.
 
+After the release, main holds two flow changes that no run has built yet:
+the tree, global route and swap stages read the SDC again once their
+parasitics are in, as the ECO stage and sign-off do (c9a9384), and an ECO
+stage with nothing to fix dates its copy of the input (0593332). The
+figures here are those of `v1.0`.
+
 What was run for the release: both levels from RTL to GDS and views, the
 sign-off of both, the hand-off SDC, and `make checks` (reset, scan shift,
 flat timing, views against flat timing, clock targets, view read-back).
