@@ -43,7 +43,6 @@ module rsd_history (
   // These registers are alike in all eight units. Keep stops synthesis from
   // merging them into one copy far from most of the units.
   logic        rst_q;
-  logic [11:0] leak;
   logic [11:0] increment;
   logic [12:0] step;
   logic [12:0] leak_threshold;
@@ -58,7 +57,6 @@ module rsd_history (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    leak              <= config_leak;
     increment         <= config_increment;
     step              <= config_step;
     leak_threshold    <= config_leak_threshold;
@@ -206,11 +204,13 @@ module rsd_history (
     use_ram       <= ~buffer_match & rank_valid[read_rank];
   end
 
-  // The leak reaches every counter's borrow prefix, so it is chosen here
-  // and its buffer tree is kept out of the update cycle. A pseudo-line
-  // leaks nothing.
+  // LEAK is registered here from the configuration input, in the same cycle
+  // as the local terms above, so that every term of one line's update comes
+  // from one configuration value. The leak reaches every counter's borrow
+  // prefix, so it is chosen here and its buffer tree is kept out of the
+  // update cycle. A pseudo-line leaks nothing.
   always_ff @(posedge clk) begin
-    leak_applied <= read_pseudo ? 12'd0 : leak;
+    leak_applied <= read_pseudo ? 12'd0 : config_leak;
   end
 
   clock_gate u_read_gate (
