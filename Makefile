@@ -369,10 +369,12 @@ ci: ci-function-rsd_top ci-function-rsd_tile ci-flow ci-early-rsd_tile ci-early-
 # each miss is the next work.
 SIGNOFF_JOBS_rsd_tile ?= 3
 SIGNOFF_JOBS_rsd_top ?= 11
+# SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv as well.
+SIGNOFF_FLAGS ?=
 signoff-rsd_tile: rsd_tile
-	-signoff run signoff/rsd_tile.toml -j $(SIGNOFF_JOBS_rsd_tile)
+	-signoff run signoff/rsd_tile.toml -j $(SIGNOFF_JOBS_rsd_tile) $(SIGNOFF_FLAGS)
 signoff-rsd_top: $(TOP_BUILT) signoff-rsd_tile
-	-signoff run signoff/rsd_top.toml -j $(SIGNOFF_JOBS_rsd_top)
+	-signoff run signoff/rsd_top.toml -j $(SIGNOFF_JOBS_rsd_top) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) --no-print-directory -j3 signoff-rsd_tile signoff-rsd_top handoff-rsd_top

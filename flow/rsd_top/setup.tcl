@@ -207,8 +207,9 @@ set eco(balance_limit) 10
 # taps and repaired hold at SS alone, which left 51 endpoints under 5 ps of hold at FF (worst
 # -8.0 ps, u_history4's read registers): the second round repairs them. In run top-route-12 two
 # rounds, SS and FF, left hold at SS (-9.8 ps) and TT (-1.4 ps); a round of 8 hold buffers there
-# took 12 minutes with its routing and measurement, so a third is allowed.
-set eco(max_rounds) 3
+# took 12 minutes with its routing and measurement, so a third is allowed. Run top-route-13's third
+# round, at SS, ended at -0.3 ps of setup on two endpoints: a fourth is allowed.
+set eco(max_rounds) 4
 set eco(hold_margin) 5
 set eco(max_utilization) 0.85
 # For endpoints that repair_timing leaves (RSZ-0064), placed by insert_buffer, which ignores
