@@ -169,7 +169,8 @@ The slave uses the standard AXI4-Lite signals on ``axi_clk``:
 
 The slave serves one access at a time. A write needs both its address and
 its data, which may arrive in either order or together. When a read and a
-write are both waiting, the write goes first. Every output is driven by a
+write are both waiting, the write goes first. A write is waiting once both
+its address and its data have been taken. Every output is driven by a
 register on ``axi_clk``. The protection bits are not used. A write whose
 strobe is not 4'hF is answered SLVERR and changes nothing.
 
@@ -192,7 +193,8 @@ nothing.
      - ``ID``
      - RO
      - 0x5253_4401
-     - block identifier. A write is answered OKAY and changes nothing.
+     - block identifier. A write with strobe 4'hF is answered OKAY and
+       changes nothing.
    * - 0x00004
      - ``THRESHOLD``
      - RW
@@ -230,9 +232,12 @@ Configuration writes
 
 ``THRESHOLD``, ``INCREMENT`` and ``LEAK`` are kept in the ``clk`` domain.
 The write response is returned only once the new value is in use at all
-history units. A line whose history update starts after the response is
-returned uses the new value. A line updated between the write's address
-handshake and its response may use either value.
+history units. A line's history update is in cycle t+6, t being the cycle
+of its second codeword on ``cw<c>_*``. A line whose history update starts
+after the response is returned uses the new value. A line updated between
+the write's address handshake and its response may use either value, and
+it uses that one value for every step of its update. Every history unit
+switches at the same ``clk`` edge.
 
 History accesses
 ~~~~~~~~~~~~~~~~
@@ -240,9 +245,10 @@ History accesses
 A ``HIST`` access goes through the channel's history pipeline as a
 pseudo-line of its rank. It is therefore ordered after all lines of the
 channel that were updated before it and before all later ones. It needs a
-gap in the channel's lines. The pseudo-line is placed only where no line's
-second codeword was on ``cw<c>_*`` in three consecutive cycles, that is,
-where two lines are at least four cycles apart. Such a gap occurs whenever the channel
+gap in the channel's lines. The pseudo-line runs in the first place after
+the access reaches its history unit where no complete line's second
+codeword was on ``cw<c>_*`` in three consecutive cycles, that is, where two
+complete lines are at least four cycles apart. Such a gap occurs whenever the channel
 runs below full rate, and DDR5 refresh gives one in any real stream.
 
 - A read returns the complete field, as every earlier line left it.
@@ -251,8 +257,8 @@ runs below full rate, and DDR5 refresh gives one in any real stream.
 - A write of the mark field with a device of 20 or more is stored as
   written. The tile treats such a mark as no mark, and its valid bit still
   blocks commits until software clears it.
-- An access reaches its history unit within 48 ``clk`` cycles of its last
-  handshake, and its response is returned within 64 cycles of the slot in
+- An access reaches its history unit within 48 ``clk`` cycles of its
+  handover (see Resets), and its response is returned within 64 cycles of the slot in
   which its pseudo-line runs.
 - An access that finds no gap within 8192 ``clk`` cycles of reaching the
   history unit is cancelled before it changes anything and answered SLVERR,
@@ -311,7 +317,8 @@ Core reset (``rst_n`` low):
 The slave hands an access to the core at the first ``axi_clk`` edge after
 its handshake (after both handshakes for a write) at which no other access
 is open, and puts the core's answer on the bus at the first ``axi_clk``
-edge after the core gives it.
+edge after the core gives it. An access is open from its handover up to
+the ``axi_clk`` edge of its response handshake.
 
 AXI reset (``axi_rst_n`` low):
 
@@ -378,11 +385,14 @@ following.
      - 1, 5
      - in
      - the rank's mark, returned by the history unit for the line whose
-       request was in cycle t+3. The tile registers it at t+8.
+       request was in cycle t+3. The tile reads them in cycle t+7 alone
+       and registers them at t+8.
    * - ``drop_pulse``
      - 1
      - out
-     - registered, high for one cycle for each dropped line
+     - registered, high for one cycle for each dropped line: in cycle
+       u+1 for a lone second codeword in cycle u, and in cycle u+2 for a
+       line whose first codeword in cycle u is not completed
 
 All tile ports are registered inside the tile, and the spine registers
 each signal from a tile.
