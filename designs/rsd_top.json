@@ -44,7 +44,8 @@
       "+test=reset_axi",
       "+test=malformed",
       "+test=ring",
-      "+test=registers"
+      "+test=registers",
+      "+test=leak_change"
     ]
   },
   "spec": "doc/specification.rst",

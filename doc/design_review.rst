@@ -4,7 +4,7 @@ Design review
 The plan was reviewed against the statement of work before design work
 began. Each row below is a fault shown by a concrete failing case. Rows R1
 to R10 come from that review, S1 to S5 from a second reading of the plan,
-and W1 to W15 from writing the specification and from the runs. The fixes
+and W1 to W16 from writing the specification and from the runs. The fixes
 are in the specification, the flow and the floorplan, and the history of
 each flow fix is in the run records that its row names. Bench runs are
 named by their ``+test=`` argument.
@@ -284,6 +284,16 @@ named by their ``+test=`` argument.
      - runs ``top-route-8`` and ``top-route-9``. Sign-off of run
        ``top-route-10`` meets hold at SS and TT and misses by 4.0 ps at FF
        on two endpoints.
+   * - W16
+     - A LEAK write while lines of a rank flow: the line whose update
+       falls one cycle after the new value reaches the history units is
+       leaked with the old LEAK and raised and tested with terms folded
+       from the new one. A hit counter between the two values saturates
+       to 4095 and marks a healthy device at the next line.
+     - serious
+     - Every term of the update, the applied LEAK too, is registered once
+       in the unit from the configuration registers.
+     - bench ``leak_change``
 
 These cases were also worked through and found sound: the decoding
 arithmetic and correction rules (two erasures and one error use 4 of the 8

@@ -294,6 +294,8 @@ module rsd_top_tb;
   bit [31:0]  last_rdata;
   bit [40:0]  axi_middle;       // AXI outputs just after the clk edge inside an axi_clk cycle
   int         response_delay;
+  bit         config_overlap;   // lines may meet a configuration write, and the test judges them
+  bit         hist_by_test;     // HIST read data is compared by the test, not with the model
 
   // statistics
   int         lines_accepted [CHANNELS];
@@ -731,7 +733,7 @@ module rsd_top_tb;
     inflight[k].reset_hit = 1'b0;
     inflight[k].reset_at = 0;
     inflight[k].discarded = 1'b0;
-    if (write && strobe == 4'hF && inflight[k].target.kind inside {REG_THRESHOLD, REG_INCREMENT, REG_LEAK})
+    if (write && strobe == 4'hF && inflight[k].target.kind inside {REG_THRESHOLD, REG_INCREMENT, REG_LEAK} && !config_overlap)
       for (int c = 0; c < CHANNELS; c++)
         if (last_line[c] >= inflight[k].handshake - 12)
           fail($sformatf("bench: line on channel %0d in flight at a configuration write", c));
@@ -799,7 +801,7 @@ module rsd_top_tb;
           end
         end
         REG_HIST: begin
-          if (data != inflight[k].value)
+          if (!hist_by_test && data != inflight[k].value)
             fail($sformatf("%s returned 0x%08h, expected 0x%08h", text, data, inflight[k].value));
         end
         default: ;
@@ -912,7 +914,7 @@ module rsd_top_tb;
     expected_t line;
     place_before_line(channel, cycle);
     if (inflight[WRITE].busy && !inflight[WRITE].reset_hit && !inflight[WRITE].made_in_reset && inflight[WRITE].strobe == 4'hF
-        && inflight[WRITE].target.kind inside {REG_THRESHOLD, REG_INCREMENT, REG_LEAK})
+        && inflight[WRITE].target.kind inside {REG_THRESHOLD, REG_INCREMENT, REG_LEAK} && !config_overlap)
       fail($sformatf("bench: line on channel %0d during a configuration write", channel));
     result = model.line(channel, rank, first, second);
     if (result.record.status == STATUS_CORRECTED) begin
@@ -2171,6 +2173,143 @@ module rsd_top_tb;
     settle();
   endtask
 
+  // One line of a trial rank at a given cycle offset from the handshake of a LEAK write, read back after the
+  // response. Its two counters and its mark must all follow the old LEAK or all follow the new one. The other
+  // lines on the channel are clean lines of a rank whose counters are zero, which no LEAK changes, so the
+  // scoreboard predicts their records and words with either value.
+  task automatic leak_trial(int channel, int rank, int offset, int threshold, int old_leak, int new_leak, bit hit,
+                            int hit_device, int other_device, int other_count, int handshake_lag, int response_lag);
+    int             lead = 16;
+    int             filler_rank = RANKS - 1;
+    config_t        old_settings = '{threshold: 12'(threshold), increment: 12'h020, leak: 12'(old_leak)};
+    config_t        new_settings = '{threshold: 12'(threshold), increment: 12'h020, leak: 12'(new_leak)};
+    int             fields [3] = '{hit_device, other_device, DEVICES};
+    int             reads [3];
+    bit [2:0][31:0] seen;
+    bit [2:0][31:0] old_values;
+    bit [2:0][31:0] new_values;
+    history_t       word;
+    history_t       old_word;
+    history_t       new_word;
+    longint         origin;
+    longint         line_at;
+    longint         handshake;
+    longint         response;
+    int             slot;
+    int             request;
+    bit             is_old;
+    bit             is_new;
+    string          kind;
+    string          outcome;
+    string          text;
+
+    // old configuration and preloaded counters
+    registers.configure(threshold, 12'h020, old_leak);
+    registers.hist_write(channel, rank, hit_device, 32'h0000_0050);
+    registers.hist_write(channel, rank, other_device, 32'(other_count));
+    registers.hist_write(channel, rank, DEVICES, 32'h0);
+    settle(4);
+    word = model.history[channel][rank];
+    old_word = history_update(word, hit, 5'(hit_device), old_settings);
+    new_word = history_update(word, hit, 5'(hit_device), new_settings);
+
+    // lines two cycles apart from before the write to past its response
+    config_overlap = 1'b1;
+    wait_axi_edge();
+    origin = cycle;
+    line_at = origin + lead + handshake_lag + offset;
+    slot = int'(line_at - origin) - 1;
+    source.queue_idle(channel, slot % 2);
+    for (int i = 0; i < slot / 2; i++)
+      source.queue_line(channel, filler_rank, KIND_CLEAN, 0, 0);
+    source.queue_line(channel, rank, hit ? KIND_SYMBOL : KIND_CLEAN, hit_device, 0);
+    for (int i = int'(line_at - origin) + 1; i < lead + handshake_lag + response_lag + 12; i += 2)
+      source.queue_line(channel, filler_rank, KIND_CLEAN, 0, 0);
+
+    // LEAK write on an axi_clk edge, so that its handshake falls where the lines were placed for it
+    wait_cycles(lead);
+    request = registers.submit(1'b1, 17'h0000C, 32'(new_leak), 4'hF, 0, 1'b0);
+    axi_wait(request);
+    handshake = inflight[WRITE].handshake;
+    response = outcomes[request].finished - 1;
+    settle(4);
+    config_overlap = 1'b0;
+    if (handshake != origin + lead + handshake_lag)
+      fail($sformatf("bench: LEAK write handshake at %0d, planned for %0d", handshake, origin + lead + handshake_lag));
+
+    // read back everything that the two values can change
+    hist_by_test = 1'b1;
+    foreach (fields[i])
+      reads[i] = registers.submit(1'b0, hist_address(channel, rank, fields[i]), 32'd0, 4'h0, 0, 1'b1);
+    foreach (fields[i]) begin
+      axi_wait(reads[i]);
+      seen[i] = outcomes[reads[i]].data;
+      old_values[i] = field_read(old_word, fields[i]);
+      new_values[i] = field_read(new_word, fields[i]);
+    end
+    hist_by_test = 1'b0;
+    is_old = (seen == old_values);
+    is_new = (seen == new_values);
+
+    // the model used the LEAK that it held when the line came in, so it takes the word that the unit chose
+    model.history[channel][rank] = is_new ? new_word : old_word;
+
+    kind = hit ? "hit" : "clean";
+    outcome = is_old ? "old LEAK" : is_new ? "new LEAK" : "mixed";
+    text = $sformatf("channel %0d offset %0d (LEAK 0x%03h to 0x%03h, THRESHOLD 0x%03h, %s line): counter %0d 0x%03h, counter %0d 0x%03h, mark 0x%03h",
+                     channel, int'(line_at - handshake), old_leak, new_leak, threshold, kind, hit_device, seen[0],
+                     other_device, seen[1], seen[2]);
+    if (verbose)
+      $display("leak_change: %s, %s (handshake %0d, response %0d)", text, outcome, handshake, response);
+    // Only the window is free. A line whose update stage (t+6) lies before the handshake keeps the old LEAK,
+    // and one that reaches the spine input register (t+4) after the response takes the new one.
+    if (!is_old && !is_new)
+      fail($sformatf("leak_change: %s; the old LEAK gives 0x%03h 0x%03h 0x%03h and the new one 0x%03h 0x%03h 0x%03h", text,
+                     old_values[0], old_values[1], old_values[2], new_values[0], new_values[1], new_values[2]));
+    else if (is_new && line_at + 6 < handshake)
+      fail($sformatf("leak_change: %s, the new LEAK in an update before the write's handshake", text));
+    else if (is_old && line_at + 4 > response)
+      fail($sformatf("leak_change: %s, the old LEAK in an update that entered the history unit after the response", text));
+  endtask
+
+  task automatic test_leak_change();
+    int     lead = 16;
+    int     thresholds [4] = '{12'h000, 12'h000, 12'h400, 12'h400};
+    int     old_leaks [4] = '{12'h002, 12'h32A, 12'h001, 12'h100};
+    int     new_leaks [4] = '{12'h32A, 12'h002, 12'h100, 12'h001};
+    int     other_counts [4] = '{12'h100, 12'h100, 12'h408, 12'h4F8};
+    int     handshake_lag;
+    int     response_lag;
+    int     last;
+    int     request;
+    longint origin;
+
+    // timing of a LEAK write submitted on an axi_clk edge, with no lines
+    registers.configure(12'h000, 12'h020, 12'h001);
+    settle(4);
+    wait_axi_edge();
+    origin = cycle;
+    wait_cycles(lead);
+    request = registers.submit(1'b1, 17'h0000C, 32'h0000_0001, 4'hF, 0, 1'b0);
+    axi_wait(request);
+    handshake_lag = int'(inflight[WRITE].handshake - origin) - lead;
+    response_lag = int'(outcomes[request].finished - 1 - inflight[WRITE].handshake);
+    last = (response_lag - 1 > 8) ? response_lag - 1 : 8;
+    if (verbose)
+      $display("leak_change: handshake %0d cycles after the request, response %0d after the handshake", handshake_lag,
+               response_lag);
+    settle(4);
+
+    // raised and lowered, with and without a commit at the threshold, for a hit and a clean line
+    for (int c = 0; c < CHANNELS; c++) begin
+      int pair = c / 2;
+      int hit_device = (3 * c + 2) % DEVICES;
+      for (int offset = -8; offset <= last; offset++)
+        leak_trial(c, offset + 8, offset, thresholds[pair], old_leaks[pair], new_leaks[pair], c % 2 == 0, hit_device,
+                   (hit_device + 9) % DEVICES, other_counts[pair], handshake_lag, response_lag);
+    end
+  endtask
+
   // TEST PROCESSES
   // Each test runs in a process of its own, which keeps every generated coroutine to a moderate size.
   bit start;
@@ -2266,6 +2405,15 @@ module rsd_top_tb;
     end
   end
 
+  initial begin : leak_change_run
+    @(posedge clk);
+    wait (start);
+    if (test == "leak_change") begin
+      test_leak_change();
+      test_done = 1'b1;
+    end
+  end
+
   // MAIN
   initial begin : main
     rst_n = 1'b0;
@@ -2342,6 +2490,8 @@ module rsd_top_tb;
     last_rdata = 32'd0;
     axi_middle = '0;
     response_delay = 0;
+    config_overlap = 1'b0;
+    hist_by_test = 1'b0;
     further_count = 0;
     drops_total = 0;
     beats_in = 0;
@@ -2377,6 +2527,7 @@ module rsd_top_tb;
       "malformed":   watchdog = 8000;
       "ring":        watchdog = 4000;
       "registers":   watchdog = 8000;
+      "leak_change": watchdog = 40000;
       default: begin
         fail($sformatf("unknown test %s", test));
         finish_run();
