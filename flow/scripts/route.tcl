@@ -30,9 +30,11 @@ proc repair_hold {} {
   global route
   set_input_hold_margins route
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
+  # No estimate here: the hold buffers' nets have no route until the incremental route ends,
+  # and an estimate in between left the router's usage of one edge at -1 (GRT-0229, usage
+  # 65535, in the setup repair that follows; run top-route-14).
   if {[info exists route(input_hold_margins)]} {
     read_built_constraints func
-    estimate_parasitics -global_routing
     free_test_hold
   }
 }
