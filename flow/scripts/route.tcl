@@ -30,9 +30,6 @@ proc repair_hold {} {
   global route
   set_input_hold_margins route
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
-  # No estimate here: the hold buffers' nets have no route until the incremental route ends,
-  # and an estimate in between left the router's usage of one edge at -1 (GRT-0229, usage
-  # 65535, in the setup repair that follows; run top-route-14).
   if {[info exists route(input_hold_margins)]} {
     read_built_constraints func
     free_test_hold
@@ -108,6 +105,15 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
     puts [format "route: after design repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
   }
   repair_hold
+  # With route(route_hold_buffers), the hold buffers are placed and routed before setup repair
+  # starts. On the top of run top-route-14, setup repair straight after hold repair stopped at
+  # its first move on a vertical edge whose usage had fallen below zero (GRT-0229, usage 65535),
+  # with and without a parasitics estimate between the two.
+  if {[info exists route(route_hold_buffers)] && $route(route_hold_buffers)} {
+    place_repairs
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+  }
   repair_setup 0 $route(max_utilization)
   free_test_inputs
   # Setup repair takes hold back where it resizes or removes the buffers that hold repair put
