@@ -84,7 +84,14 @@ puts "route: global route without overflow"
 
 # REPAIR AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
-budgets_on_parasitics func {estimate_parasitics -global_routing}
+# With route(budgets_on_parasitics) 0 the budgets keep the reference register of the tree's
+# stage. On the top of run top-route-14, with the SDC read again here, setup repair stopped
+# three times at its first move on a vertical edge whose usage had fallen below zero
+# (GRT-0229, usage 65535): with a parasitics estimate after hold repair, without it, and with
+# the hold buffers routed before setup repair.
+if {![info exists route(budgets_on_parasitics)] || $route(budgets_on_parasitics)} {
+  budgets_on_parasitics func {estimate_parasitics -global_routing}
+}
 lassign [slacks] setup hold
 puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 # Repair runs when setup misses, or when hold has less than its margin left: on one scan input
@@ -105,15 +112,6 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
     puts [format "route: after design repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
   }
   repair_hold
-  # With route(route_hold_buffers), the hold buffers are placed and routed before setup repair
-  # starts. On the top of run top-route-14, setup repair straight after hold repair stopped at
-  # its first move on a vertical edge whose usage had fallen below zero (GRT-0229, usage 65535),
-  # with and without a parasitics estimate between the two.
-  if {[info exists route(route_hold_buffers)] && $route(route_hold_buffers)} {
-    place_repairs
-    global_route -start_incremental
-    estimate_parasitics -global_routing
-  }
   repair_setup 0 $route(max_utilization)
   free_test_inputs
   # Setup repair takes hold back where it resizes or removes the buffers that hold repair put
