@@ -339,8 +339,8 @@ Test
 
 Every flop is a scan flop (SDFH). Chains are stitched by placement and
 hold at most 1,050 flops. Each tile has four chains on ``clk`` of 531 or
-532 flops. The top has seven chains of 1,029 flops on ``clk`` and one of 72
-on ``axi_clk`` (run ``top-route-10``). The top's chains are folded, so that
+532 flops. The top has seven chains of 1,015 or 1,016 flops on ``clk`` and
+one of 72 on ``axi_clk`` (run ``top-route-14``). The top's chains are folded, so that
 each starts and ends near its ports on the west edge. Clock gates are ICG
 cells whose test enable is ``scan_en``. While ``test_mode`` is high no SRAM
 is enabled, and scan patterns cannot change the history.
@@ -349,8 +349,8 @@ Size
 ----
 
 The statement of work (section Function) estimates 28,000 cells for the
-tile and 16,000 for the top's own logic. The frozen RTL synthesizes as
-follows (run ``top-route-10``).
+tile and 16,000 for the top's own logic. The RTL synthesizes as follows
+(run ``top-route-14``).
 
 .. list-table::
    :header-rows: 1
@@ -369,13 +369,13 @@ follows (run ``top-route-10``).
      - 39
    * - ``rsd_top`` without the tiles and SRAMs
      - 16,000
-     - 45,528
-     - 6,458.2
-     - 7,275
+     - 47,597
+     - 6,619.0
+     - 7,179
      - 18
 
-Sign-off's size check in run ``top-route-10`` counts 42,940 cells of the
-top without buffers and ties, within its bar of 48,000. Because synthesis flattens the top, the
+Without buffers and ties the top has 44,990 cells (run ``top-route-14``),
+within the sign-off bar of 48,000. Because synthesis flattens the top, the
 count by unit below comes from ``scripts/cell_count.py``, which gives each cell the
 unit of the registers that it feeds (``--registers`` breaks one unit down
 further).
@@ -390,11 +390,11 @@ further).
      - total
      - without buffers and ties
    * - history units (8)
-     - 5,848
-     - 34,102
-     - 2,441
-     - 42,391
-     - 39,950
+     - 5,752
+     - 36,265
+     - 2,445
+     - 44,462
+     - 42,017
    * - ring stages (2)
      - 1,156
      - 4
@@ -403,51 +403,52 @@ further).
      - 1,160
    * - AXI4-Lite slave (``u_axi``)
      - 72
-     - 255
-     - 62
-     - 389
-     - 327
+     - 258
+     - 57
+     - 387
+     - 330
    * - registers (``u_regs``)
      - 213
-     - 1,244
-     - 55
+     - 1,223
+     - 76
      - 1,512
-     - 1,457
+     - 1,436
    * - core reset register and glue
      - 4
-     - 42
-     - 30
+     - 43
+     - 29
      - 76
-     - 46
+     - 47
    * - top
-     - 7,293
-     - 35,647
-     - 2,588
-     - 45,528
-     - 42,940
+     - 7,197
+     - 37,793
+     - 2,607
+     - 47,597
+     - 44,990
 
 The estimate was not broken down by unit. Almost all of the difference lies
-in the history units, which hold 39,950 of the 42,940 cells, about 4,990
+in the history units, which hold 42,017 of the 44,990 cells, about 5,250
 each.
 
 - Each line leaks all 20 counters of its rank, and each update tests all
   20 against the threshold. The update stage therefore holds 20 saturating
   12-bit subtractors, 20 threshold compares, the search for the lowest
   device at threshold and the raise of the hit counter, all in one cycle.
-  In ``u_history0``, 4,092 of the 4,535 cells besides its registers lie in
-  the fan-in of the write buffer, about 200 for each counter.
+  In ``u_history0``, 4,390 of the 4,839 cells besides its registers lie in
+  the fan-in of the write buffer, about 220 for each counter.
 - Each unit registers the whole 246-bit word twice, as read data at t+6
-  and in the write buffer at t+7. With 64 rank valid bits, a 66-bit copy of
+  and in the write buffer at t+7. With 64 rank valid bits, a 54-bit copy of
   the configuration terms and 107 flops of pipeline, access and control, a
-  unit holds 729 flops.
+  unit holds 717 flops.
 - The ring stages hold 577 flops each (576 data bits and the valid), as
   the two registered stages require.
 - ``u_regs`` holds the eight 16-bit drop counters with their saturating
-  increments (656 cells), the configuration terms that it computes once for
-  all history units (245 cells) and the read multiplexer of the AXI4-Lite
-  response (225 cells).
+  increments (526 cells), the configuration terms that it computes once for
+  all history units (249 cells) and the read multiplexer of the AXI4-Lite
+  response (201 cells), each count being the cells that feed those
+  registers or outputs alone.
 
-The 7,275 scan flops alone are 45% of the estimate and 41% of the
+The 7,179 scan flops alone are 45% of the estimate and 40% of the
 synthesized cell area.
 
 The flow removes the synthesized buffers and adds its own. The final
