@@ -11,8 +11,13 @@ east edge, and the clocks, resets, test pins and AXI4-Lite port are on the
 west edge. Behaviour at the ports is in the interface note, and the
 floorplan behind these figures is in the floorplan note.
 
-Every figure below comes from run ``top-route-10`` (the top with the tile
-of the same run) unless another run is named. Figures that rest on the
+The released layout is that of run ``top-route-13`` (release 1.0), whose
+RTL predates the history unit's LEAK fix (commit 11d2122). The clock
+table, the hand-off SDC table and the view limits below were measured on
+run ``top-route-10`` (the top with the tile of the same run), which has
+the released layout's floorplan, pins and budgets but not its clock tree,
+and were not measured on the released layout. Every other figure comes
+from run ``top-route-10`` too unless another run is named. Figures that rest on the
 SRAM's Liberty are estimates, since the kit's ``fakeram7_64x256`` has a
 typical view alone, which every corner reads with a 10% derate.
 
@@ -139,9 +144,10 @@ rising edges on every other rising edge of ``clk`` at the pins. The block
 times the two as one synchronous system. AXI requests cross into the
 ``clk`` domain and responses come back without a synchronizer. Both clocks
 are defined from time 0 with no offset, so any skew between the two pins is
-taken from those paths. Inside the block the ``axi_clk`` registers arrive
-3.5 ps before those of ``u_regs`` at SS and 17.6 ps before at FF (own clock
-check, target 20 ps).
+taken from those paths. In the released layout (run ``top-route-13``) the
+own clock check reads the ``axi_clk`` registers 2.5 ps after those of
+``u_regs`` at SS and 24.1 ps before them at FF. The target is 20 ps, so
+the layout misses it at FF.
 
 Resets
 ------
