@@ -84,8 +84,8 @@ puts "route: global route without overflow"
 
 # REPAIR AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
-# With route(budgets_on_parasitics) 0 the budgets keep the reference register of the tree's
-# stage. On the top of run top-route-14, with the SDC read again here, setup repair stopped
+# With route(budgets_on_parasitics) 0 the budgets keep the reference register that the SDC
+# picked when the stage opened, before any parasitics were in. On the top of run top-route-14, with the SDC read again here, setup repair stopped
 # three times at its first move on a vertical edge whose usage had fallen below zero
 # (GRT-0229, usage 65535): with a parasitics estimate after hold repair, without it, and with
 # the hold buffers routed before setup repair.
