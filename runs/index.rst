@@ -271,3 +271,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - 0 router violations, also after each ECO round; drc passed
      - 82,746 (final stage, 74%)
+   * - `top-route-14 <top-route-14.rst>`_
+     - rsd_tile and rsd_top by ``make signoff`` from a clean checkout of 1d3e7c2: the history unit's LEAK fix, budgets read on each stage's parasitics; the top's global route tried four times (GRT-0229)
+     - tile GDS and sign-off (pass, recorded); top tree, then global route stopped four times in setup repair (GRT-0229)
+     - tile +15.0 (sign-off); top -58.9 at global route before repair
+     - tile 0 (sign-off)
+     - tile +9.3 at FF (sign-off)
+     - 0 at global route
+     - tile: 0 router violations, drc passed
+     - top 6,619.0, tile 3,754.6 (synthesized)

@@ -16,14 +16,16 @@ and failed there.
    * - four-state reset
      - ``make reset_x``
      - PASS: 29, 15, 10 and 5 checks in the runs power_up, alone, core and
-       axi, 48 s (run ``top-route-13`` and before)
+       axi, 48 s (run ``top-route-13`` and before); the same on the RTL of
+       run ``top-route-14``, 22 s
      - the RTL before the reset-safe AXI handshake: ``reset_x power_up: 11
        passed, 18 failed``, first ``FAIL power_up: s_axi_awready defined, 183
        samples, first at 15 ns: x``
    * - scan shift
      - ``make scan_shift-rsd_tile``, ``make scan_shift-rsd_top``
-     - run ``top-route-13``: ``scan_shift rsd_tile: 4 passed, 0 failed,
-       1916 cycles, icarus`` and ``scan_shift rsd_top: 40 passed, 0 failed,
+     - run ``top-route-14``, the tile alone: ``scan_shift rsd_tile: 4
+       passed, 0 failed, 1916 cycles, icarus``. Run ``top-route-13``:
+       ``scan_shift rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus`` and ``scan_shift rsd_top: 40 passed, 0 failed,
        3407 cycles, verilator``. Before: tile, runs ``tile-route-1`` and ``tile-route-8``: ``scan_shift
        rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
        with the tile's of ``tile-route-3``, and that of run

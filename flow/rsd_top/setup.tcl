@@ -145,9 +145,6 @@ set route(hold_margin) 15
 # more; that still left ring_in_data[44] at -5.0 ps at FF and -3.0 ps at TT at sign-off (run
 # top-route-9), so they now get 25.
 set route(input_hold_margins) {{clk ring_in_* 25}}
-# Setup repair at global route stopped on GRT-0229 with the budgets read again on its estimate
-# (see the route stage; run top-route-14).
-set route(budgets_on_parasitics) 0
 set route(max_utilization) 0.85
 # Design repair on the global route's wires (see the route stage). With a margin of 20%, nine
 # pins away from the rows that review W14 removed ended up to 23.6 ps over the slew limit

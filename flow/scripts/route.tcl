@@ -32,6 +32,7 @@ proc repair_hold {} {
   repair_timing -hold -hold_margin $route(hold_margin) -max_utilization [expr {100 * $route(max_utilization)}]
   if {[info exists route(input_hold_margins)]} {
     read_built_constraints func
+    estimate_parasitics -global_routing
     free_test_hold
   }
 }
@@ -84,14 +85,7 @@ puts "route: global route without overflow"
 
 # REPAIR AFTER GLOBAL ROUTE
 estimate_parasitics -global_routing
-# With route(budgets_on_parasitics) 0 the budgets keep the reference register that the SDC
-# picked when the stage opened, before any parasitics were in. On the top of run top-route-14, with the SDC read again here, setup repair stopped
-# three times at its first move on a vertical edge whose usage had fallen below zero
-# (GRT-0229, usage 65535): with a parasitics estimate after hold repair, without it, and with
-# the hold buffers routed before setup repair.
-if {![info exists route(budgets_on_parasitics)] || $route(budgets_on_parasitics)} {
-  budgets_on_parasitics func {estimate_parasitics -global_routing}
-}
+budgets_on_parasitics func {estimate_parasitics -global_routing}
 lassign [slacks] setup hold
 puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
 # Repair runs when setup misses, or when hold has less than its margin left: on one scan input
