@@ -146,6 +146,9 @@ set route(hold_margin) 15
 # top-route-9), so they now get 25.
 set route(input_hold_margins) {{clk ring_in_* 25}}
 set route(max_utilization) 0.85
+# Repairs outside the stage's incremental route, which routes only the legaliser's moves (see
+# the route stage): inside it, setup repair stopped on GRT-0229 at the top (run top-route-14).
+set route(repairs_outside_incremental) 1
 # Design repair on the global route's wires (see the route stage). With a margin of 20%, nine
 # pins away from the rows that review W14 removed ended up to 23.6 ps over the slew limit
 # of 320 ps at SS after detailed routing (u_ring_stage2.stored[179] D 343.6 ps, sign-off of

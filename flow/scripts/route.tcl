@@ -52,9 +52,11 @@ proc end_incremental_route {} {
 }
 
 # Legalises what a repair added or resized and routes its nets. route(max_displacement), where
-# set, widens the legaliser's reach, in um.
+# set, widens the legaliser's reach, in um. With route(repairs_outside_incremental) the repairs
+# run outside the stage's incremental route, and one is opened here for the legaliser's moves.
 proc place_repairs {} {
-  global route
+  global route outside
+  if {$outside} { global_route -start_incremental }
   if {[info exists route(max_displacement)]} {
     detailed_placement -max_displacement $route(max_displacement)
   } else {
@@ -95,12 +97,21 @@ puts [format "route: global route parasitics, worst setup %.1f ps, worst hold %.
 # the tiles' scan outputs, whose 34 fF top wire gave 226 ps of slew at the tile's pin (run
 # top-route-2, global route of top-route-4).
 set slew_repair [info exists route(slew_margin)]
+# route(repairs_outside_incremental) runs each repair outside an incremental route, and routes
+# only the legaliser's moves in one, as the flow scripts' own global route stage does. Inside
+# the stage's incremental route the top's setup repair stopped at its first move on a vertical
+# edge whose usage had fallen below zero (GRT-0229, usage 65535), four times in run
+# top-route-14. On that run's tree database, a session with design repair outside the
+# incremental route took setup repair from -58.9 to +0.1 ps without the error, where the same
+# session with design repair inside it stopped on GRT-0229.
+set outside [expr {[info exists route(repairs_outside_incremental)] && $route(repairs_outside_incremental)}]
 if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
-  global_route -start_incremental
+  if {!$outside} { global_route -start_incremental }
   if {$slew_repair} {
     limit_fanout route
     repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin) \
       -max_utilization [expr {100 * $route(max_utilization)}]
+    if {$outside} { place_repairs }
     estimate_parasitics -global_routing
     lassign [slacks] setup hold
     puts [format "route: after design repair, worst setup %.1f ps, worst hold %.1f ps" $setup $hold]
@@ -122,6 +133,8 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
     foreach end $ends { lappend names [get_full_name [$end pin]] }
     set added 0
     set kept {}
+    # The delay cells' nets are routed in an incremental route of their own
+    if {$outside} { global_route -start_incremental }
     foreach name $names {
       set pin [get_pins -quiet $name]
       if {![llength $pin]} {
@@ -136,6 +149,7 @@ if {$setup < 0 || $hold < $route(hold_margin) || $slew_repair} {
       insert_buffer -buffer_cell $route(delay_cell) -load_pins $pin -buffer_name route_hold -net_name route_hold
       incr added
     }
+    if {$outside} { end_incremental_route }
     puts [format "route: %d delay cells in front of endpoints under the hold margin, %d left for lack of setup slack" \
       $added [llength $kept]]
     foreach name $kept { puts "route: no delay cell at $name" }
