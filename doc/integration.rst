@@ -11,15 +11,15 @@ east edge, and the clocks, resets, test pins and AXI4-Lite port are on the
 west edge. Behaviour at the ports is in the interface note, and the
 floorplan behind these figures is in the floorplan note.
 
-The released layout is that of run ``top-route-13`` (release 1.0), whose
-RTL predates the history unit's LEAK fix (commit 11d2122). The clock
-table, the hand-off SDC table and the view limits below were measured on
-run ``top-route-10`` (the top with the tile of the same run), which has
-the released layout's floorplan, pins and budgets but not its clock tree,
-and were not measured on the released layout. Every other figure comes
-from run ``top-route-10`` too unless another run is named. Figures that rest on the
-SRAM's Liberty are estimates, since the kit's ``fakeram7_64x256`` has a
-typical view alone, which every corner reads with a 10% derate.
+The released layout is that of run ``top-route-15`` (release 1.1), the
+RTL with the history unit's LEAK fix. The clock table, the hand-off SDC
+table, the scan chains, the supply figures and the read-back table were
+measured on it. The pins, outline and budgets are those of the
+floorplan and SDC, unchanged since run ``top-route-10``. Two view limits
+below are illustrated by figures of run ``top-route-10``, which names
+them. Figures that rest on the SRAM's Liberty are estimates, since the
+kit's ``fakeram7_64x256`` has a typical view alone, which every corner
+reads with a 10% derate.
 
 Pins
 ----
@@ -124,19 +124,19 @@ Clocks
      - west, y = 97.884 um
      - a trunk along the spine's centre line to an H-tree with six tap
        points (the four columns and the two ring stages)
-     - 746.8 / 565.6 / 459.6 late, 655.7 / 497.8 / 405.4 early
+     - 783.7 / 599.2 / 491.2 late, 691.1 / 528.8 / 433.9 early
    * - ``axi_clk``
      - 1778 ps
      - west, y = 132.108 um
      - a root buffer by the pin and a leaf tree at the west end, delayed to
        meet the ``clk`` registers of ``u_regs``
-     - 726.7 at SS over its 72 registers, midway between early and late,
-       against 724.4 for the 7,203 ``clk`` registers
+     - 767.9 at SS over its 72 registers, midway between early and late,
+       against 759.5 for the 7,107 ``clk`` registers
 
-The ``clk`` figures are the mean over the block's 7,291 registers, which the
+The ``clk`` figures are the mean over the block's 7,195 registers, which the
 views stage writes beside each Liberty view (``rsd_top_<corner>.latency``),
 without a driver on the clock pin. The ``axi_clk`` figures come from the
-own clock check. The Liberty's clock pins load the chip's tree with 5.0 fF
+own clock check. The Liberty's clock pins load the chip's tree with 4.7 fF
 (``clk``) and 2.4 fF (``axi_clk``) at SS.
 
 ``axi_clk`` must be ``clk`` divided by two outside the block, with its
@@ -144,9 +144,9 @@ rising edges on every other rising edge of ``clk`` at the pins. The block
 times the two as one synchronous system. AXI requests cross into the
 ``clk`` domain and responses come back without a synchronizer. Both clocks
 are defined from time 0 with no offset, so any skew between the two pins is
-taken from those paths. In the released layout (run ``top-route-13``) the
-own clock check reads the ``axi_clk`` registers 2.5 ps after those of
-``u_regs`` at SS and 24.1 ps before them at FF. The target is 20 ps, so
+taken from those paths. In the released layout (run ``top-route-15``) the
+own clock check reads the ``axi_clk`` registers 9.6 ps after those of
+``u_regs`` at SS and 25.5 ps before them at FF. The target is 20 ps, so
 the layout misses it at FF.
 
 Resets
@@ -225,8 +225,8 @@ input, 4 fF on each output and 10 fF on ``ring_out_*``.
 
 The hand-off SDC gives the same budgets as plain delays from the clock
 pins, so it counts the block's clock latency at one register near the mean
-(``clk`` at a register of ``u_history2``, ``axi_clk`` at one of ``u_axi``
-at SS). Func mode:
+(``clk`` at a register of ``u_ring_stage2``, ``axi_clk`` at one of ``u_axi``
+at SS, run ``top-route-15``). Func mode:
 
 .. list-table::
    :header-rows: 1
@@ -237,24 +237,24 @@ at SS). Func mode:
      - ``rec*`` output, min / max (ps)
      - ``axi_clk`` register, early / late (ps)
    * - SS
-     - 676.8 / 771.1
-     - 676.78 / 1171.12
-     - -676.78 / -416.12
-     - 683.2 / 770.1
+     - 710.2 / 807.9
+     - 710.21 / 1207.92
+     - -710.21 / -452.92
+     - 722.5 / 813.8
    * - TT
-     - 510.7 / 582.0
-     - 510.74 / 982.03
-     - -510.74 / -227.03
-     - 506.6 / 571.0
+     - 541.8 / 614.6
+     - 541.80 / 1014.56
+     - -541.80 / -259.56
+     - 533.1 / 599.4
    * - FF
-     - 415.1 / 470.1
-     - 415.13 / 870.09
-     - -415.13 / -115.09
-     - 402.6 / 453.0
+     - 443.1 / 501.8
+     - 443.07 / 901.78
+     - -443.07 / -146.78
+     - 421.5 / 473.1
 
 The register arrivals count the ``BUFx2_ASAP7_75t_L`` that drives each
 clock pin in the SDC. In shift mode fewer registers are clocked, and the
-``clk`` register sits at 673.1 / 764.9 ps at SS.
+``clk`` register sits at 713.6 / 807.1 ps at SS.
 
 Abutment
 --------
@@ -291,7 +291,7 @@ by the chip's package plan.
 The 3% static drop allowed from a bump to a cell is shared between the
 levels as 2.5% for the top, counted from its M9 pins, and 0.5% for the
 tile, counted from its M6 supply pins. The sum of the two sign-off figures below,
-1.07%, bounds the drop from a bump to a tile's cells.
+1.06%, bounds the drop from a bump to a tile's cells.
 
 .. list-table::
    :header-rows: 1
@@ -302,16 +302,18 @@ tile, counted from its M6 supply pins. The sum of the two sign-off figures below
      - run
    * - top
      - 2.5%
-     - 0.995% at sign-off, an estimate. The flow's own estimate gives 2.05%
-       on ``VDD`` and 1.74% on ``VSS`` at an input activity of 0.2.
-     - ``top-route-10``
+     - 0.99% (6.3 mV) at sign-off, an estimate. The flow's own estimate
+       gives 2.02% on ``VDD`` and 2.06% on ``VSS`` at an input activity of
+       0.2.
+     - ``top-route-15``
    * - tile
      - 0.5%
-     - 0.076% at sign-off, 14.6 mW
-     - ``tile-route-8``
+     - 0.069% at sign-off, 13.4 mW
+     - ``top-route-14``
 
-The top's figures count 3 mW in each SRAM. The top draws 188.25 mW at SS
-at sign-off, 156.60 mW of it in the tiles and SRAMs, an estimate.
+The top's figures count 3 mW in each SRAM and each tile at the 13.4 mW of
+its own sign-off. The top draws 188.55 mW at SS at sign-off (run
+``top-route-15``), an estimate.
 
 Layers and keep-outs
 --------------------
@@ -343,15 +345,15 @@ disabled. Shift runs at 5 ns on both clocks with the budgets above.
      - over tile c, north (c = 0 to 3) or south (4 to 7)
    * - 32 to 38, top
      - ``clk``
-     - 1,029
+     - 1,015 or 1,016
      - west
    * - 39, top
      - ``axi_clk``
      - 72
      - west
 
-The shift simulation passes all 40 chains of the final netlist in 3,407
-cycles. ``scan_en`` reaches every scan flop and clock gate through a long
+The shift simulation passes all 40 chains of the final netlist in 3,368
+cycles (run ``top-route-15``). ``scan_en`` reaches every scan flop and clock gate through a long
 buffer tree, and the SS view asks it 1,900 ps before the ``clk`` edge,
 without derates. In func mode ``scan_en`` and ``test_mode`` must be held
 at 0.
@@ -386,17 +388,18 @@ The hand-off views are written by ``make views-rsd_top`` into
 We hand off one SDC per mode and corner. The project's own SDC measures the
 budgets at the registers' mean clock arrival with the sign-off command's
 Tcl, which the chip team does not have. The hand-off files give the budgets
-as plain delays from the clock pins, and the mean arrival moves from 771 ps
-at SS to 470 ps at FF, so a file holds for its own corner alone. Each file
+as plain delays from the clock pins, and the ``clk`` register near the mean
+arrives at 807.9 ps at SS and 501.8 ps at FF, so a file holds for its own
+corner alone. Each file
 keeps the project's clocks, derates, drivers, loads and case analysis with
 their comments, and names the script that wrote it in its first lines.
 Before a file is kept, OpenSTA reads it back on ``rsd_top.v`` with the
 corner's SPEF, and every port must keep the slack that the project's SDC
 gave it. The largest change was 0.005 ps over the 4,834 ports (run
-``top-route-10``). Timing the netlist also needs the tile's own Liberty
+``top-route-15``). Timing the netlist also needs the tile's own Liberty
 views and the kit's SRAM view.
 
-The Liberty views have these limits (run ``top-route-10``):
+The Liberty views have these limits:
 
 - Setup and hold at the inputs hold the project's derates (5% on every
   cell and wire, 10% on the SRAMs): ``write_timing_model`` leaves them out,
@@ -407,32 +410,31 @@ The Liberty views have these limits (run ``top-route-10``):
   read 960.0 ps from the view, 962.8 ps without derates and 1011.0 ps with
   them.
 - Each output has one clock-to-output arc, the late one, which a hold check
-  at the receiving side also reads. The early paths are up to 42.2 ps
-  faster at SS, 29.6 ps at TT and 22.5 ps at FF, before derates.
+  at the receiving side also reads. The early paths are up to 39.4 ps
+  faster at SS, 28.5 ps at TT and 22.6 ps at FF, before derates (read-back
+  of run ``top-route-15``).
 - Setup and hold at an input are single values, independent of the input
-  slew. Clock-to-output follows the load alone (1.44 to 92.16 fF), and the
-  tables count the output's own wire inside the block, which the Liberty
-  gives as the pin's capacitance (10.2 fF on ``ring_out_valid``).
+  slew. Clock-to-output follows the load alone (1.44 to 92.16 fF).
 - Every arc counts the block's clock latency, so an input's setup is
-  negative and its hold is about the latency (-366.4 ps and 538.5 ps at
-  ``cw0_valid`` at SS).
+  negative and its hold is about the latency (-340.7 ps and 605.6 ps at
+  ``cw0_valid`` at SS, run ``top-route-15``).
 - The tiles enter the top's view through their own views. With the tiles'
   netlists, flat timing places the window of their scan inputs earlier
-  than the view does, by up to 47.5 ps for setup and 57.8 ps for hold at
-  SS.
-- The block is not signed off (run ``top-route-13``): setup misses by
-  0.35 ps at SS on two endpoints between ``u_axi`` and ``u_regs``; hold,
-  slew and capacitance pass.
+  than the view does, by up to 50.5 ps for hold at SS (``scan_in[25]``,
+  without derates, read-back of run ``top-route-15``).
+- The block passes sign-off (run ``top-route-15``): setup +0.46 ps at SS
+  and hold +5.3 ps at FF in both modes; slew and capacitance pass.
 - The tiles enter the view through their own, whose outputs hold one
   clock-to-output arc, the late path: hold at the tiles' outputs reads up
-  to 29.7 ps loose at SS in the views against flat timing.
+  to 28.9 ps loose at SS in the views against flat timing (run
+  ``top-route-15``).
 
 ``make readback`` reads the views as the chip would: the abstract and the
 Liberty in OpenROAD around a wrapper that places ``rsd_top``, then each
 port's arcs against flat timing of the same netlists with the tiles' final
 netlists and SPEF, one corner at a time. The table gives the largest
 difference, the view's arc less the flat one, first with the project's
-derates on the flat side and then without them (run ``top-route-13``). A
+derates on the flat side and then without them (run ``top-route-15``). A
 negative figure at setup or at the late clock to output, or a positive one
 at the early clock to output, is an optimistic view.
 
@@ -445,25 +447,25 @@ at the early clock to output, is an optimistic view.
      - clock to output, late (ps)
      - clock to output, early (ps)
    * - SS
-     - +6.6 (``cw5_rank[1]``), +88.2 (``scan_en``)
-     - -6.9 (``cw5_rank[1]``), +48.6 (``scan_in[5]``)
-     - -58.9 (``scan_out[5]``), -8.0 (``rec7_fix_valid[4]``)
-     - +90.0 (``scan_out[7]``), +38.8 (``scan_out[7]``)
+     - +6.6 (``cw2_rank[1]``), +88.1 (``scan_en``)
+     - -6.9 (``cw2_rank[1]``), +50.5 (``scan_in[25]``)
+     - -59.1 (``scan_out[18]``), -8.2 (``rec0_fix_valid[4]``)
+     - +90.9 (``scan_out[3]``), +39.4 (``scan_out[3]``)
    * - TT
-     - +6.2 (``cw5_rank[1]``), +68.4 (``scan_en``)
-     - -6.3 (``cw5_rank[1]``), +36.8 (``scan_in[5]``)
-     - -44.5 (``scan_out[5]``), -5.4 (``rec0_fix_valid[4]``)
-     - +67.0 (``scan_out[7]``), +28.3 (``scan_out[7]``)
+     - +6.2 (``cw2_rank[1]``), +68.6 (``scan_en``)
+     - -6.3 (``cw2_rank[1]``), +37.6 (``scan_in[9]``)
+     - -44.8 (``scan_out[18]``), -5.5 (``rec0_fix_valid[4]``)
+     - +67.5 (``scan_out[3]``), +28.5 (``scan_out[3]``)
    * - FF
-     - +5.5 (``cw5_rank[1]``), +56.0 (``scan_en``)
-     - -5.4 (``cw5_rank[1]``), +29.5 (``scan_in[5]``)
-     - -36.4 (``scan_out[5]``), -4.2 (``rec7_fix_valid[4]``)
-     - +53.7 (``scan_out[7]``), +22.3 (``scan_out[7]``)
+     - +5.5 (``cw2_rank[1]``), +56.8 (``scan_en``)
+     - -5.4 (``cw4_rank[4]``), +30.3 (``scan_in[33]``)
+     - -36.9 (``scan_out[18]``), -4.0 (``rec0_fix_valid[1]``)
+     - +54.4 (``scan_out[3]``), +22.6 (``scan_out[3]``)
 
 With the derates the input values agree within 6.9 ps; without them
 every input differs, by the derates that its values now hold. The late
 clock to output differs by more than 5 ps without derates at 24 outputs at
-SS (14 at TT, none at FF). The views were written in func mode with the test inputs
+SS (15 at TT, none at FF). The views were written in func mode with the test inputs
 free, so they time ``scan_en`` as data. The chip holds it at 0 in func
 mode, where the figure at ``scan_en`` does not apply. None of the largest
 differences has an SRAM on its path, so none is an estimate.

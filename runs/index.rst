@@ -280,3 +280,12 @@ routing. Area is the synthesized cell area.
      - 0 at global route
      - tile: 0 router violations, drc passed
      - top 6,619.0, tile 3,754.6 (synthesized)
+   * - `top-route-15 <top-route-15.rst>`_
+     - rsd_top by ``make signoff`` on 2e4e220 in the folder of top-route-14, from the top's global route, with its repairs outside the incremental route (release 1.1); the top's sign-off again on 12cdc3d
+     - top GDS, views, hand-off SDC, sign-off (pass, recorded) and own checks; tile of top-route-14, sign-off (pass)
+     - -22.7 at global route; +0.46 at sign-off
+     - 0 at sign-off
+     - +5.3 at FF (sign-off)
+     - 0 at global route
+     - 0 router violations, also after each ECO round; drc passed
+     - 83,229 (final stage, 75%)

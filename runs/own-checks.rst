@@ -23,8 +23,10 @@ and failed there.
        samples, first at 15 ns: x``
    * - scan shift
      - ``make scan_shift-rsd_tile``, ``make scan_shift-rsd_top``
-     - run ``top-route-14``, the tile alone: ``scan_shift rsd_tile: 4
-       passed, 0 failed, 1916 cycles, icarus``. Run ``top-route-13``:
+     - run ``top-route-15``: ``scan_shift rsd_top: 40 passed, 0 failed,
+       3368 cycles, verilator``, with the tile of ``top-route-14``, whose
+       ``scan_shift rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``.
+       Run ``top-route-13``:
        ``scan_shift rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus`` and ``scan_shift rsd_top: 40 passed, 0 failed,
        3407 cycles, verilator``. Before: tile, runs ``tile-route-1`` and ``tile-route-8``: ``scan_shift
        rsd_tile: 4 passed, 0 failed, 1916 cycles, icarus``; the top's final netlist of run ``top-route-2``
@@ -38,8 +40,12 @@ and failed there.
        fails too
    * - flat timing
      - ``make flat_sta``
-     - run ``top-route-13`` (both levels from a clean checkout): FAIL in
-       one of six sessions, func at SS: setup -6.9 ps from ``ring_in_valid``
+     - run ``top-route-15``: FAIL in one of six sessions, func at SS:
+       setup -4.4 ps from ``ring_in_valid`` to the clock gate of
+       ``u_ring_stage1`` and -3.8 ps at ``ring_in_data[291]`` (the same
+       budget reference as below); hold at FF +0.8 ps in func and +3.1 ps
+       in shift mode, inside the tiles. Run ``top-route-13`` (both levels
+       from a clean checkout): FAIL in one of six sessions, func at SS: setup -6.9 ps from ``ring_in_valid``
        to the clock gate of ``u_ring_stage1`` and -0.3 ps from ``u_axi`` to
        ``u_regs`` (flat timing counts the port budgets from a register that
        may sit in a tile, sign-off with the tiles as views from one of the
@@ -64,7 +70,11 @@ and failed there.
        ``FAIL, negative or missing: setup, hold``
    * - tile views against flat timing
      - ``make -k -j2 view_flat``
-     - run ``top-route-13``: FAIL in all six sessions, on the tiles'
+     - run ``top-route-15``: FAIL in all six sessions, on the tiles'
+       outputs alone (947 pins over 10 ps at SS in func mode, 18 at FF):
+       their hold reads up to 28.9 ps loose at SS (``u_tile1/scan_out[3]``)
+       and 14.1 ps at FF; the inputs agree within 8.9 ps. Run
+       ``top-route-13``: FAIL in all six sessions, on the tiles'
        outputs alone (956 pins over 10 ps at SS in func mode, 18 at FF):
        their hold reads up to 29.7 ps loose at SS (``u_tile1/scan_out[3]``)
        and 15.3 ps at FF. The inputs agree within 7.7 ps (see Derates in the
@@ -91,7 +101,13 @@ and failed there.
    * - clock tree targets
      - ``scripts/check_clock.tcl`` at SS and FF; ``make check_clock`` runs
        it on the final top with its extracted parasitics
-     - on the final top of run ``top-route-13`` (``make check_clock``): tap
+     - on the final top of run ``top-route-15`` (``make check_clock``): tap
+       spread 16.0 ps at SS and 16.1 ps at FF (exit 1 at both corners);
+       ``axi_clk`` +9.6 ps from ``u_regs`` at SS and -25.5 ps at FF (over
+       20 at FF); the clk registers -26.9 to +24.6 ps at SS and -16.1 to
+       +17.3 ps at FF, every tile's port registers (worst 26.8 ps, tile 4
+       at SS), both ring stages and the SRAMs pass. On the final top of
+       run ``top-route-13`` (``make check_clock``): tap
        spread 17.7 ps at SS and 14.9 ps at FF (exit 1 at both corners);
        ``axi_clk`` +2.5 ps from ``u_regs`` at SS and -24.1 ps at FF (over
        20 at FF); the clk registers -25.4 to +28.3 ps at SS and -14.1 to
@@ -142,7 +158,9 @@ and failed there.
        trial tree.
    * - hand-off SDC
      - ``make views-rsd_top`` (``flow/scripts/views_sdc.tcl``)
-     - run ``top-route-10``: six files, func and shift at SS, TT and FF,
+     - run ``top-route-15``: six files, each read back on the views'
+       netlist with every one of the 4,834 ports within 0.005 ps (11 min).
+       Run ``top-route-10``: six files, func and shift at SS, TT and FF,
        each read back on the views' netlist with every one of the 4,834
        ports within 0.005 ps of the slack that the project's SDC gives it
        (7 min 48 s)
@@ -152,7 +170,12 @@ and failed there.
        10 ps lower: ``FAIL, slack differs by 10.004 ps at cw7_data[76]``
    * - view read-back
      - ``make readback``
-     - run ``top-route-13``: the abstract and each corner's Liberty agree
+     - run ``top-route-15``: the abstract and each corner's Liberty agree
+       on all 4,836 pins and link around the wrapper; the input arcs
+       within 6.9 ps of flat timing with derates (``cw2_rank[1]``, SS), the
+       clock to output up to 59.1 ps late and 90.9 ps early
+       (``scan_out[18]``, ``scan_out[3]``, SS, derated). Run
+       ``top-route-13``: the abstract and each corner's Liberty agree
        on all 4,836 pins and link around the wrapper; with the derates now
        in the input arcs, setup and hold at the inputs differ from flat
        timing by at most 6.9 ps at SS (``cw5_rank[1]``) with the project's
