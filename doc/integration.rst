@@ -15,8 +15,8 @@ The released layout is that of run ``top-route-15`` (release 1.1), the
 RTL with the history unit's LEAK fix. The clock table, the hand-off SDC
 table, the scan chains, the supply figures and the read-back table were
 measured on it. The pins, outline and budgets are those of the
-floorplan and SDC, unchanged since run ``top-route-10``. Two view limits
-below are illustrated by figures of run ``top-route-10``, which names
+floorplan and SDC, unchanged since run ``top-route-10``. One view limit
+below is illustrated by figures of run ``top-route-10``, which names
 them. Figures that rest on the SRAM's Liberty are estimates, since the
 kit's ``fakeram7_64x256`` has a typical view alone, which every corner
 reads with a 10% derate.
@@ -422,8 +422,9 @@ The Liberty views have these limits:
   netlists, flat timing places the window of their scan inputs earlier
   than the view does, by up to 50.5 ps for hold at SS (``scan_in[25]``,
   without derates, read-back of run ``top-route-15``).
-- The block passes sign-off (run ``top-route-15``): setup +0.46 ps at SS
-  and hold +5.3 ps at FF in both modes; slew and capacitance pass.
+- The sign-off command passes on the block (SIGNOFF PASS, run
+  ``top-route-15``): setup +0.46 ps at SS and hold +5.3 ps at FF in both
+  modes; slew and capacitance pass. The README gives the design's status.
 - The tiles enter the view through their own, whose outputs hold one
   clock-to-output arc, the late path: hold at the tiles' outputs reads up
   to 28.9 ps loose at SS in the views against flat timing (run

@@ -1,5 +1,5 @@
-Top from synthesis with the signed-off tile, rows off the macros' edges
-=====================================================================
+Top from synthesis with the tile that passes sign-off, rows off the macros' edges
+=================================================================================
 
 Run ``top-route-5``: ``make rsd_top THREADS=12`` in a build folder of its
 own, which held the tile of run ``tile-route-8`` (its views, GDS and netlist)

@@ -12,7 +12,7 @@ pipeline stages and the AXI4-Lite registers.
 
 ![final top, run top-route-15](runs/img/rsd_top_route15_final.png)
 
-**Status: signed off.** Release 1.1 (tag `v1.1`) comes from run
+**Status: not signed off.** Release 1.1 (tag `v1.1`) comes from run
 [top-route-15](runs/top-route-15.rst), the first layout of the RTL with
 the history unit's LEAK fix (commit 11d2122; design review W16, bench
 `leak_change`). It is `make signoff SIGNOFF_FLAGS=--record` on commit
@@ -22,10 +22,11 @@ only in the global route stage): the stages up to the top's clock tree
 and the whole tile are that run's, and the top went on from its global
 route. The top's sign-off was then run again by its own command on
 commit 12cdc3d, once the pending rows of the top's slack and record,
-under which nothing failed any more, were taken out. Both levels pass sign-off with their rows in
-`runs/signoff.csv`: the tile SIGNOFF PASS with 27 checks (its layout of run
-top-route-14, judged again in this run), the top SIGNOFF PASS with 29 checks (run top-route-15). Three own checks
-fail on the final top, each with its row in `signoff/pending`: the H-tree's
+under which nothing failed any more, were taken out. Both levels give
+SIGNOFF PASS, with their rows in `runs/signoff.csv`: the tile with 27
+checks (its layout of run top-route-14, judged again in this run), the top
+with 29 checks (run top-route-15). Three own checks fail on the final
+top, each with its row in `signoff/pending`: the H-tree's
 tap spread (16.0 ps at SS against 10) and `axi_clk` at FF (25.5 ps
 against 20) in `check_clock`, flat timing at SS in func mode (-4.4 ps on
 the ring inputs) and the tile views' hold at the tiles' outputs in
