@@ -399,6 +399,17 @@ gave it. The largest change was 0.005 ps over the 4,834 ports (run
 ``top-route-15``). Timing the netlist also needs the tile's own Liberty
 views and the kit's SRAM view.
 
+The files also serve flat timing, with the tiles' final netlist and SPEF
+in place of their views (each tile's SPEF read with ``-path``). Read the
+SDC first and each SPEF once after it: in OpenSTA, a SPEF read a second
+time with nothing timed between the two readings is added to the first,
+which doubled the tiles' wire capacitance and read -190.3 ps of setup
+inside every tile. Read so, the six files of run ``top-route-15`` meet
+setup in every mode and corner (+0.6 ps at SS in func mode) and hold in
+five; at FF in func mode one codeword input of tile 4 (``cw4_rank[1]``)
+misses hold by 0.4 ps, and the next worst path meets it by 0.6 ps
+(run record of ``top-route-15``).
+
 The Liberty views have these limits:
 
 - Setup and hold at the inputs hold the project's derates (5% on every

@@ -172,14 +172,58 @@ among them, where sign-off counts from one of the top's own.
 
 A probe, not kept: ``scripts/flat_sta.tcl`` changed to read the hand-off
 SDC of its mode and corner in place of the project's SDC, run once at SS
-in func mode outside make. The budgets then count from the top's own
-registers, and the ring inputs pass, but the session read setup at
--190.3 ps inside every tile (``u_syndrome.u_syndrome_bank.q[43]`` to
-``u_scorer.u_score_bank.q[65]``) and hold at -18.7 ps at tile 7's
-codeword inputs (``cw7_data[161]``). Neither was explained, so the check
-keeps the project's SDC. The hand-off SDC is written for the views'
-netlist, and an integrator who times the block flat with it would meet
-the same figures.
+in func mode outside make. It read setup at -190.3 ps inside every tile
+(``u_syndrome.u_syndrome_bank.q[43]`` to ``u_scorer.u_score_bank.q[65]``)
+and hold at -18.7 ps at tile 7's codeword inputs (``cw7_data[161]``).
+
+Those figures come from the probe, not from the hand-off SDC. The script
+reads the SPEF, then the SDC, then the SPEF again. The project's SDC times
+the design while it is read (its budgets measure the mean clock arrival),
+and the second reading then replaced the first; the hand-off SDC times
+nothing, and OpenSTA added the second reading to the first. The tiles' nets then carry twice
+their wire capacitance: ``u_tile0/net1371`` read 25.51 fF of wire, where
+the tile's SPEF gives 12.76 fF and the session with the project's SDC read
+12.76 fF. The probe was run again with the SPEF read once, after the hand-off
+SDC, in all six sessions (4 and 3 threads, outside make):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - setup (ps)
+     - hold at the top's own registers (ps)
+     - hold inside the tiles (ps)
+   * - func SS
+     - +0.6
+     - +6.6
+     - +29.2
+   * - func TT
+     - +97.4
+     - +11.6
+     - +15.2
+   * - func FF
+     - +149.3
+     - +6.1
+     - -0.4 (``cw4_rank[1]`` to ``u_tile4/u_input.line_second``)
+   * - shift SS
+     - +1984.0
+     - +6.6
+     - +32.6
+   * - shift TT
+     - +2134.5
+     - +11.6
+     - +17.3
+   * - shift FF
+     - +2204.3
+     - +6.1
+     - +1.0
+
+Flat timing with the hand-off SDC thus passes setup in every session, and
+the ring inputs that fail ``flat_sta`` pass, since the hand-off budgets
+count from one of the top's own registers, as sign-off does. It misses hold
+by 0.4 ps at FF in func mode at one codeword input of tile 4, where
+``flat_sta`` with the project's SDC reads +0.8 ps at FF. The own check keeps
+the project's SDC.
 
 What is open
 ------------
@@ -188,6 +232,7 @@ What is open
   since ``top-route-8``.
 - ``flat_sta`` at SS in func mode and ``view_flat`` at the tiles'
   outputs.
-- The flat reading of the hand-off SDC above.
+- Flat timing with the hand-off SDC: hold -0.4 ps at FF in func mode
+  (``cw4_rank[1]`` into tile 4), above.
 - ``signoff run --release`` was not run, since the pending list is not
   empty.
