@@ -396,3 +396,23 @@ view's early figure is 0.95 x 442.6 = 420.5 ps where flat timing reads
 391.3 ps, 29.2 ps apart. One table cannot hold both figures, so the view
 stays optimistic for hold at the tile's outputs by up to 29 ps at SS and
 14 ps at FF, and flat timing (``flat_sta``) is the check that reads them.
+
+The late and early figures differ at the same edge, without derates,
+because OpenSTA times a late path with the larger and an early path with
+the smaller value of each input pin's capacitance range in the kit's
+Liberty. On the routed tile of run ``top-route-15`` alone at SS, with the
+views' SDC and no derates, ``rec_fix_value[42]`` (one register and an
+inverter) rises at 380.8 ps late and 365.8 ps early, and falls at 375.1 and
+360.1 ps; the clock buffer ``input867`` drives 5.91 fF late and 5.33 fF
+early. A trial not kept, on the final top of that run (view sessions of
+``scripts/view_flat.tcl`` outside make, func mode, compared with the
+check's flat pins): an early cell derate on the tile's view in the top's
+SDC, ``set_timing_derate -early -cell_delay`` on ``*/rsd_tile``. At 0.90
+the outputs' hold disagreements at SS run from -18.4 to +6.8 ps (54 pins
+over 10 ps) and at FF from -15.2 to +1.6 ps (9 pins); at 0.92, -8.8 to
++15.6 ps at SS (16 pins) and -10.4 to +6.6 ps at FF (1 pin). Without it
+they run from +5.3 to +28.9 ps at SS, wider than the 20 ps that the bound
+allows, so no single factor passes every output. The outputs' setup
+disagreements, -16.5 ps at ``u_tile3/rec_rank[4]`` at SS (view
+pessimistic, 8 pins over 10 ps) and +11.6 ps at ``u_tile5/hist_rank[1]``
+at FF (view optimistic, 2 pins), do not depend on that derate.
